@@ -1,0 +1,34 @@
+include = "signoff/dnr_tile.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/dnr_tile.v"
+def = "build/flow/final/dnr_tile.def"
+gds = "build/flow/final/dnr_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dnr_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dnr_tile_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# raw reset pins reach only their two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronized in their own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
