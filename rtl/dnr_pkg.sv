@@ -31,4 +31,38 @@ package dnr_pkg;
   // cycles a lane needs between the last prefilter row of a group and its first tap
   localparam int PRE_LEAD = 25;
 
+  // filter passes 1 to 3: step 1, 2, 4 over regions 2..41, 6..37, 14..29
+  localparam int SLOT_CYCLES = 28;
+  localparam int CENTRE_LO = 14;
+  localparam int CENTRE_HI = 29;
+
+  function automatic logic [5:0] pass_first(input logic [1:0] pass);
+    case (pass)
+      2'd1: return 6'd2;
+      2'd2: return 6'd6;
+      default: return 6'd14;
+    endcase
+  endfunction
+
+  function automatic logic [5:0] pass_last(input logic [1:0] pass);
+    case (pass)
+      2'd1: return 6'd41;
+      2'd2: return 6'd37;
+      default: return 6'd29;
+    endcase
+  endfunction
+
+  // log2 of the step
+  function automatic logic [1:0] pass_shift(input logic [1:0] pass);
+    case (pass)
+      2'd1: return 2'd0;
+      2'd2: return 2'd1;
+      default: return 2'd2;
+    endcase
+  endfunction
+
+  // egress FIFOs
+  localparam int EGRESS_DEPTH = 8;
+  localparam int EGRESS_FREE_BITS = $clog2(EGRESS_DEPTH + 1);
+
 endpackage
