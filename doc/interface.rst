@@ -1,0 +1,327 @@
+Interface specification
+=======================
+
+``dnr_tile`` exchanges pixels with the GPU on three streams in the ``clk``
+domain and takes its settings from an 8-bit register ring in the ``ring_clk``
+domain. The two clocks are asynchronous to each other, and each domain has its
+own reset. Every input port lands in a register before any logic uses it, and
+every output port is driven straight from a register.
+
+Pixel ingress
+-------------
+
+This section is filled in with the datapath.
+
+Colour egress
+-------------
+
+This section is filled in with the datapath.
+
+History egress
+--------------
+
+This section is filled in with the datapath.
+
+Handshakes
+----------
+
+Every stream is a valid/ready handshake. A beat (a pixel, or a byte on the
+ring) is transferred at a rising clock edge at which valid and ready are both
+high. Nothing else is a transfer, and a sender that drops valid before a
+transfer has sent nothing.
+
+Because the block samples each ready input into a register before using it,
+an output stream cannot see in the same cycle whether its beat was taken. The
+output streams (``col``, ``hist`` and ``ring_tx``) therefore offer a beat for
+exactly one cycle and hold valid low in the next one, while the sampled ready
+tells them the outcome. In the cycle after that they offer the next beat if
+the last one was taken and the same beat again if it was not. Valid is never
+high in two consecutive cycles, so an output stream carries at most one beat
+every two cycles. The data and marker bits keep their values while valid is
+low.
+
+An example on ``ring_tx``, where byte B1 is refused once:
+
+======================  ====  ===  ====  ===  ====  ===  ====
+ring_clk cycle          0     1    2     3    4     5    6
+======================  ====  ===  ====  ===  ====  ===  ====
+``ring_tx_valid``       1     0    1     0    1     0    1
+``ring_tx_data``        B0    B0   B1    B1   B1    B1   B2
+``ring_tx_ready``       1     any  0     any  1     any  1
+transfer                B0         none       B1         B2
+======================  ====  ===  ====  ===  ====  ===  ====
+
+The input streams may offer a beat in every cycle. A receiver in the block
+takes no notice of valid while its ready is low, and valid and data may change
+at any edge.
+
+Register ring
+-------------
+
+The ring links the tiles of a GPU in a daisy chain. Each node receives packets
+on ``ring_rx``, acts on those addressed to it, and passes every well-formed
+packet on through ``ring_tx`` to the next node. The host sends at the start of
+the chain and receives every packet back at its end. All ring ports are
+sampled and driven on the rising edge of ``ring_clk``.
+
+=================  ====  =====  ==============================================
+Port               Dir   Width  Function
+=================  ====  =====  ==============================================
+``ring_rx_valid``  in    1      a byte is offered
+``ring_rx_data``   in    8      the byte
+``ring_rx_first``  in    1      the byte is the first of a packet
+``ring_rx_last``   in    1      the byte is the last of a packet
+``ring_rx_ready``  out   1      the node can take a byte
+``ring_tx_valid``  out   1      a byte is offered
+``ring_tx_data``   out   8      the byte
+``ring_tx_first``  out   1      the byte is the first of a packet
+``ring_tx_last``   out   1      the byte is the last of a packet
+``ring_tx_ready``  in    1      the next node can take a byte
+=================  ====  =====  ==============================================
+
+Packet format
+~~~~~~~~~~~~~
+
+A packet is exactly four bytes. Byte 0 carries ``first`` and byte 3 carries
+``last``. Bytes 1 and 2 carry neither.
+
+====  ===========  ==================================================
+Byte  Bits         Field
+====  ===========  ==================================================
+0     [7:0]        hop count
+1     [7:6]        opcode: 0 write, 1 read, 2 response, 3 reserved
+1     [5:0]        register address
+2     [7:0]        data[7:0]
+3     [7:0]        data[15:8]
+====  ===========  ==================================================
+
+Forwarding
+~~~~~~~~~~
+
+A node stores a whole packet before it sends any of it on. When the packet is
+complete, the node handles it by its hop count:
+
+=========  ==================  ==========  ============  =====================
+Hop count  Opcode              Hop out     Opcode out    Data out
+=========  ==================  ==========  ============  =====================
+0          0 (write)           0xFF        2             unchanged
+0          1 (read)            0xFF        2             the register's value
+0          2 or 3              0           unchanged     unchanged
+0xFF       any                 0xFF        unchanged     unchanged
+1 to 0xFE  any                 hop - 1     unchanged     unchanged
+=========  ==================  ==========  ============  =====================
+
+A write with hop count 0 also writes the register if the address is a
+writable one. Writes to read-only or unmapped addresses change nothing but are
+still answered. A read of an unmapped address returns 0. Because each node
+counts the hop down by one, the host addresses the n-th node downstream with
+hop count n - 1, and a node that has acted sets the hop count to 0xFF so that
+the rest of the chain passes the answer through.
+
+For example, the host reads SIGMA_L of the second node by sending 0x01, 0x41,
+0x00, 0x00. The first node passes on 0x00, 0x41, 0x00, 0x00. The second node
+answers 0xFF, 0x81, 0x40, 0x00 (the reset value 64), and every later node
+passes that on unchanged.
+
+Malformed packets
+~~~~~~~~~~~~~~~~~
+
+A byte with ``first`` high always starts a new packet and abandons any packet
+that was not yet complete. A byte without ``first`` that arrives outside a
+packet is discarded. A packet is dropped, neither acted on nor passed on, when
+``last`` comes on byte 0, 1 or 2, or does not come on byte 3. After a dropped
+packet the node discards bytes until the next one with ``first`` high. After
+a ring reset the node likewise discards bytes until one with ``first`` high.
+
+Throughput and ``ring_rx_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_tx`` follows the output rule of the handshake section, so a node sends
+one byte every two cycles at most, which is one packet every eight cycles.
+A node can hold two complete packets, the one being sent and one waiting, and
+it takes in the next packet while it sends the current one. A chain of nodes
+therefore runs at the full rate of ``ring_tx`` when the end of the chain is
+always ready. A host that sends faster is held off by ``ring_rx_ready``.
+
+A packet counts as held from the second ``ring_clk`` cycle after the cycle
+in which its last byte is taken on ``ring_rx``, up to and including the cycle
+after the one in which its last byte is taken on ``ring_tx``. Dropped packets
+are never held. ``ring_rx_ready`` is low in exactly the cycles in which two
+packets are held, and while the ring side is in reset (see Resets). It is high
+in every other cycle.
+
+A packet that arrives at a node holding no other packet is offered on
+``ring_tx`` from the second cycle after the cycle in which its last byte was
+taken. When the node already holds one, the waiting packet's byte 0 is offered
+two cycles after the previous packet's last byte was offered and taken.
+
+Registers
+---------
+
+Each node holds sixteen-bit registers. Bits that a register does not use read
+as 0 and ignore writes.
+
+=======  ==========  ======  ======  ==================================================
+Address  Name        Access  Reset   Bits
+=======  ==========  ======  ======  ==================================================
+0x00     ID          RO      0xD7E1  [15:0] block identifier
+0x01     SIGMA_L     RW      64      [7:0] luminance edge-stop scale, U4.4
+0x02     SIGMA_Z     RW      16      [7:0] depth edge-stop scale
+0x03     SIGMA_N     RW      128     [7:0] normal edge-stop scale
+0x04     DEPTH_TOL   RW      102     [9:0] temporal depth tolerance, in 1/1024
+0x05     NORMAL_THR  RW      922     [9:0] temporal normal threshold, in 1/1024
+0x08     STATUS      RO      0b1x    [0] core busy, [1] change pending
+0x09     TILE_COUNT  RO      0       [15:0] tiles completed, wraps at 0xFFFF
+=======  ==========  ======  ======  ==================================================
+
+Addresses 0x06, 0x07 and 0x0A to 0x3F are unmapped. Packets are handled one at
+a time in the order of their arrival, so a read that follows a write to the
+same register on the same node returns the written value.
+
+Settings capture
+~~~~~~~~~~~~~~~~
+
+The ring registers 0x01 to 0x05 are not used by the core directly. The core
+keeps its own copy, which it updates only between tiles, with the lane
+pipeline drained, so that one tile is always processed with one set of
+settings. We call the update a capture. The core takes one after each core
+reset and before any tile that starts while a change is pending.
+
+A change is pending from any write to 0x01 to 0x05, whether or not it changes
+a value, and from the release of a ring reset. A capture runs as a four-phase
+handshake. The core raises a request, the ring side copies its registers into
+a snapshot, clears the change flag and raises an acknowledge, and the core
+copies the snapshot into its settings registers and drops the request. The
+snapshot is held steady until the next capture. A write in the same
+``ring_clk`` cycle as the snapshot is not in the snapshot but leaves the
+change flag set, so the core captures again before its next tile.
+
+A ring write therefore takes effect from the next tile that the core starts
+after the capture that follows the write. A write during a tile never changes
+that tile. A write that completes close to the end of a tile may fall before
+or after the capture at that tile boundary, so a testbench that needs a known
+result writes while the core is idle, or leaves at least a tile between the
+write and the tile that must see it.
+
+STATUS
+~~~~~~
+
+Bit 0 follows the core's busy level through a two-flop synchronizer in the
+ring domain. It shows a change at most three ``ring_clk`` cycles plus one
+``clk`` cycle after the core makes it.
+
+Bit 1 is the change flag itself. It is set by a write to 0x01 to 0x05 and by
+a ring reset, and cleared when the core takes the snapshot. A read that
+follows such a write on the same node returns bit 1 set unless a capture has
+come in between.
+
+TILE_COUNT
+~~~~~~~~~~
+
+Every tile that the core finishes is sent to the ring side as an event by a
+second four-phase handshake, and TILE_COUNT increases by one at the
+``ring_clk`` edge where the ring side acknowledges the event. The datapath
+sections give the port event that ends a tile. An event reaches TILE_COUNT at
+most four ``ring_clk`` cycles plus two ``clk`` cycles after its tile ends,
+unless an earlier event is still being handed over. The core side holds one
+event in flight and one pending. Tiles take far longer than a handover, so
+events only queue while the ring side is in reset. A tile that ends while both
+places are taken is not counted.
+
+The count is kept across resets as follows.
+
+* A ring reset clears TILE_COUNT. An event that the ring side had already
+  acknowledged is not counted again. An event that was in flight or pending
+  when the ring side entered reset, or that arose while it was in reset, is
+  counted once after the release.
+* A core reset drops the pending event and withdraws the request of an event
+  in flight. An event that the ring side has acknowledged stays counted. An
+  event whose request was raised less than four ``ring_clk`` cycles before the
+  core reset acted may or may not be counted.
+* No tile is ever counted twice.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk`` domain) and ``ring_rst_n`` the ring side
+(``ring_clk`` domain). Both are active low and asynchronous at the pins. Each
+passes through a two-flop synchronizer in its own domain, and the logic behind
+it is then reset synchronously. Either reset can be applied alone, at any
+time, also in mid-transfer.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+Count the rising edges of a domain's clock from the first one that samples
+its reset pin low as edge 0. Where the pin changes close to an edge, edge 0
+may be that edge or the next. The synchronizer passes the reset on at edge 1,
+and at edge 2 every flop of the domain takes its reset value. From edge 2 on,
+every ready output and every valid output of the domain is low. A beat that an
+input port takes at edge 1 or 2 is dropped with the rest of the domain's
+contents. An output beat offered in the cycle before edge 2 may still be
+taken, and is then the last beat of the stream before the reset.
+
+The release is counted the same way, from the first edge that samples the pin
+high as edge 0. The domain leaves reset at edge 1, its ready outputs can rise
+at edge 2, and the first beat can be taken at edge 3. A beat offered in the
+first cycle in which ready is high is taken and handled normally.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset stops every core port. ``in_ready``, ``col_valid`` and
+``hist_valid`` go low. The ingress buffers, the lane pipeline and both egress
+FIFOs are emptied, and a tile in progress is abandoned. The settings registers
+of the core return to the reset values of the ring registers. ``in_ready``
+stays low after the release until the first settings capture has completed,
+so ingress also waits while the ring side is held in reset. The ring side goes
+on forwarding packets and keeps its registers, and the core then captures the
+ring's current values before its first tile.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset makes the ring ports idle (``ring_rx_ready`` and
+``ring_tx_valid`` low) and drops every packet held in the node, also one that
+is partly sent. The next node sees that packet cut short and discards it. The
+registers return to their reset values, TILE_COUNT is cleared, and the change
+flag is set at the release, so the core captures the reset values before its
+next tile. After the release the node discards bytes until one with ``first``
+high. The core goes on with its tile on its current settings. A capture that
+the core starts while the ring side is in reset waits until the release.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each reset must last long enough for the handshakes between the domains to
+return to idle. Every crossing goes through a two-flop synchronizer, so a
+level reaches the other domain within three of its clock edges (one edge of
+uncertainty in sampling, then two stages). With the nominal periods (0.943 ns
+and 10 ns) a ``ring_clk`` period is longer than four ``clk`` periods, which
+the derivations below use.
+
+========================  ==========================================  =================
+Reset                     Minimum time low                            At nominal clocks
+========================  ==========================================  =================
+``rst_n``                 4 ``ring_clk`` periods + 8 ``clk`` periods  48 ns
+``ring_rst_n``            5 ``ring_clk`` periods                      50 ns
+========================  ==========================================  =================
+
+When both resets are applied together, each pin keeps its own minimum.
+
+For ``rst_n``, the core drops both requests at edge 2. The ring side sees a
+request low within three ``ring_clk`` edges and drops its acknowledge at the
+next one, four ``ring_clk`` periods in all. The core sees that acknowledge low
+within three ``clk`` edges. Two ``clk`` periods up to edge 2, three to see the
+acknowledge, one to leave reset and two for sampling the pin at its fall and
+at its rise make the eight ``clk`` periods.
+
+For ``ring_rst_n``, the ring side may still raise an acknowledge at edge 1
+before it drops it at edge 2. The core sees that acknowledge and drops its
+request within four ``clk`` periods, which is before edge 2, and the ring
+side's synchronizer shows the request low by edge 4. The ring side first reads
+that synchronizer at the edge after it leaves reset, so the pin must be
+sampled low at edges 0 to 2. Two more periods for sampling the pin at its fall
+and at its rise make five ``ring_clk`` periods. The request that the ring side
+then reads is the core's current one, so an event or a snapshot that was
+already acknowledged is not taken a second time.
