@@ -10,17 +10,85 @@ every output port is driven straight from a register.
 Pixel ingress
 -------------
 
-This section is filled in with the datapath.
+===============  =====  ======  ==================================================
+port             dir    width   meaning
+===============  =====  ======  ==================================================
+``in_valid``     in     1       a beat is offered
+``in_data``      in     672     one pixel, fields below
+``in_ready``     out    1       the block takes the beat in this cycle
+===============  =====  ======  ==================================================
+
+A beat transfers on a rising edge of ``clk`` where ``in_valid`` and ``in_ready`` are both high. The
+source must hold ``in_data`` steady while ``in_valid`` is high and ``in_ready`` low, and may drop
+``in_valid`` only after a transfer. ``in_ready`` comes from a register; a two-entry skid buffer
+absorbs the cycle it takes to fall.
+
+A tile is 1,936 beats in raster order, x fastest. The first beat of every tile has the tile-start bit
+set and no other beat has it. At raster position 0 the block accepts and drops every beat without the
+bit, so after a core reset in mid-tile it skips the rest of that tile and starts cleanly at the next
+one. A tile-start bit at any other position is ignored.
+
+=============  =========  ========================================================
+bits           field      notes
+=============  =========  ========================================================
+15:0           R          FP16, current colour
+31:16          G
+47:32          B
+95:48          normal-depth  depth FP16 [15:0], nx [25:16], ny [35:26], nz [45:36]
+                          (signed 10-bit, 511 is 1.0), [47:46] ignored
+96 + 136 i     tap i      i = 0 .. 3 at (0, 0), (1, 0), (0, 1), (1, 1) of the
+                          footprint: R, G, B (48), m1 (16), m2 (16), normal-depth
+                          (48), length (8), in that order from the low end
+649:640        fx         unsigned, units of 1/1024
+659:650        fy
+663:660        in previous frame, one bit a tap (bit 660 is tap 0)
+664            pixel in frame
+665            tile start
+671:666        reserved, ignored
+=============  =========  ========================================================
+
+``in_ready`` is low while the core is in reset, until the first settings capture after a core reset
+has completed, while the block clock gate is closed (it opens on the registered ``in_valid``, so an
+idle block answers a new tile a few cycles late), between tiles while a settings capture is pending,
+and from the end of one tile's ingress until that tile's third pass has read its last tap.
+Within a tile the block never stalls ingress.
 
 Colour egress
 -------------
 
-This section is filled in with the datapath.
+=============  =====  ======  ==================================================
+port           dir    width   meaning
+=============  =====  ======  ==================================================
+``col_valid``  out    1       a beat is offered
+``col_data``   out    64      R [15:0], G [31:16], B [47:32], variance [63:48], FP16
+``col_first``  out    1       first beat of a tile (pixel (14, 14))
+``col_ready``  in     1       the sink takes the beat
+=============  =====  ======  ==================================================
+
+256 beats a tile, over x and y in 14 .. 29 in raster order, from a FIFO of eight entries whose output
+is a register. Data and ``col_first`` hold while ``col_valid`` is high and ``col_ready`` low.
+``col_ready`` may stay low for any time: the third pass stops issuing groups while the FIFO has no
+room for the results in flight, and ingress of the next tile waits too. The beats are the exact
+values of the specification, so the sink can check a tile against the reference model.
 
 History egress
 --------------
 
-This section is filled in with the datapath.
+==============  =====  ======  ==================================================
+port            dir    width   meaning
+==============  =====  ======  ==================================================
+``hist_valid``  out    1       a beat is offered
+``hist_data``   out    96      R [15:0], G [31:16], B [47:32] after pass 1, m1
+                               [63:48], m2 [79:64] after the blend, length [87:80],
+                               [95:88] zero
+``hist_first``  out    1       first beat of a tile (pixel (14, 14))
+``hist_ready``  in     1       the sink takes the beat
+==============  =====  ======  ==================================================
+
+The same 256 pixels in the same order, from its own eight-entry FIFO, during the first pass. Back
+pressure on the history stream stops the first pass, so the colour stream of the same tile follows
+later; the two streams are independent otherwise, and the order between a history beat and a colour
+beat of different tiles is free.
 
 Handshakes
 ----------
