@@ -71,6 +71,9 @@ is a register. Data and ``col_first`` hold while ``col_valid`` is high and ``col
 room for the results in flight, and ingress of the next tile waits too. The beats are the exact
 values of the specification, so the sink can check a tile against the reference model.
 
+A tile counts as done, for TILE_COUNT and the busy bit of STATUS, when its last colour result has
+entered the FIFO. That can be up to eight beats before the last beat leaves the port.
+
 History egress
 --------------
 
