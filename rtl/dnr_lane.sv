@@ -25,7 +25,7 @@ module dnr_lane
 );
 
   // One filter lane. Each tap runs down a nine-stage pipeline (decode, luminance and normal
-  // products, differences, exponent products, edge weight, kernel weight, channel products,
+  // dot product, differences, exponent products, edge weight, kernel weight, channel products,
   // accumulate) and the three prefilter rows of the next group fill a "next" context (centre
   // luminance, depth key, normal and luminance reciprocal) while the current group's taps run. Each
   // stage takes the context values from its own copy, loaded as the group's first tap passes, so
@@ -232,8 +232,7 @@ module dnr_lane
     end
   end
 
-  logic        reciprocal_done;
-  logic [20:0] reciprocal_value;
+  logic [20:0] next_reciprocal;
 
   dnr_lane_reciprocal u_reciprocal (
     .clk(clk),
@@ -241,15 +240,13 @@ module dnr_lane
     .sigma_l(sigma_l),
     .start(prefilter_done),
     .prefilter_sum(prefilter_sum),
-    .done(reciprocal_done),
-    .reciprocal(reciprocal_value)
+    .reciprocal(next_reciprocal)
   );
 
-  // next and current group context
+  // next and current group context; the reciprocal unit holds the next reciprocal itself
   logic [15:0] next_key;
   logic [29:0] next_normal;
   logic [17:0] next_luminance;
-  logic [20:0] next_reciprocal;
   logic [15:0] centre_key;
   logic [29:0] centre_normal;
   logic [17:0] centre_luminance;
@@ -259,12 +256,6 @@ module dnr_lane
     if (centre_row) begin
       next_key <= middle_nd[15] ? 16'(-$signed({1'b0, middle_nd[14:0]})) : {1'b0, middle_nd[14:0]};
       next_normal <= middle_nd[45:16];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reciprocal_done) begin
-      next_reciprocal <= reciprocal_value;
     end
   end
 
@@ -287,10 +278,11 @@ module dnr_lane
     end
   end
 
-  // stage 1: luminance, normal products, depth difference
+  // stage 1: luminance, normal dot product, depth difference
   logic [27:0]        weighted_sum;
   logic [17:0]        luminance;
   logic signed [19:0] normal_product [3];
+  logic signed [21:0] normal_deviation;
   logic signed [16:0] key_difference;
 
   assign weighted_sum = 28'(28'd218 * s0_rgb[0]) + 28'(28'd732 * s0_rgb[1]) + 28'(28'd74 * s0_rgb[2]) + 28'd512;
@@ -299,6 +291,8 @@ module dnr_lane
   for (genvar c = 0; c < 3; c++) begin : g_normal
     assign normal_product[c] = $signed(centre_normal[10*c +: 10]) * $signed(s0_normal[10*c +: 10]);
   end
+
+  assign normal_deviation = 22'sd261121 - 22'(normal_product[0]) - 22'(normal_product[1]) - 22'(normal_product[2]);
 
   assign key_difference = $signed({centre_key[15], centre_key}) - $signed({s0_key[15], s0_key});
 
@@ -309,7 +303,7 @@ module dnr_lane
   end
 
   logic [17:0]        s1_luminance;
-  logic signed [19:0] s1_normal_product [3];
+  logic [19:0]        s1_normal_deviation;
   logic [15:0]        s1_key_distance;
   logic [17:0]        s1_rgb [3];
   logic [23:0]        s1_variance;
@@ -318,7 +312,7 @@ module dnr_lane
   always_ff @(posedge clk) begin
     if (s0_control.take) begin
       s1_luminance <= luminance;
-      s1_normal_product <= normal_product;
+      s1_normal_deviation <= normal_deviation[21] ? 20'd0 : normal_deviation[19:0];
       s1_key_distance <= key_difference[16] ? 16'(-key_difference) : key_difference[15:0];
       s1_rgb <= s0_rgb;
       s1_variance <= s0_variance;
@@ -326,14 +320,10 @@ module dnr_lane
     end
   end
 
-  // stage 2: luminance distance, normal deviation, depth exponent
-  logic signed [21:0] normal_dot;
-  logic signed [21:0] normal_deviation;
+  // stage 2: luminance distance, depth exponent
   logic [18:0]        luminance_difference;
   logic [23:0]        depth_exponent;
 
-  assign normal_dot = 22'(s1_normal_product[0]) + 22'(s1_normal_product[1]) + 22'(s1_normal_product[2]);
-  assign normal_deviation = 22'sd261121 - normal_dot;
   assign luminance_difference = {1'b0, centre_luminance} - {1'b0, s1_luminance};
   assign depth_exponent = s1_key_distance * sigma_z;
 
@@ -347,7 +337,7 @@ module dnr_lane
   always_ff @(posedge clk) begin
     if (s1_control.take) begin
       s2_luminance_distance <= luminance_difference[18] ? 18'(-luminance_difference) : luminance_difference[17:0];
-      s2_normal_deviation <= normal_deviation[21] ? 20'd0 : normal_deviation[19:0];
+      s2_normal_deviation <= s1_normal_deviation;
       s2_depth_exponent <= (depth_exponent[23:4] > 20'd4095) ? 13'd4096 : depth_exponent[16:4];
       s2_rgb <= s1_rgb;
       s2_variance <= s1_variance;

@@ -5,7 +5,6 @@ module dnr_lane_reciprocal (
   input  logic [7:0]  sigma_l,
   input  logic        start,
   input  logic [27:0] prefilter_sum,
-  output logic        done,
   output logic [20:0] reciprocal
 );
 
@@ -13,7 +12,7 @@ module dnr_lane_reciprocal (
   // cycle, then the denominator, two Newton steps from a 64-entry table and the remainder
   // correction each load the operand registers in one cycle and multiply in the next. The Newton
   // result never exceeds the true reciprocal and is at most one unit low, so the correction only
-  // adds one. Result in cycle 20 after start.
+  // adds one. The result is in place 20 cycles after start and holds until the next group's.
 
   localparam logic [4:0] IDLE = 5'd0;
   localparam logic [4:0] ROOT_LAST = 5'd6;
@@ -182,14 +181,6 @@ module dnr_lane_reciprocal (
       phase <= IDLE;
     end else if (phase != IDLE) begin
       phase <= phase + 5'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      done <= 1'b0;
-    end else begin
-      done <= (phase == CORRECTION);
     end
   end
 
