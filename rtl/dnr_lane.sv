@@ -1,3 +1,8 @@
+// A filter lane accumulates one centre of a group, one tap a cycle, through a nine-stage pipeline
+// whose weight-path multipliers each have a stage of their own. The prefilter rows of the next group
+// fill a "next" context (centre luminance, depth key, normal, luminance reciprocal), and each stage
+// copies the value it uses as the group's first tap passes, so groups follow without a gap. An
+// invalid tap moves only its control bits, and sum_valid comes nine cycles after tap_last.
 module dnr_lane
   import dnr_pkg::*;
 #(
@@ -24,15 +29,7 @@ module dnr_lane
   output logic [27:0]                 acc_var
 );
 
-  // One filter lane. Each tap runs down a nine-stage pipeline (decode, luminance and normal
-  // dot product, differences, exponent products, edge weight, kernel weight, channel products,
-  // accumulate) and the three prefilter rows of the next group fill a "next" context (centre
-  // luminance, depth key, normal and luminance reciprocal) while the current group's taps run. Each
-  // stage takes the context values from its own copy, loaded as the group's first tap passes, so
-  // groups follow each other without a gap. An invalid tap moves only its control bits, the data
-  // registers hold. sum_valid comes nine cycles after tap_last.
-
-  // scan_en reaches the clock gates that synthesis infers from the load enables
+  // Clock gates here come from the load enables in synthesis, so scan_en has no use inside
   logic unused_scan_en;
   assign unused_scan_en = scan_en;
 

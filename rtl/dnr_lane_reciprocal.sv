@@ -1,4 +1,7 @@
-// Luminance reciprocal of one group: floor(2^20 / (1 + sigma_l * isqrt(prefilter)))
+// Luminance reciprocal of a group, floor(2^20 / (1 + sigma_l * isqrt(prefilter))), with one
+// multiplier for every step: the square root two digits a cycle, the denominator, two Newton steps
+// from a 64-entry table and a remainder correction that only ever adds one, because the Newton
+// result is never high and at most one unit low. The result is in place 20 cycles after start.
 module dnr_lane_reciprocal (
   input  logic        clk,
   input  logic        core_rst_n,
@@ -7,12 +10,6 @@ module dnr_lane_reciprocal (
   input  logic [27:0] prefilter_sum,
   output logic [20:0] reciprocal
 );
-
-  // We run once a group, so one multiplier serves every step. The square root takes two digits a
-  // cycle, then the denominator, two Newton steps from a 64-entry table and the remainder
-  // correction each load the operand registers in one cycle and multiply in the next. The Newton
-  // result never exceeds the true reciprocal and is at most one unit low, so the correction only
-  // adds one. The result is in place 20 cycles after start and holds until the next group's.
 
   localparam logic [4:0] IDLE = 5'd0;
   localparam logic [4:0] ROOT_LAST = 5'd6;

@@ -1,4 +1,7 @@
-// Exact FP16 rounding of a quotient from its reciprocal product
+// The product approximates numerator / (1024 W) or numerator / (8 W^2) from below by less than one
+// unit of the result, so its leading one gives the exponent and a mantissa that is exact or one low.
+// The remainder against the exact divisor (below 2^25, so 25-bit subtractions suffice) then fixes
+// the mantissa and the rounding. A corrected mantissa of 2048 carries into the exponent field.
 module dnr_norm_quotient
   import dnr_pkg::*;
 (
@@ -17,14 +20,6 @@ module dnr_norm_quotient
   output logic [1:0]               out_channel,
   output logic [15:0]              half
 );
-
-  // The quotient is numerator / (1024 divisor) for colour and numerator / (8 divisor) for the
-  // variance, where divisor is W or W^2, and product / 2^scale approximates it from below by less
-  // than one unit of the eleven-bit result. The leading one of the product gives the exponent and
-  // a truncated mantissa t0 that is exact or one low. The remainder x - t0 y, at most 2y, then
-  // decides the increment and the rounding exactly. Its operands stay below 2^25, so the
-  // subtractions keep only 25 bits. A mantissa of 2048 after the correction means the exponent
-  // was one low, and it carries into the exponent field through the final add.
 
   // exponent and truncated mantissa
   logic [5:0]        lead;

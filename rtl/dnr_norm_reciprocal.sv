@@ -1,4 +1,6 @@
-// Pipelined reciprocal of a weight sum, about 2^26 / W normalized, one a cycle
+// Reciprocal of a weight sum, one a cycle: a 128-entry table on the normalized weight and one
+// Newton step, with 2 - t taken as the complement of t. The result stays at or below the exact
+// 2^26 / W (normalized) and within 2^-14.7 of it, which the quotient's correction relies on.
 module dnr_norm_reciprocal
   import dnr_pkg::*;
 (
@@ -11,10 +13,6 @@ module dnr_norm_reciprocal
   output logic [$clog2(LANES)-1:0] out_lane,
   output logic [16:0]              reciprocal
 );
-
-  // The weight is shifted to [1024, 2048), a 128-entry table gives ten bits of its reciprocal and
-  // one Newton step makes sixteen. Taking 2 - t as the complement of t keeps every result at or
-  // below 2^26 / W, within 2^-14.7 of it, which the quotient's remainder step relies on.
 
   // normalize and look up
   logic [3:0]  length;

@@ -1,3 +1,7 @@
+// The normalizer reads each lane's held sums in place during the group slot. Weight sums enter a
+// pipelined reciprocal one a cycle, then one shared multiplier does six operations a lane (R^2, W^2
+// and four quotients, 6 LANES of the 28 cycles) and the quotient pipeline rounds each product
+// exactly. The last result of a set leaves 6 LANES + 10 cycles after sum_valid.
 module dnr_normalize
   import dnr_pkg::*;
 (
@@ -15,16 +19,10 @@ module dnr_normalize
   output logic [63:0]                 res_data
 );
 
-  // Turns each lane's sums into FP16 colour and variance. The lanes hold their sums for the whole
-  // group slot, so we read them in place: the weight sums enter the reciprocal pipeline one a
-  // cycle, then one shared multiplier takes six operations a lane (R^2, W^2 and the four
-  // quotients), 6 LANES cycles of the 28, and the quotient pipeline rounds each product exactly.
-  // The last result of a set leaves 6 LANES + 10 cycles after sum_valid.
-
   localparam int LANE_BITS = $clog2(LANES);
   localparam int SLOTS = 3 + 6 * LANES;
 
-  // scan_en reaches the clock gates that synthesis infers from the load enables
+  // Clock gates here come from the load enables in synthesis, so scan_en has no use inside
   logic unused_scan_en;
   assign unused_scan_en = scan_en;
 
