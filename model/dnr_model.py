@@ -110,9 +110,8 @@ def fp16_from_ratio(num, den):
     else:
         m = round_half_even(num, den << quantum)
     if quantum == -24:
-        if m < 1024:
-            return m
-        return 0x400 | (m - 1024)
+        # subnormals and the lowest binade share the step 2^-24, so the code is m itself
+        return m
     if m == 2048:
         m = 1024
         exponent += 1
@@ -457,6 +456,7 @@ def process_tile(beats, s):
     pixels = [unpack_beat(b) for b in beats]
     front = [[temporal(pixels[y * TILE + x], s) for x in range(TILE)] for y in range(TILE)]
     var = variance(front)
+    front_var = var
     nd = [[front[y][x].nd for x in range(TILE)] for y in range(TILE)]
     in_frame = [[front[y][x].in_frame for x in range(TILE)] for y in range(TILE)]
     color = [[front[y][x].color for x in range(TILE)] for y in range(TILE)]
@@ -479,4 +479,4 @@ def process_tile(beats, s):
             r, g, b = first_color[(x, y)]
             t = front[y][x]
             hist_beats.append(r | (g << 16) | (b << 32) | (t.m1 << 48) | (t.m2 << 64) | (t.length << 80))
-    return col_beats, hist_beats, dict(front=front, var=var, passes=results)
+    return col_beats, hist_beats, dict(front=front, var=front_var, passes=results)

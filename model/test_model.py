@@ -61,7 +61,9 @@ def check_ratio():
             if abs(exact - midpoint) > 1e-9 * max(1.0, exact):
                 return f"fp16_from_ratio({num}, {den}) = {got:#06x}, expected {expected:#06x}"
     for num, den, expected in ((1, 3, 0x3555), (65504, 1, 0x7BFF), (65520, 1, 0x7BFF),
-                               (1, 1 << 24, 0x0001), (1, 1 << 25, 0x0000), (3, 1 << 25, 0x0002)):
+                               (1, 1 << 24, 0x0001), (1, 1 << 25, 0x0000), (3, 1 << 25, 0x0002),
+                               ((1 << 25) - 1, 1 << 38, 0x0800), ((1 << 24) - 1, 1 << 38, 0x0400),
+                               (2047, 1 << 24, 0x07FF), (2047 * 2 + 1, 1 << 25, 0x0800)):
         got = m.fp16_from_ratio(num, den)
         if got != expected:
             return f"fp16_from_ratio({num}, {den}) = {got:#06x}, expected {expected:#06x}"
