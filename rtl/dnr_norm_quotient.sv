@@ -137,24 +137,15 @@ module dnr_norm_quotient
   // round to nearest even
   logic [24:0] twice;
   logic        round_up;
-  logic        fold;
 
   assign twice = {c_remainder, 1'b0};
   assign round_up = ((twice > {1'b0, c_divisor}) | ((twice == {1'b0, c_divisor}) & c_mantissa[0])) & !c_mantissa[11];
-
-  // The reference model folds a result that rounds up to 2^-13 from the smallest exponent back to
-  // 0x0400, and we follow it bit for bit.
-  assign fold = (c_exponent == 5'd0) & (c_mantissa == 12'd2047) & round_up;
 
   always_ff @(posedge clk) begin
     if (c_valid) begin
       out_lane <= c_lane;
       out_channel <= c_channel;
-      if (fold) begin
-        half <= 16'h0400;
-      end else begin
-        half <= {c_exponent, 10'd0} + 16'(c_mantissa) + 16'(round_up);
-      end
+      half <= {c_exponent, 10'd0} + 16'(c_mantissa) + 16'(round_up);
     end
   end
 
