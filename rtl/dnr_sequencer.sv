@@ -81,8 +81,6 @@ module dnr_sequencer
 
   logic [RESERVE_BITS-1:0]     col_reserved;
   logic [RESERVE_BITS-1:0]     hist_reserved;
-  logic                        col_push_q;
-  logic                        hist_push_q;
 
   // The prefilter rows of the next group sit in slot cycles 1 to 3, so the slot itself gives the
   // lanes their lead time.
@@ -345,18 +343,15 @@ module dnr_sequencer
 
   assign pass_index = pass;
 
-  // egress reservations
+  // Egress reservations. A push leaves the reservation in the same cycle as the FIFO's registered
+  // free count drops, so their difference stays exact.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      col_push_q <= 1'b0;
-      hist_push_q <= 1'b0;
       col_reserved <= '0;
       hist_reserved <= '0;
     end else begin
-      col_push_q <= col_push;
-      hist_push_q <= hist_push;
-      col_reserved <= col_reserved + ((issue_tap && pos == 5'd0 && pass == 2'd3) ? RESERVE_BITS'(LANES) : '0) - RESERVE_BITS'(col_push_q);
-      hist_reserved <= hist_reserved + ((issue_tap && pos == 5'd0 && hist_group) ? RESERVE_BITS'(LANES) : '0) - RESERVE_BITS'(hist_push_q);
+      col_reserved <= col_reserved + ((issue_tap && pos == 5'd0 && pass == 2'd3) ? RESERVE_BITS'(LANES) : '0) - RESERVE_BITS'(col_push);
+      hist_reserved <= hist_reserved + ((issue_tap && pos == 5'd0 && hist_group) ? RESERVE_BITS'(LANES) : '0) - RESERVE_BITS'(hist_push);
     end
   end
 
