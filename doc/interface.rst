@@ -4,8 +4,9 @@ Interface specification
 ``dnr_tile`` exchanges pixels with the GPU on three streams in the ``clk``
 domain and takes its settings from an 8-bit register ring in the ``ring_clk``
 domain. The two clocks are asynchronous to each other, and each domain has its
-own reset. Every input port lands in a register before any logic uses it, and
-every output port is driven straight from a register.
+own reset. Every input port other than the ready inputs of the output streams
+lands in a register before any logic uses it, and every output port is driven
+straight from a register.
 
 Pixel ingress
 -------------
@@ -101,26 +102,28 @@ ring) is transferred at a rising clock edge at which valid and ready are both
 high. Nothing else is a transfer, and a sender that drops valid before a
 transfer has sent nothing.
 
-Because the block samples each ready input into a register before using it,
-an output stream cannot see in the same cycle whether its beat was taken. The
-output streams (``col``, ``hist`` and ``ring_tx``) therefore offer a beat for
-exactly one cycle and hold valid low in the next one, while the sampled ready
-tells them the outcome. In the cycle after that they offer the next beat if
-the last one was taken and the same beat again if it was not. Valid is never
-high in two consecutive cycles, so an output stream carries at most one beat
-every two cycles. The data and marker bits keep their values while valid is
-low.
+The output streams (``col``, ``hist`` and ``ring_tx``) keep to the usual rule.
+Once valid is high, it stays high with data and markers unchanged until the
+beat is taken. The next beat can follow in the cycle after a transfer, so a
+stream carries one beat every cycle while its ready is high and the block has
+beats to send. Valid falls only at a transfer after which nothing is left to
+send, or in reset. Outside reset, data and markers change only at an edge at
+which a new beat is loaded, so they also keep their values while valid is low.
 
-An example on ``ring_tx``, where byte B1 is refused once:
+Each output stream leaves from an output register with storage behind it, and
+its ready input drives only the load enable of that register and the pop of
+the storage, a path of a few gates.
 
-======================  ====  ===  ====  ===  ====  ===  ====
-ring_clk cycle          0     1    2     3    4     5    6
-======================  ====  ===  ====  ===  ====  ===  ====
-``ring_tx_valid``       1     0    1     0    1     0    1
-``ring_tx_data``        B0    B0   B1    B1   B1    B1   B2
-``ring_tx_ready``       1     any  0     any  1     any  1
-transfer                B0         none       B1         B2
-======================  ====  ===  ====  ===  ====  ===  ====
+An example on ``ring_tx``, where byte B1 is refused twice:
+
+======================  ====  ====  ====  ====  ====  ====  ====
+ring_clk cycle          0     1     2     3     4     5     6
+======================  ====  ====  ====  ====  ====  ====  ====
+``ring_tx_valid``       1     1     1     1     1     1     0
+``ring_tx_data``        B0    B1    B1    B1    B2    B3    B3
+``ring_tx_ready``       1     0     0     1     1     1     any
+transfer                B0    none  none  B1    B2    B3
+======================  ====  ====  ====  ====  ====  ====  ====
 
 The input streams may offer a beat in every cycle. A receiver in the block
 takes no notice of valid while its ready is low, and valid and data may change
@@ -207,24 +210,41 @@ a ring reset the node likewise discards bytes until one with ``first`` high.
 Throughput and ``ring_rx_ready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ring_tx`` follows the output rule of the handshake section, so a node sends
-one byte every two cycles at most, which is one packet every eight cycles.
-A node can hold two complete packets, the one being sent and one waiting, and
-it takes in the next packet while it sends the current one. A chain of nodes
-therefore runs at the full rate of ``ring_tx`` when the end of the chain is
-always ready. A host that sends faster is held off by ``ring_rx_ready``.
+A node holds up to two complete packets, and the output register of
+``ring_tx`` holds one byte besides. A packet's bytes can enter the output
+register from the cycle after the one in which its last byte was taken on
+``ring_rx``. The register loads the next byte at every edge at which it is
+empty or its byte is taken, as long as a complete packet has a byte left. A
+packet that arrives at a node with nothing left to send is therefore offered
+on ``ring_tx`` from the second cycle after the cycle in which its last byte was
+taken, and the
+bytes of one packet and of the packets behind it leave without gaps while
+``ring_tx_ready`` is high.
 
-A packet counts as held from the second ``ring_clk`` cycle after the cycle
-in which its last byte is taken on ``ring_rx``, up to and including the cycle
-after the one in which its last byte is taken on ``ring_tx``. Dropped packets
-are never held. ``ring_rx_ready`` is low in exactly the cycles in which two
+With ``ring_tx_ready`` high, a node takes packets back to back at one byte a
+cycle and sends them on at the same rate, and ``ring_rx_ready`` stays high. A
+chain whose end is always ready therefore runs at one byte a cycle. When ``ring_tx``
+is held off, the buffer fills and ``ring_rx_ready`` holds the sender off in
+turn.
+
+A packet counts as held from the second ``ring_clk`` cycle after the cycle in
+which its last byte is taken on ``ring_rx``, up to and including the cycle in
+which its byte 2 is taken on ``ring_tx``. Its byte 3 then waits in the output
+register and no longer counts. Dropped packets are never held.
+``ring_rx_ready`` is low in exactly the cycles that follow a cycle in which two
 packets are held, and while the ring side is in reset (see Resets). It is high
 in every other cycle.
 
-A packet that arrives at a node holding no other packet is offered on
-``ring_tx`` from the second cycle after the cycle in which its last byte was
-taken. When the node already holds one, the waiting packet's byte 0 is offered
-two cycles after the previous packet's last byte was offered and taken.
+An example with packets P0, P1 and P2 sent back to back and ``ring_tx_ready``
+always high, where Pn.k is byte k of packet n:
+
+=================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+ring_clk cycle     0     1     2     3     4     5     6     7     8     9
+=================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+taken on rx        P0.0  P0.1  P0.2  P0.3  P1.0  P1.1  P1.2  P1.3  P2.0  P2.1
+taken on tx                                      P0.0  P0.1  P0.2  P0.3  P1.0
+packets held       0     0     0     0     0     1     1     1     0     1
+=================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 Registers
 ---------

@@ -1,9 +1,7 @@
-// Output FIFO whose port side runs from registers only.
-// The ready input is sampled into a flop before any logic sees it, so the
-// FIFO cannot know within a cycle whether its beat was taken. It therefore
-// offers each beat for one cycle, drops valid in the next cycle while the
-// sampled ready tells the outcome, and then offers the next beat or the same
-// one again. The port carries at most one beat every two cycles.
+// Output FIFO whose port is driven from an output register. The storage
+// behind it pops into that register whenever the register is empty or its
+// beat is taken, so the port can carry a beat every cycle and holds valid and
+// data until the beat is taken. The ready input drives only that load and pop.
 module dnr_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8
@@ -23,48 +21,33 @@ module dnr_fifo #(
   localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
   localparam logic [$clog2(DEPTH+1)-1:0] ALL_FREE = ($clog2(DEPTH+1))'(DEPTH);
 
-  logic [WIDTH-1:0]        storage [DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic                    ready_sampled;
-  logic                    offered;
-  logic                    holding;
-  logic                    taken;
-  logic                    waiting;
-  logic                    stored;
-  logic                    pop;
-  logic                    storage_clk;
-  logic                    output_clk;
+  logic [WIDTH-1:0]                 storage [DEPTH];
+  logic [POINTER_BITS-1:0]          write_pointer;
+  logic [POINTER_BITS-1:0]          read_pointer;
+  logic [$clog2(DEPTH+1)-1:0]       free_after_push;
+  logic                             stored;
+  logic                             pop;
+  logic                             storage_clk;
+  logic                             output_clk;
 
   // port handshake
-  assign taken = offered & ready_sampled;
-  assign waiting = holding & !taken;
   assign stored = free != ALL_FREE;
-  assign pop = !out_valid & !waiting & stored;
-
-  always_ff @(posedge clk) begin
-    ready_sampled <= out_ready;
-  end
+  assign pop = stored & (!out_valid | out_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offered <= 1'b0;
       out_valid <= 1'b0;
-      holding <= 1'b0;
     end
     else begin
-      offered <= out_valid;
-      if (out_valid) begin
-        out_valid <= 1'b0;
-      end
-      else begin
-        out_valid <= waiting | stored;
-        holding <= waiting | stored;
-      end
+      out_valid <= stored | (out_valid & !out_ready);
     end
   end
 
   // pointers and free count
+  // free counts the storage only, so a ninth beat can wait in the output
+  // register.
+  assign free_after_push = free - push;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -78,7 +61,7 @@ module dnr_fifo #(
       if (pop) begin
         read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
       end
-      free <= free - push + pop;
+      free <= pop ? free_after_push + 1'b1 : free_after_push;
     end
   end
 
@@ -97,6 +80,8 @@ module dnr_fifo #(
   end
 
   // output register
+  // The gate alone holds the register between loads. An enable on the data
+  // side as well would put out_ready on the select of every data bit.
   dnr_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (pop | !rst_n),
@@ -108,7 +93,7 @@ module dnr_fifo #(
     if (!rst_n) begin
       out_data <= '0;
     end
-    else if (pop) begin
+    else begin
       out_data <= storage[read_pointer];
     end
   end

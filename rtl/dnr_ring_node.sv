@@ -1,8 +1,9 @@
 // Register ring node. Packets of four bytes arrive on ring_clk, are stored
 // whole, acted on when their hop count is zero and forwarded with the hop
 // count updated. Two complete packets can be held, the one being sent and one
-// waiting. The settings registers cross to the core through a snapshot that
-// the core side copies by a four-phase handshake.
+// waiting, and ring_tx sends a byte every cycle from its output register. The
+// settings registers cross to the core through a snapshot that the core side
+// copies by a four-phase handshake.
 module dnr_ring_node (
   input  logic       ring_clk,
   input  logic       ring_side_rst_n,
@@ -54,8 +55,6 @@ module dnr_ring_node (
   logic       rx_first_sampled;
   logic       rx_last_sampled;
   logic       rx_ready_sampled;
-  logic       tx_ready_sampled;
-  logic       tx_offered;
 
   // framing
   logic       rx_byte;
@@ -84,23 +83,20 @@ module dnr_ring_node (
   logic [31:0] new_packet;
 
   // packet buffer
-  logic [31:0] head_packet;
-  logic [31:0] waiting_packet;
+  logic [31:0] packet_slot [2];
+  logic        write_slot;
+  logic        read_slot;
   logic [1:0]  packet_count;
   logic [1:0]  count_after_pop;
-  logic [1:0]  count_next;
-  logic        head_load;
-  logic        waiting_load;
-  logic [31:0] head_source;
-  logic [31:0] head_next;
   logic        buffer_clk;
 
   // transmit
-  logic       tx_taken;
-  logic       sent_last;
-  logic [1:0] byte_index;
-  logic [1:0] byte_index_next;
-  logic       tx_offer;
+  logic [31:0] tx_packet;
+  logic        tx_available;
+  logic        tx_load;
+  logic        tx_release;
+  logic [1:0]  byte_index;
+  logic        transmit_clk;
 
   // registers and crossings
   logic [7:0]  ring_sigma_l;
@@ -134,17 +130,14 @@ module dnr_ring_node (
     rx_data_sampled <= ring_rx_data;
     rx_first_sampled <= ring_rx_first;
     rx_last_sampled <= ring_rx_last;
-    tx_ready_sampled <= ring_tx_ready;
   end
 
   always_ff @(posedge ring_clk) begin
     if (!ring_side_rst_n) begin
       rx_ready_sampled <= 1'b0;
-      tx_offered <= 1'b0;
     end
     else begin
       rx_ready_sampled <= ring_rx_ready;
-      tx_offered <= ring_tx_valid;
     end
   end
 
@@ -235,63 +228,82 @@ module dnr_ring_node (
 
   assign new_packet = {forward_data, forward_command, forward_hop};
 
-  // packet buffer, head is the packet being sent
-  assign tx_taken = tx_offered & tx_ready_sampled;
-  assign sent_last = tx_taken & (byte_index == 2'd3);
-  assign count_after_pop = packet_count - {1'b0, sent_last};
-  assign count_next = count_after_pop + {1'b0, packet_complete};
-  assign head_load = (sent_last & (packet_count == 2'd2)) | (packet_complete & (count_after_pop == 2'd0));
-  assign waiting_load = packet_complete & (count_after_pop == 2'd1);
-  assign head_source = (packet_count == 2'd2) ? waiting_packet : new_packet;
-  assign head_next = head_load ? head_source : head_packet;
-
+  // packet buffer
   always_ff @(posedge ring_clk) begin
     if (!ring_side_rst_n) begin
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
       packet_count <= 2'd0;
     end
     else begin
-      packet_count <= count_next;
+      if (packet_complete) begin
+        write_slot <= !write_slot;
+      end
+      if (tx_release) begin
+        read_slot <= !read_slot;
+      end
+      packet_count <= count_after_pop + {1'b0, packet_complete};
     end
   end
 
   dnr_clock_gate u_buffer_gate (
     .clk         (ring_clk),
-    .enable      (head_load | waiting_load | !ring_side_rst_n),
+    .enable      (packet_complete | !ring_side_rst_n),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );
 
   always_ff @(posedge buffer_clk) begin
-    if (head_load) begin
-      head_packet <= head_source;
-    end
-    if (waiting_load) begin
-      waiting_packet <= new_packet;
+    if (packet_complete) begin
+      packet_slot[write_slot] <= new_packet;
     end
   end
 
-  // transmit, one byte offered every second cycle
-  assign byte_index_next = sent_last ? 2'd0 : byte_index + {1'b0, tx_taken};
-  assign tx_offer = !ring_tx_valid & (count_next != 2'd0);
+  // transmit
+  // A packet that completes while the buffer is empty goes to the output
+  // register at once, without waiting a cycle in its slot.
+  assign tx_packet = (packet_count == 2'd0) ? new_packet : packet_slot[read_slot];
+  assign tx_available = (packet_count != 2'd0) | packet_complete;
+  assign tx_load = tx_available & (!ring_tx_valid | ring_tx_ready);
+  assign tx_release = tx_load & (byte_index == 2'd3);
+  assign count_after_pop = packet_count - {1'b0, tx_release};
 
   always_ff @(posedge ring_clk) begin
     if (!ring_side_rst_n) begin
       byte_index <= 2'd0;
       ring_tx_valid <= 1'b0;
-      ring_tx_data <= 8'd0;
-      ring_tx_first <= 1'b0;
-      ring_tx_last <= 1'b0;
       ring_rx_ready <= 1'b0;
     end
     else begin
-      byte_index <= byte_index_next;
-      ring_tx_valid <= tx_offer;
-      if (tx_offer) begin
-        ring_tx_data <= head_next[8*byte_index_next +: 8];
-        ring_tx_first <= byte_index_next == 2'd0;
-        ring_tx_last <= byte_index_next == 2'd3;
+      if (tx_load) begin
+        byte_index <= byte_index + 2'd1;
       end
-      ring_rx_ready <= count_next != 2'd2;
+      ring_tx_valid <= tx_available | (ring_tx_valid & !ring_tx_ready);
+      // Ready follows the stored count a cycle late and so never sees
+      // ring_tx_ready. That is safe because packets complete at least four
+      // cycles apart.
+      ring_rx_ready <= packet_count != 2'd2;
+    end
+  end
+
+  dnr_clock_gate u_transmit_gate (
+    .clk         (ring_clk),
+    .enable      (tx_load | !ring_side_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (transmit_clk)
+  );
+
+  // As in the egress FIFOs, only the gate holds the output register.
+  always_ff @(posedge transmit_clk) begin
+    if (!ring_side_rst_n) begin
+      ring_tx_data <= 8'd0;
+      ring_tx_first <= 1'b0;
+      ring_tx_last <= 1'b0;
+    end
+    else begin
+      ring_tx_data <= tx_packet[8*byte_index +: 8];
+      ring_tx_first <= byte_index == 2'd0;
+      ring_tx_last <= byte_index == 2'd3;
     end
   end
 
