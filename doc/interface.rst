@@ -29,24 +29,25 @@ set and no other beat has it. At raster position 0 the block accepts and drops e
 bit, so after a core reset in mid-tile it skips the rest of that tile and starts cleanly at the next
 one. A tile-start bit at any other position is ignored.
 
-=============  =========  ========================================================
-bits           field      notes
-=============  =========  ========================================================
-15:0           R          FP16, current colour
-31:16          G
-47:32          B
-95:48          normal-depth  depth FP16 [15:0], nx [25:16], ny [35:26], nz [45:36]
-                          (signed 10-bit, 511 is 1.0), [47:46] ignored
-96 + 136 i     tap i      i = 0 .. 3 at (0, 0), (1, 0), (0, 1), (1, 1) of the
-                          footprint: R, G, B (48), m1 (16), m2 (16), normal-depth
-                          (48), length (8), in that order from the low end
-649:640        fx         unsigned, units of 1/1024
-659:650        fy
-663:660        in previous frame, one bit a tap (bit 660 is tap 0)
-664            pixel in frame
-665            tile start
-671:666        reserved, ignored
-=============  =========  ========================================================
+============  =============  ============================================================
+bits          field          notes
+============  =============  ============================================================
+15:0          R              FP16, current colour
+31:16         G
+47:32         B
+95:48         normal-depth   depth FP16 [15:0], nx [25:16], ny [35:26], nz [45:36]
+                             (signed 10-bit, 511 is 1.0), [47:46] ignored
+96 + 136 i    tap i          i = 0 .. 3 at (0, 0), (1, 0), (0, 1), (1, 1) of the
+                             footprint: R, G, B (48), m1 (16), m2 (16), normal-depth
+                             (48), length (8), from the low end
+649:640       fx             unsigned, units of 1/1024
+659:650       fy
+663:660       previous       tap inside the previous frame, one bit a tap (bit 660 is tap
+                             0)
+664           in frame       pixel inside the frame
+665           tile start     first pixel of a tile
+671:666       reserved       ignored
+============  =============  ============================================================
 
 ``in_ready`` is low while the core is in reset, until the first settings capture after a core reset
 has completed, while the block clock gate is closed (it opens on the registered ``in_valid``, so an
