@@ -320,6 +320,13 @@ module dnr_sequencer
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= issue_tap || issue_pre;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
       rd_prefilter <= 1'b0;
       rd_row <= 2'd0;
       rd_tap <= 5'd0;
@@ -328,8 +335,7 @@ module dnr_sequencer
       rd_y <= 6'd0;
       rd_moments <= 1'b0;
       rd_source_b <= 1'b0;
-    end else begin
-      rd_valid <= issue_tap || issue_pre;
+    end else if (issue_tap || issue_pre) begin
       rd_prefilter <= issue_pre;
       rd_row <= pos[1:0] - 2'd1;
       rd_tap <= tap_count;
