@@ -50,16 +50,15 @@ module dnr_buffer_ctrl
   output logic [1:0]                  res_done_pass
 );
 
-  localparam int SIDE_DEPTH = 4;
+  // A history group holds a side entry only while its results are reserved in the egress FIFO, so
+  // no more groups than the FIFO can take are ever waiting.
+  localparam int SIDE_DEPTH = EGRESS_DEPTH / LANES;
+  localparam int SIDE_BITS = $clog2(SIDE_DEPTH);
 
-  // read addresses
+  // read word, 11 y + x / 4
   logic [8:0] read_word;
-  logic [7:0] read_even_addr;
-  logic [7:0] read_odd_addr;
 
   assign read_word = 9'({rd_y, 3'b000}) + 9'({rd_y, 1'b0}) + 9'(rd_y) + 9'(rd_x[5:2]);
-  assign read_even_addr = 8'((read_word + 9'd1) >> 1);
-  assign read_odd_addr = read_word[8:1];
 
   // result position
   logic [1:0] res_pass;
@@ -117,19 +116,19 @@ module dnr_buffer_ctrl
     end
   end
 
-  // back-end requests
+  // Back-end requests. The read word is registered here and split into the two bank addresses on
+  // the way into the channel registers, which keeps the multiply by 11 in a cycle of its own.
   logic [MEMS-1:0]       back_ce;
   logic [MEMS-1:0]       back_we;
-  logic [MEMS-1:0][7:0]  back_addr;
+  logic [8:0]            back_read_word;
+  logic [7:0]            back_write_addr;
   logic [255:0]          back_wdata;
   logic [MEMS-1:0]       read_hit;
   logic [MEMS-1:0]       write_hit;
-  logic [MEMS-1:0][7:0]  next_addr;
 
   always_comb begin
     read_hit = '0;
     write_hit = '0;
-    next_addr = '0;
     if (rd_valid) begin
       read_hit[MEM_ND_EVEN] = 1'b1;
       read_hit[MEM_ND_ODD] = 1'b1;
@@ -145,15 +144,6 @@ module dnr_buffer_ctrl
         write_hit[res_word[0] ? MEM_COL_A_ODD : MEM_COL_A_EVEN] = 1'b1;
       end
     end
-    for (int k = 0; k < MEMS; k++) begin
-      if (write_hit[k]) begin
-        next_addr[k] = res_word[8:1];
-      end else if (k % 2 == 0) begin
-        next_addr[k] = read_even_addr;
-      end else begin
-        next_addr[k] = read_odd_addr;
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -167,23 +157,40 @@ module dnr_buffer_ctrl
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < MEMS; k++) begin
-      if (read_hit[k] || write_hit[k]) begin
-        back_addr[k] <= next_addr[k];
-      end
+    if (rd_valid) begin
+      back_read_word <= read_word;
     end
   end
 
   always_ff @(posedge clk) begin
     if (res_emit) begin
+      back_write_addr <= res_word[8:1];
       back_wdata <= word_merged;
     end
   end
 
   // channel registers
+  logic [7:0]           read_even_addr;
+  logic [7:0]           read_odd_addr;
+  logic [MEMS-1:0][7:0] back_addr;
   logic [MEMS-1:0]      channel_ce;
   logic [MEMS-1:0]      channel_we;
   logic [MEMS-1:0][7:0] channel_addr;
+
+  assign read_even_addr = back_read_word[8:1] + 8'(back_read_word[0]);
+  assign read_odd_addr = back_read_word[8:1];
+
+  always_comb begin
+    for (int k = 0; k < MEMS; k++) begin
+      if (back_we[k]) begin
+        back_addr[k] = back_write_addr;
+      end else if (k % 2 == 0) begin
+        back_addr[k] = read_even_addr;
+      end else begin
+        back_addr[k] = read_odd_addr;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -296,8 +303,8 @@ module dnr_buffer_ctrl
 
   // history side data, one entry a group from the centre tap to its last result
   logic [SIDE_DEPTH-1:0][LANES-1:0][39:0] side_fifo;
-  logic [1:0]                             side_write;
-  logic [1:0]                             side_read;
+  logic [SIDE_BITS-1:0]                   side_write;
+  logic [SIDE_BITS-1:0]                   side_read;
   logic                                   hist_result;
   logic [39:0]                            side_pixel;
 
@@ -306,14 +313,14 @@ module dnr_buffer_ctrl
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      side_write <= 2'd0;
-      side_read <= 2'd0;
+      side_write <= '0;
+      side_read <= '0;
     end else begin
       if (side_valid) begin
-        side_write <= side_write + 2'd1;
+        side_write <= side_write + 1'b1;
       end
       if (hist_result && res_lane == $clog2(LANES)'(LANES - 1)) begin
-        side_read <= side_read + 2'd1;
+        side_read <= side_read + 1'b1;
       end
     end
   end
