@@ -71,12 +71,10 @@ module dnr_sequencer
   logic [4:0]                  pos;
   logic                        cur_valid;
   logic [5:0]                  cur_x;
-  logic [5:0]                  cur_y;
   logic                        next_valid;
   logic [5:0]                  next_x;
   logic [5:0]                  next_y;
   logic [2:0]                  tap_i;
-  logic [2:0]                  tap_j;
   logic [4:0]                  tap_count;
 
   logic [RESERVE_BITS-1:0]     col_reserved;
@@ -147,21 +145,68 @@ module dnr_sequencer
   logic hist_group;
   logic stall;
 
-  assign hist_group = pass == 2'd1 && cur_y >= 6'(CENTRE_LO) && cur_y <= 6'(CENTRE_HI) && cur_x >= 6'(CENTRE_LO) && cur_x <= 6'(CENTRE_HI);
+  // slot position flags, registered with the position
+  logic in_pass;
+  logic at_first;
+  logic at_pre;
+  logic at_end;
+  logic start_pass;
+  logic [4:0] pos_next;
+
+  assign start_pass = (state == FRONT && front_done) || (state == DRAIN && res_done && res_done_pass == pass);
+
+  always_comb begin
+    pos_next = pos;
+    if (start_pass) begin
+      pos_next = 5'd0;
+    end else if (in_pass && !stall) begin
+      pos_next = at_end ? 5'd0 : pos + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pos <= 5'd0;
+      at_first <= 1'b1;
+      at_pre <= 1'b0;
+      at_end <= 1'b0;
+    end else begin
+      pos <= pos_next;
+      at_first <= pos_next == 5'd0;
+      at_pre <= pos_next >= 5'd1 && pos_next <= 5'd3;
+      at_end <= pos_next == 5'(SLOT_CYCLES - 1);
+    end
+  end
+
+  // Room for one more group, registered. A push lowers the free count and the reservation in the
+  // same cycle and a pop only adds room, so a flag one cycle old is safe; groups issue 28 cycles
+  // apart, so it never misses the previous group's own reservation.
+  logic col_room;
+  logic hist_room;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      col_room <= 1'b0;
+      hist_room <= 1'b0;
+    end else begin
+      col_room <= {1'b0, col_free} >= col_reserved + RESERVE_BITS'(LANES);
+      hist_room <= {1'b0, hist_free} >= hist_reserved + RESERVE_BITS'(LANES);
+    end
+  end
 
   always_comb begin
     egress_short = 1'b0;
     if (pass == 2'd3) begin
-      egress_short = {1'b0, col_free} < col_reserved + RESERVE_BITS'(LANES);
+      egress_short = !col_room;
     end else if (hist_group) begin
-      egress_short = {1'b0, hist_free} < hist_reserved + RESERVE_BITS'(LANES);
+      egress_short = !hist_room;
     end
   end
 
-  assign stall = state == PASS && pos == 5'd0 && cur_valid && egress_short;
-  assign issue_tap = state == PASS && cur_valid && (pos == 5'd0 ? !egress_short : pos >= 5'd4);
-  assign issue_pre = state == PASS && next_valid && pos >= 5'd1 && pos <= 5'd3;
-  assign slot_end = state == PASS && pos == 5'(SLOT_CYCLES - 1);
+  assign stall = in_pass && at_first && cur_valid && egress_short;
+  assign issue_tap = in_pass && cur_valid && (at_first ? !egress_short : !at_pre);
+  assign issue_pre = in_pass && next_valid && at_pre;
+  assign slot_end = in_pass && at_end;
 
   // successor of the next group in raster order
   logic [5:0] after_x;
@@ -189,7 +234,7 @@ module dnr_sequencer
       pass <= 2'd1;
       pass_start <= 1'b0;
       tail_count <= 2'd0;
-      pos <= 5'd0;
+      in_pass <= 1'b0;
       cur_valid <= 1'b0;
       next_valid <= 1'b0;
     end else begin
@@ -224,7 +269,7 @@ module dnr_sequencer
             back_phase <= 1'b1;
             pass <= 2'd1;
             pass_start <= 1'b1;
-            pos <= 5'd0;
+            in_pass <= 1'b1;
             cur_valid <= 1'b0;
             next_valid <= 1'b1;
             state <= PASS;
@@ -232,13 +277,11 @@ module dnr_sequencer
         end
 
         PASS: begin
-          if (!stall) begin
-            pos <= slot_end ? 5'd0 : pos + 5'd1;
-          end
           if (slot_end) begin
             cur_valid <= next_valid;
             next_valid <= next_valid && after_valid;
             if (!next_valid) begin
+              in_pass <= 1'b0;
               state <= pass == 2'd3 ? TAIL : DRAIN;
             end
           end
@@ -248,7 +291,7 @@ module dnr_sequencer
           if (res_done && res_done_pass == pass) begin
             pass <= pass + 2'd1;
             pass_start <= 1'b1;
-            pos <= 5'd0;
+            in_pass <= 1'b1;
             cur_valid <= 1'b0;
             next_valid <= 1'b1;
             state <= PASS;
@@ -275,7 +318,6 @@ module dnr_sequencer
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       cur_x <= 6'd0;
-      cur_y <= 6'd0;
       next_x <= 6'd0;
       next_y <= 6'd0;
     end else if ((state == FRONT && front_done) || (state == DRAIN && res_done && res_done_pass == pass)) begin
@@ -283,40 +325,52 @@ module dnr_sequencer
       next_y <= pass_first(state == FRONT ? 2'd1 : pass + 2'd1);
     end else if (slot_end) begin
       cur_x <= next_x;
-      cur_y <= next_y;
       next_x <= after_x;
       next_y <= after_y;
     end
   end
 
-  // tap order within a group
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      hist_group <= 1'b0;
+    end else if (slot_end) begin
+      hist_group <= pass == 2'd1 && next_y >= 6'(CENTRE_LO) && next_y <= 6'(CENTRE_HI) && next_x >= 6'(CENTRE_LO) && next_x <= 6'(CENTRE_HI);
+    end
+  end
+
+  // Tap order within a group. The tap position is kept in registers and stepped, so the read command
+  // needs no multiply by the step.
+  logic [5:0] step;
+  logic [5:0] tap_x;
+  logic [5:0] tap_y;
+
+  assign step = 6'd1 << shift;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       tap_i <= 3'd0;
-      tap_j <= 3'd0;
       tap_count <= 5'd0;
+      tap_x <= 6'd0;
+      tap_y <= 6'd0;
     end else if (slot_end) begin
       tap_i <= 3'd0;
-      tap_j <= 3'd0;
       tap_count <= 5'd0;
+      tap_x <= next_x - (step << 1);
+      tap_y <= next_y - (step << 1);
     end else if (issue_tap) begin
       tap_count <= tap_count + 5'd1;
       if (tap_i == 3'd4) begin
         tap_i <= 3'd0;
-        tap_j <= tap_j + 3'd1;
+        tap_x <= cur_x - (step << 1);
+        tap_y <= tap_y + step;
       end else begin
         tap_i <= tap_i + 3'd1;
+        tap_x <= tap_x + step;
       end
     end
   end
 
   // read command
-  logic [5:0] tap_x;
-  logic [5:0] tap_y;
-
-  assign tap_x = cur_x + (6'(tap_i) << shift) - (6'd2 << shift);
-  assign tap_y = cur_y + (6'(tap_j) << shift) - (6'd2 << shift);
-
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       rd_valid <= 1'b0;
@@ -356,8 +410,8 @@ module dnr_sequencer
       col_reserved <= '0;
       hist_reserved <= '0;
     end else begin
-      col_reserved <= col_reserved + ((issue_tap && pos == 5'd0 && pass == 2'd3) ? RESERVE_BITS'(LANES) : '0) - RESERVE_BITS'(col_push);
-      hist_reserved <= hist_reserved + ((issue_tap && pos == 5'd0 && hist_group) ? RESERVE_BITS'(LANES) : '0) - RESERVE_BITS'(hist_push);
+      col_reserved <= col_reserved + ((issue_tap && at_first && pass == 2'd3) ? RESERVE_BITS'(LANES) : '0) - RESERVE_BITS'(col_push);
+      hist_reserved <= hist_reserved + ((issue_tap && at_first && hist_group) ? RESERVE_BITS'(LANES) : '0) - RESERVE_BITS'(hist_push);
     end
   end
 
