@@ -14,11 +14,14 @@ sdc = ["constraints/dnr_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/dnr_tile_shift.sdc"]
 
+# overwrite-on-write models; the kit's model ORs a write into the word
 [[macro]]
 name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
 
 # raw reset pins reach only their two-flop synchronizers
 [[crossing]]
