@@ -53,7 +53,8 @@ module dnr_buffer_ctrl
   // A history group holds a side entry only while its results are reserved in the egress FIFO, so
   // no more groups than the FIFO can take are ever waiting.
   localparam int SIDE_DEPTH = EGRESS_DEPTH / LANES;
-  localparam int SIDE_BITS = $clog2(SIDE_DEPTH);
+  localparam int SIDE_BITS = SIDE_DEPTH > 1 ? $clog2(SIDE_DEPTH) : 1;
+  localparam logic [SIDE_BITS-1:0] SIDE_LAST = SIDE_BITS'(SIDE_DEPTH - 1);
 
   // read word, 11 y + x / 4
   logic [8:0] read_word;
@@ -317,10 +318,10 @@ module dnr_buffer_ctrl
       side_read <= '0;
     end else begin
       if (side_valid) begin
-        side_write <= side_write + 1'b1;
+        side_write <= side_write == SIDE_LAST ? '0 : side_write + 1'b1;
       end
       if (hist_result && res_lane == $clog2(LANES)'(LANES - 1)) begin
-        side_read <= side_read + 1'b1;
+        side_read <= side_read == SIDE_LAST ? '0 : side_read + 1'b1;
       end
     end
   end
