@@ -1,7 +1,7 @@
 package dnr_pkg;
 
   // filter lanes, set at the first synthesis (2 to 4)
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   // tile geometry
   localparam int TILE = 44;
