@@ -1,0 +1,24 @@
+# Commands of the team's tools, included by the top-level Makefile
+# synthesis: gatesyn, layout: laypnr, equivalence: eqcheck
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+
+# synthesis, with the stages that guide the equivalence check
+SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+  SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl
+
+# the ORFS flow with the layout tool in OpenROAD's place
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_DIR)) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DNR_ROOT=$(CURDIR) \
+  DNR_NETLIST=$(abspath $(NETLIST)) DNR_FLOORPLAN=$(abspath $(FLOORPLAN_MK))
+
+# a script of OpenROAD commands in the layout tool
+LAYOUT_TCL = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# equivalence of the last netlist of the CI flow with the RTL
+EQUIVALENCE = tools/eqcheck.sh
+
+TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version)
