@@ -1,0 +1,158 @@
+# dnr_tile: synthesis and the physical flow through detailed placement
+# Tool commands are in tools/tools.mk. Each stage reruns when the content of its inputs
+# changes: a stage's stamp holds a hash of its inputs and is rewritten only when that changes.
+
+FLOW_DIR ?= build/flow
+RTL_DIR ?= rtl
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+include tools/tools.mk
+
+RTL_FILES = $(RTL_DIR)/dnr_pkg.sv $(filter-out $(RTL_DIR)/dnr_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+FUNC_SDC = constraints/dnr_tile_func.sdc
+SHIFT_SDC = constraints/dnr_tile_shift.sdc
+
+SYNTH_DIR = $(FLOW_DIR)/synth
+NETLIST = $(SYNTH_DIR)/dnr_tile.v
+UNITS = $(SYNTH_DIR)/units.json
+FLOORPLAN_MK = $(FLOW_DIR)/floorplan.mk
+ORFS_DIR = $(FLOW_DIR)/orfs
+RESULTS = $(ORFS_DIR)/results/asap7/dnr_tile/base
+DEF_DIR = $(FLOW_DIR)/def
+CHECK_DIR = $(FLOW_DIR)/checks
+
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+FLOORPLAN_SCRIPTS = flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable_tree.tcl
+
+.PHONY: all synth floorplan ci-flow place eqcheck check-floorplan check-floorplan-bad early clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# stamps
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+$(FLOW_DIR)/synth.stamp: FORCE
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TOOL_VERSIONS) $(THREADS))
+
+$(FLOW_DIR)/floorplan.stamp: $(NETLIST) FORCE
+	$(call content_stamp,$(NETLIST) $(FLOORPLAN_MK) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/global_place.stamp: $(RESULTS)/2_floorplan.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/floorplan.stamp $(PLACE_SCRIPTS),)
+
+$(FLOW_DIR)/place.stamp: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/global_place.stamp,)
+
+# synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(FLOW_DIR)/synth.stamp
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) flow/netlist_stats.py $@ --lef $(LEFS) --json $(UNITS) | tee $(SYNTH_DIR)/units.txt
+	$(PYTHON) flow/floorplan.py $(UNITS) --out $(FLOORPLAN_MK)
+
+# floorplan: outline, scan flops, SRAM row, keep-out, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) do-1_synth do-floorplan
+
+# placement up to global placement, with the scan chains stitched and pins placed
+$(RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/global_place.stamp
+	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# resizing, repair and detailed placement
+place: $(DEF_DIR)/3_place.def $(FLOW_DIR)/placement.png
+
+$(RESULTS)/3_place.odb: $(FLOW_DIR)/place.stamp
+	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(DEF_DIR)/%.def: $(RESULTS)/%.odb
+	@mkdir -p $(DEF_DIR)
+	DB=$< DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl > $(DEF_DIR)/$*.log 2>&1
+
+$(FLOW_DIR)/placement.png: $(DEF_DIR)/3_place.def
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=$(abspath $@) LEFS="$(LEFS)" openroad -no_init -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	test -s $@
+
+# CI: the flow through global placement, held to its constraints, macros and supplies
+ci-flow: $(CHECK_DIR)/3_3_place_gp.passed
+
+# An endpoint fails only if neither mode times it: scan paths are timed in shift mode alone.
+$(CHECK_DIR)/%.passed: $(RESULTS)/%.odb $(FUNC_SDC) $(SHIFT_SDC) flow/check_placed.tcl
+	@mkdir -p $(CHECK_DIR)
+	for mode in func shift; do \
+	  DB=$< SDC=constraints/dnr_tile_$$mode.sdc LIBS="$(SLOW_LIBS)" UNCONSTRAINED=$(CHECK_DIR)/$*.$$mode.unconstrained \
+	    GRID_ONLY=$(if $(filter 3_3%,$*),1,0) $(LAYOUT_TCL) flow/check_placed.tcl > $(CHECK_DIR)/$*.$$mode.log 2>&1 \
+	    || { grep "CHECK FAIL" $(CHECK_DIR)/$*.$$mode.log; tail -5 $(CHECK_DIR)/$*.$$mode.log; exit 1; }; \
+	done
+	comm -12 <(sort $(CHECK_DIR)/$*.func.unconstrained) <(sort $(CHECK_DIR)/$*.shift.unconstrained) | grep . > $(CHECK_DIR)/$*.unconstrained \
+	  && { echo "endpoints timed in no mode:"; head $(CHECK_DIR)/$*.unconstrained; exit 1; } || true
+	@echo "$* passed the CI checks"
+	touch $@
+
+# equivalence of the CI flow's last netlist with the RTL
+eqcheck: $(FLOW_DIR)/eqcheck/passed
+
+$(FLOW_DIR)/netlists/%.v: $(RESULTS)/%.odb
+	@mkdir -p $(@D)
+	DB=$< NETLIST=$@ $(LAYOUT_TCL) flow/write_netlist.tcl > $(@D)/$*.log 2>&1
+
+$(FLOW_DIR)/eqcheck/passed: $(FLOW_DIR)/netlists/3_3_place_gp.v $(NETLIST)
+	@mkdir -p $(@D)
+	RTL_FILES="$(RTL_FILES)" NETLIST=$< STAGES=$(SYNTH_DIR)/stages LIBS="$(SLOW_LIBS)" WORK=$(@D) THREADS=$(THREADS) \
+	  $(EQUIVALENCE) > $(FLOW_DIR)/eqcheck.log 2>&1 || { tail -5 $(FLOW_DIR)/eqcheck.log; exit 1; }
+	tail -1 $(FLOW_DIR)/eqcheck.log
+	touch $@
+
+# floorplan and scan targets on the placed DEF
+CHECKED_DEF ?= $(DEF_DIR)/3_3_place_gp.def
+check_floorplan = $(PYTHON) scripts/check_floorplan.py $(1) --settings flow/config.mk $(FLOORPLAN_MK) $(2) --lef $(LEFS)
+
+check-floorplan: $(CHECKED_DEF)
+	$(call check_floorplan,$(CHECKED_DEF))
+
+# The checker must fail on a wrong top routing layer and on a macro that lost its mirror.
+check-floorplan-bad: $(CHECKED_DEF)
+	@mkdir -p $(CHECK_DIR)
+	sed '0,/\(fakeram[^ ]* + FIXED ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' \
+	  $(CHECKED_DEF) > $(CHECK_DIR)/unmirrored.def
+	passed=0; failed=0; \
+	if ! $(call check_floorplan,$(CHECKED_DEF),tests/cases/wrong_routing_layer.mk) > $(CHECK_DIR)/wrong_layer.txt \
+	  && grep "FAIL  routing layers" $(CHECK_DIR)/wrong_layer.txt; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	if ! $(call check_floorplan,$(CHECK_DIR)/unmirrored.def) > $(CHECK_DIR)/unmirrored.txt \
+	  && grep "FAIL  macros" $(CHECK_DIR)/unmirrored.txt; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	echo "check-floorplan-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# sign-off's early checks of constraints and taps on the placed design
+early: $(CHECKED_DEF)
+	signoff run signoff/dnr_tile.toml --early $(CHECKED_DEF)
+
+clean:
+	rm -rf $(FLOW_DIR)

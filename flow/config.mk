@@ -1,0 +1,54 @@
+# dnr_tile on ASAP7, settings by stage of the flow
+# The make call sets DNR_ROOT (the checkout), DNR_NETLIST and DNR_FLOORPLAN (generated outline).
+
+export DESIGN_NAME = dnr_tile
+export DESIGN_NICKNAME = dnr_tile
+export PLATFORM = asap7
+
+# libraries
+# LVT comes first, so flops and clock buffers default to it. The SRAMs have one view, which
+# serves both corners.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS += $(SRAM_LEFS)
+export ADDITIONAL_LIBS += $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# Scan flops are swapped in after synthesis and may be resized, and DFFHQx4 has no scan twin.
+# The platform sets this list after this file, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+# synthesis (netlist made outside the flow)
+export SYNTH_NETLIST_FILES = $(DNR_NETLIST)
+export SDC_FILE = $(DNR_ROOT)/constraints/dnr_tile_func.sdc
+export DNR_SDC = $(SDC_FILE)
+
+# floorplan
+include $(DNR_FLOORPLAN)
+export POST_FLOORPLAN_TCL = $(DNR_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DNR_ROOT)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(DNR_ROOT)/flow/keepout.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(DNR_ROOT)/flow/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DNR_ROOT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(DNR_ROOT)/flow/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.62
+
+# clock tree
+# The port budgets follow the built tree, so the constraints are read again before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DNR_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(DNR_ROOT)/flow/layer_rc.tcl

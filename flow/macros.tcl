@@ -1,0 +1,124 @@
+# SRAM row along the north edge
+# West to east: moments, color A, normal-depth, color B. Each buffer's even bank is mirrored
+# (MY) and its odd bank is not (R0), so that the pins of both, all on the macro's west edge,
+# face one channel between them. The banks of neighbouring buffers meet back to back. Rows
+# keep the halo of MACRO_ROWS_HALO_X/Y from the macros.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set channel 11.988
+
+set buffers {mom col_a nd col_b}
+set banks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set master_name [$master getName]
+  if {$master_name eq "fakeram_256x128"} {
+    set buffer mom
+  } elseif {[regexp {col_?a} $name]} {
+    set buffer col_a
+  } elseif {[regexp {col_?b} $name]} {
+    set buffer col_b
+  } elseif {[regexp {nd|norm} $name]} {
+    set buffer nd
+  } else {
+    utl::error FLW 911 "cannot tell which buffer $name ($master_name) belongs to"
+  }
+  if {[regexp {even} $name]} {
+    set bank even
+  } elseif {[regexp {odd} $name]} {
+    set bank odd
+  } else {
+    utl::error FLW 912 "cannot tell the bank of $name"
+  }
+  if {[dict exists $banks $buffer $bank]} {
+    utl::error FLW 913 "two macros for $buffer $bank: $name and [[dict get $banks $buffer $bank] getName]"
+  }
+  dict set banks $buffer $bank $inst
+}
+
+set x $core_left
+set channels {}
+foreach buffer $buffers {
+  foreach bank {even odd} orientation {MY R0} {
+    if {![dict exists $banks $buffer $bank]} {
+      utl::error FLW 914 "no macro for the $bank bank of $buffer"
+    }
+    set inst [dict get $banks $buffer $bank]
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    # The placer rounds a position up to the pin grid, so aim one pitch low.
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $height - 0.048}]] \
+      -orientation $orientation
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width}]
+    if {$bank eq "even"} {
+      set channel_left [[$inst getBBox] xMax]
+      set x [expr {$x + $channel}]
+    }
+  }
+
+  dict set channels $buffer [list [expr {$channel_left / double($dbu)}] \
+    [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}]]
+}
+utl::info FLW 915 [format "SRAM row ends %.2f um from the west core edge" [expr {$x - $core_left}]]
+
+# channel regions
+# The flops that drive a buffer's address and write-data pins are held in its channel, next
+# to the pins, by an inclusive region. Other cells, hold buffers among them, may share it.
+proc driving_flop {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+foreach buffer $buffers {
+  set flops {}
+  foreach bank {even odd} {
+    foreach iterm [[dict get $banks $buffer $bank] getITerms] {
+      if {[regexp {^(addr_in|wd_in)} [[$iterm getMTerm] getName]]} {
+        set flop [driving_flop [$iterm getNet]]
+        if {$flop ne "NULL"} {
+          dict set flops $flop 1
+        }
+      }
+    }
+  }
+  lassign [dict get $channels $buffer] left right bottom
+  set halo $::env(MACRO_ROWS_HALO_X)
+  set region [odb::dbRegion_create $block channel_$buffer]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round(($left + $halo) * $dbu)}] [expr {round(($bottom + $halo) * $dbu)}] \
+    [expr {round(($right - $halo) * $dbu)}] [expr {round($core_top * $dbu)}]
+  set group [odb::dbGroup_create $region channel_$buffer]
+  foreach flop [dict keys $flops] {
+    $group addInst $flop
+  }
+  utl::info FLW 916 "[dict size $flops] address and write-data flops of $buffer held in its channel"
+}
