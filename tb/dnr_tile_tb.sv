@@ -203,6 +203,7 @@ module dnr_tile_tb;
   int     in_current = -1;
   int     in_index = 0;
   int     in_gap_percent = 0;
+  bit     in_junk = 1'b0;
   bit     in_pause = 1'b0;
 
   // tiles in flight at the egress ports
@@ -521,6 +522,11 @@ module dnr_tile_tb;
     in_valid <= in_offer && in_current >= 0;
     if (in_offer && in_current >= 0) begin
       in_data <= slot_pixels[in_current * PIXELS + in_index];
+    end else if (in_junk) begin
+      // data is free while valid is low, so the block must ignore it
+      for (int i = 0; i < 21; i++) begin
+        in_data[32 * i +: 32] <= $urandom;
+      end
     end
   end
 
@@ -1135,7 +1141,6 @@ module dnr_tile_tb;
   task automatic start_watchdog();
     fork
       begin
-        longint limit;
         forever begin
           core_cycles(10000);
           if (core_edge > watchdog_cycles) begin
@@ -1447,6 +1452,7 @@ module dnr_tile_tb;
     col_mode = READY_LONG;
     hist_mode = READY_LONG;
     in_gap_percent = 10;
+    in_junk = 1'b1;
     queue_tiles('{"scene0", "scene1"});
     wait_tiles(2, 2 * 4 * TILE_LIMIT);
     col_mode = READY_COIN;
