@@ -38,13 +38,19 @@ LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-FLOORPLAN_SCRIPTS = flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable_tree.tcl
 
-.PHONY: all synth floorplan ci-flow place eqcheck check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all ci signoff-checks synth floorplan ci-flow place eqcheck check-floorplan check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
+
+# what CI runs on every landing
+ci: signoff-checks ci-flow eqcheck check-floorplan check-floorplan-bad early
+
+signoff-checks:
+	signoff run signoff/dnr_tile.toml --only lock,design,bench
 
 # stamps
 define content_stamp
@@ -88,7 +94,7 @@ $(RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/global_place.stamp
 	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # resizing, repair and detailed placement
-place: $(DEF_DIR)/3_place.def $(FLOW_DIR)/placement.png
+place: $(DEF_DIR)/3_place.def $(FLOW_DIR)/placement.png $(FLOW_DIR)/reports/3_place.timing
 
 $(RESULTS)/3_place.odb: $(FLOW_DIR)/place.stamp
 	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -96,6 +102,12 @@ $(RESULTS)/3_place.odb: $(FLOW_DIR)/place.stamp
 $(DEF_DIR)/%.def: $(RESULTS)/%.odb
 	@mkdir -p $(DEF_DIR)
 	DB=$< DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl > $(DEF_DIR)/$*.log 2>&1
+
+$(FLOW_DIR)/reports/%.timing: $(RESULTS)/%.odb $(FUNC_SDC)
+	@mkdir -p $(@D)
+	DB=$< SDC=$(FUNC_SDC) LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_TCL) flow/report_timing.tcl > $@.log 2>&1
+	sed -n '/^worst slack/,$$p' $@.log > $@
+	head -2 $@
 
 $(FLOW_DIR)/placement.png: $(DEF_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=$(abspath $@) LEFS="$(LEFS)" openroad -no_init -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
@@ -132,7 +144,7 @@ $(FLOW_DIR)/eqcheck/passed: $(FLOW_DIR)/netlists/3_3_place_gp.v $(NETLIST)
 	touch $@
 
 # floorplan and scan targets on the placed DEF
-CHECKED_DEF ?= $(DEF_DIR)/3_3_place_gp.def
+CHECKED_DEF ?= $(DEF_DIR)/3_place.def
 check_floorplan = $(PYTHON) scripts/check_floorplan.py $(1) --settings flow/config.mk $(FLOORPLAN_MK) $(2) --lef $(LEFS)
 
 check-floorplan: $(CHECKED_DEF)

@@ -29,6 +29,7 @@ export DNR_SDC = $(SDC_FILE)
 
 # floorplan
 include $(DNR_FLOORPLAN)
+export PRE_FLOORPLAN_TCL = $(DNR_ROOT)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(DNR_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DNR_ROOT)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(DNR_ROOT)/flow/keepout.tcl

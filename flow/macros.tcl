@@ -90,7 +90,7 @@ proc driving_flop {net} {
     if {[string match SDF* $master] || [string match DFF* $master]} {
       return $inst
     }
-    if {![string match BUF* $master] && ![string match INV* $master]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
       return NULL
     }
     set net [[$inst findITerm A] getNet]

@@ -13,6 +13,7 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 WEST_LAYERS = {"M4", "M6"}
 CHAINS = 16
 BUFFERS = ["mom", "col_a", "nd", "col_b"]
+REPEATERS = ("BUF", "INV", "CKINV", "HB")
 MIRRORED = "FN"
 UNMIRRORED = "N"
 
@@ -137,7 +138,7 @@ def buffer_of(name, master):
 
 
 def scan_successor(net, nets, components, loads_of, depth=24):
-    """The next scan input or scan output behind a net, through buffers and inverters."""
+    """The next scan input or scan output behind a net, through buffers and inverters (pin A to Y)."""
     found = []
     for inst, pin in nets.get(net, []):
         master = components.get(inst, {}).get("master", "")
@@ -145,7 +146,7 @@ def scan_successor(net, nets, components, loads_of, depth=24):
             found.append(("PIN", pin))
         elif pin == "SI" and master.startswith("SDF"):
             found.append((inst, pin))
-        elif pin == "A" and master.startswith(("BUF", "INV")) and depth > 0:
+        elif pin == "A" and master.startswith(REPEATERS) and depth > 0:
             found += scan_successor(loads_of.get((inst, "Y")), nets, components, loads_of, depth - 1)
     return found
 
