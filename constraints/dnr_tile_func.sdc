@@ -68,7 +68,23 @@ set_input_delay {*}$ring_arrival -min 0 $ring_inputs
 set_output_delay {*}$ring_arrival -max 5000 $ring_outputs
 set_output_delay {*}$ring_arrival -min 0 $ring_outputs
 
-# The scan ports have no budget in this mode and are timed in shift mode.
+# scan ports
+# They carry no data in this mode, but the chain ends stay timed at half a period so that no
+# port is left without a delay. Chain 15 holds the ring_clk flops.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_arrival -max 471 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_arrival -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_arrival -max 471 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_arrival -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$ring_arrival -max 5000 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_arrival -max 5000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # rst_n and ring_rst_n are asynchronous at the pins and enter two-flop synchronizers, so the
