@@ -60,7 +60,7 @@ define content_stamp
 endef
 
 $(FLOW_DIR)/synth.stamp: FORCE
-	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TOOL_VERSIONS) $(THREADS))
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/floorplan.stamp: $(NETLIST) FORCE
 	$(call content_stamp,$(NETLIST) $(FLOORPLAN_MK) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(TOOL_VERSIONS))
