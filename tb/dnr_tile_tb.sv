@@ -242,8 +242,6 @@ module dnr_tile_tb;
   logic [96:0] hist_held;
   logic [64:0] col_last;
   logic [96:0] hist_last;
-  logic        col_last_valid = 1'b0;
-  logic        hist_last_valid = 1'b0;
   bit          in_stall_reported = 1'b0;
 
   function automatic bit core_in_reset();
@@ -350,43 +348,33 @@ module dnr_tile_tb;
     end
   endtask
 
-  // an output offers a beat for one cycle and holds valid low in the next, a refused beat comes back
-  // unchanged, and data holds while valid is low
+  // a refused beat stays offered, unchanged, and data holds while valid is low
   task automatic check_col_rules();
     logic [64:0] now;
     now = {col_first, col_data};
-    if (col_valid && col_last_valid) begin
-      rule_fail("col valid twice", "col_valid high in two consecutive cycles");
-    end
-    if (col_refused && col_valid && now !== col_held) begin
-      rule_fail("col refused", $sformatf("col beat changed after a refusal: %h, then %h", col_held, now));
+    if (col_refused && (!col_valid || now !== col_held)) begin
+      rule_fail("col refused", $sformatf("col beat %h refused, then valid %b with %h", col_held, col_valid, now));
     end
     if (!col_valid && now !== col_last) begin
       rule_fail("col hold", "col_data or col_first changed while col_valid is low");
     end
-    if (col_valid) begin
-      col_refused = !col_ready;
-      col_held = now;
-    end
+    col_refused = col_valid && !col_ready;
+    col_held = now;
     col_rule_checks++;
   endtask
 
   task automatic check_hist_rules();
     logic [96:0] now;
     now = {hist_first, hist_data};
-    if (hist_valid && hist_last_valid) begin
-      rule_fail("hist valid twice", "hist_valid high in two consecutive cycles");
-    end
-    if (hist_refused && hist_valid && now !== hist_held) begin
-      rule_fail("hist refused", $sformatf("hist beat changed after a refusal: %h, then %h", hist_held, now));
+    if (hist_refused && (!hist_valid || now !== hist_held)) begin
+      rule_fail("hist refused", $sformatf("hist beat %h refused, then valid %b with %h", hist_held, hist_valid,
+                                          now));
     end
     if (!hist_valid && now !== hist_last) begin
       rule_fail("hist hold", "hist_data or hist_first changed while hist_valid is low");
     end
-    if (hist_valid) begin
-      hist_refused = !hist_ready;
-      hist_held = now;
-    end
+    hist_refused = hist_valid && !hist_ready;
+    hist_held = now;
     hist_rule_checks++;
   endtask
 
@@ -497,8 +485,6 @@ module dnr_tile_tb;
     end
     col_last = {col_first, col_data};
     hist_last = {hist_first, hist_data};
-    col_last_valid = col_valid;
-    hist_last_valid = hist_valid;
   end
 
   // ingress driver: tiles from in_queue back to back, bubbles at in_gap_percent; a refused beat
@@ -610,15 +596,21 @@ module dnr_tile_tb;
   logic [15:0] regs [6];
   int         dropped_packets = 0;
 
-  // packets expected on ring_tx
+  // complete packets, in order: bytes still to load into the ring_tx register, and held until byte 2 leaves
   logic [31:0] tx_expect [$];
   logic [15:0] tx_mask [$];
   int          tx_tag [$];
-  longint      tx_ready_edge [$];
-  int          tx_byte = 0;
-  longint      tx_next_offer = 0;
-  longint      tx_last_done = -100;
-  bit          tx_offer_set = 1'b0;
+  longint      tx_complete_edge [$];
+  int          tx_load = 0;
+  longint      held_edge [$];
+  int          held_before = 0;
+
+  // the ring_tx output register as the specification defines it
+  bit          out_valid = 1'b0;
+  logic [9:0]  out_beat;
+  logic [7:0]  out_mask;
+  int          out_tag;
+  int          out_index;
   bit          tx_timing_reported = 1'b0;
   bit          ready_reported = 1'b0;
   logic [9:0]  tx_last_seen;
@@ -691,12 +683,8 @@ module dnr_tile_tb;
     tx_expect.push_back(reply);
     tx_mask.push_back(mask);
     tx_tag.push_back(tag);
-    tx_ready_edge.push_back(ring_edge + 2);
-    if (tx_expect.size() == 1 && !tx_offer_set) begin
-      tx_byte = 0;
-      tx_next_offer = ring_edge + 2 > tx_last_done + 2 ? ring_edge + 2 : tx_last_done + 2;
-      tx_offer_set = 1'b1;
-    end
+    tx_complete_edge.push_back(ring_edge);
+    held_edge.push_back(ring_edge + 2);
     note_check("ring packet in");
   endtask
 
@@ -727,99 +715,85 @@ module dnr_tile_tb;
     end
   endtask
 
+  // packets held in this cycle: from two cycles after completion up to the cycle whose edge takes byte 2
   function automatic int held_packets();
     int held = 0;
-    foreach (tx_ready_edge[i]) begin
-      if (tx_ready_edge[i] <= ring_edge) begin
+    foreach (held_edge[i]) begin
+      if (held_edge[i] <= ring_edge) begin
         held++;
       end
-    end
-    if (tx_last_done == ring_edge - 1) begin
-      held++;
     end
     return held;
   endfunction
 
   task automatic check_ring_tx();
-    logic [7:0]  expected;
-    logic [31:0] packet;
-    logic [15:0] mask;
-    if (!ring_tx_valid) begin
-      if (tx_offer_set && ring_edge == tx_next_offer && !tx_timing_reported) begin
-        fail($sformatf("ring_tx byte %0d of packet %h not offered at ring edge %0d", tx_byte, tx_expect[0],
-                       ring_edge));
-        tx_timing_reported = 1'b1;
+    logic [9:0] now;
+    bit         taken;
+    now = {ring_tx_first, ring_tx_last, ring_tx_data};
+
+    // what the port shows against the model's output register
+    if (ring_tx_valid !== out_valid) begin
+      if (!tx_timing_reported) begin
+        fail($sformatf("ring_tx_valid %b at ring edge %0d, expected %b", ring_tx_valid, ring_edge, out_valid));
       end
-      if ({ring_tx_first, ring_tx_last, ring_tx_data} !== tx_last_seen) begin
-        rule_fail("ring hold", "ring_tx data or markers changed while ring_tx_valid is low");
-      end
-      return;
-    end
-    if (!tx_offer_set) begin
-      fail($sformatf("ring_tx byte %h with no packet to send", ring_tx_data));
-      return;
-    end
-    if (ring_edge != tx_next_offer && !tx_timing_reported) begin
-      fail($sformatf("ring_tx byte %0d of packet %h offered at ring edge %0d, expected at %0d", tx_byte, tx_expect[0],
-                     ring_edge, tx_next_offer));
       tx_timing_reported = 1'b1;
-    end
-    packet = tx_expect[0];
-    mask = tx_mask[0];
-    expected = packet[8 * tx_byte +: 8];
-    if (tx_byte >= 2) begin
-      if (((ring_tx_data ^ expected) & mask[8 * (tx_byte - 2) +: 8]) != 0) begin
-        fail($sformatf("ring_tx byte %0d of packet %h: got %h, expected %h", tx_byte, packet, ring_tx_data,
-                       expected));
+    end else if (out_valid) begin
+      if (((now ^ out_beat) & {2'b11, out_mask}) != 0) begin
+        fail($sformatf("ring_tx byte %0d of packet %0d: first %b last %b data %h, expected %b %b %h", out_index,
+                       out_tag, ring_tx_first, ring_tx_last, ring_tx_data, out_beat[9], out_beat[8], out_beat[7:0]));
       end
-    end else if (ring_tx_data !== expected) begin
-      fail($sformatf("ring_tx byte %0d of packet %h: got %h, expected %h", tx_byte, packet, ring_tx_data,
-                     expected));
+      note_check("ring byte out");
+    end else if (now !== tx_last_seen) begin
+      rule_fail("ring hold", "ring_tx data or markers changed while ring_tx_valid is low");
     end
-    if (ring_tx_first !== (tx_byte == 0) || ring_tx_last !== (tx_byte == 3)) begin
-      fail($sformatf("ring_tx markers first %b last %b on byte %0d", ring_tx_first, ring_tx_last, tx_byte));
-    end
-    note_check("ring byte out");
-    tx_next_offer = ring_edge + 2;
-    if (!ring_tx_ready) begin
-      return;
-    end
-    if (tx_byte == 2) begin
-      reply_data[tx_tag[0]] = {8'h00, ring_tx_data};
-    end
-    if (tx_byte < 3) begin
-      tx_byte++;
-      return;
+    if (ring_tx_valid === out_valid) begin
+      tx_timing_reported = 1'b0;
     end
 
-    // last byte taken
-    reply_data[tx_tag[0]][15:8] = ring_tx_data;
-    reply_done[tx_tag[0]] = 1'b1;
-    void'(tx_expect.pop_front());
-    void'(tx_mask.pop_front());
-    void'(tx_tag.pop_front());
-    void'(tx_ready_edge.pop_front());
-    packets_forwarded++;
-    tx_last_done = ring_edge;
-    tx_byte = 0;
-    tx_timing_reported = 1'b0;
-    if (tx_expect.size() > 0) begin
-      tx_next_offer = tx_ready_edge[0] > ring_edge + 2 ? tx_ready_edge[0] : ring_edge + 2;
-    end else begin
-      tx_offer_set = 1'b0;
+    // the model's register at this edge
+    taken = out_valid && ring_tx_ready;
+    if (taken) begin
+      if (out_index == 2) begin
+        reply_data[out_tag] = {8'h00, ring_tx_data};
+        void'(held_edge.pop_front());
+      end
+      if (out_index == 3) begin
+        reply_data[out_tag][15:8] = ring_tx_data;
+        reply_done[out_tag] = 1'b1;
+        packets_forwarded++;
+        note_check("ring packet out");
+      end
     end
-    note_check("ring packet out");
+    if (!out_valid || taken) begin
+      out_valid = 1'b0;
+      if (tx_expect.size() > 0 && tx_complete_edge[0] < ring_edge) begin
+        out_valid = 1'b1;
+        out_index = tx_load;
+        out_tag = tx_tag[0];
+        out_beat = {tx_load == 0, tx_load == 3, tx_expect[0][8 * tx_load +: 8]};
+        out_mask = tx_load >= 2 ? tx_mask[0][8 * (tx_load - 2) +: 8] : 8'hFF;
+        tx_load++;
+        if (tx_load == 4) begin
+          tx_load = 0;
+          void'(tx_expect.pop_front());
+          void'(tx_mask.pop_front());
+          void'(tx_tag.pop_front());
+          void'(tx_complete_edge.pop_front());
+        end
+      end
+    end
   endtask
 
   task automatic flush_ring();
     tx_expect.delete();
     tx_mask.delete();
     tx_tag.delete();
-    tx_ready_edge.delete();
-    tx_byte = 0;
-    tx_offer_set = 1'b0;
+    tx_complete_edge.delete();
+    held_edge.delete();
+    tx_load = 0;
+    held_before = 0;
+    out_valid = 1'b0;
     tx_timing_reported = 1'b0;
-    tx_last_done = -100;
     rx_count = 0;
     reset_registers();
   endtask
@@ -869,16 +843,17 @@ module dnr_tile_tb;
         end
         ring_quiet_checks++;
       end else begin
-        // ready is low exactly while two packets are held
-        if (ring_rx_ready !== (held_packets() < 2)) begin
+        // ready is low in exactly the cycles after one with two packets held
+        if (ring_rx_ready !== (held_before < 2)) begin
           if (!ready_reported) begin
-            fail($sformatf("ring_rx_ready %b at ring edge %0d with %0d packets held", ring_rx_ready, ring_edge,
-                           held_packets()));
+            fail($sformatf("ring_rx_ready %b at ring edge %0d, with %0d packets held in the cycle before",
+                           ring_rx_ready, ring_edge, held_before));
           end
           ready_reported = 1'b1;
         end else begin
           ready_reported = 1'b0;
         end
+        held_before = held_packets();
         check_ring_tx();
         ring_ready_checks++;
       end
@@ -976,7 +951,7 @@ module dnr_tile_tb;
 
   task automatic wait_host_idle(input int limit);
     int waited = 0;
-    while (host_data.size() > 0 || tx_expect.size() > 0) begin
+    while (host_data.size() > 0 || tx_expect.size() > 0 || out_valid) begin
       @(posedge ring_clk);
       waited++;
       if (waited > limit) begin
