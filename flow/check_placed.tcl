@@ -1,6 +1,6 @@
 # CI checks on a placed database: constraints, macros and supplies
-# Environment: DB, SDC, LIBS, UNCONSTRAINED (list to write), and GRID_ONLY=1 before legal
-# placement, when cells do not sit on the rails yet.
+# Environment: DB, SDC, LIBS, and GRID_ONLY=1 before legal placement, when cells do not sit
+# on the rails yet.
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -37,9 +37,9 @@ foreach line [split $report "\n"] {
     lappend unconstrained $name
   }
 }
-set list_file [open $::env(UNCONSTRAINED) w]
-puts $list_file [join [lsort $unconstrained] "\n"]
-close $list_file
+foreach name [lrange [lsort $unconstrained] 0 9] {
+  lappend faults "endpoint without a timed path: $name"
+}
 puts "[llength $unconstrained] endpoints without a timed path under $::env(SDC)"
 
 # macros: placed for good, inside the core, on the grid, apart from each other
