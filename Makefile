@@ -41,16 +41,14 @@ LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable_tree.tcl
 
-.PHONY: all ci signoff-checks synth floorplan ci-flow place eqcheck check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all ci synth floorplan ci-flow place eqcheck check-floorplan check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
 
-# what CI runs on every landing
-ci: signoff-checks ci-flow eqcheck check-floorplan check-floorplan-bad early
-
-signoff-checks:
-	signoff run signoff/dnr_tile.toml --only lock,design,bench
+# the landing checks
+ci:
+	bash scripts/ci.sh
 
 # stamps
 define content_stamp
