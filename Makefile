@@ -159,7 +159,7 @@ check-floorplan-bad: $(CHECKED_DEF)
 
 # sign-off's early checks of constraints and taps on the placed design
 early: $(CHECKED_DEF)
-	signoff run signoff/dnr_tile.toml --early $(CHECKED_DEF)
+	signoff run signoff/dnr_tile.toml --early $(CHECKED_DEF) --out $(FLOW_DIR)/signoff_early
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -29,7 +29,7 @@ step() {
 signoff_step() {
   local out
   out=$(mktemp)
-  signoff run signoff/dnr_tile.toml "$@" | tee "$out"
+  signoff run signoff/dnr_tile.toml --out build/signoff/function "$@" | tee "$out"
   local status=${PIPESTATUS[0]}
   grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out" && [ "$status" -eq 0 ]
 }
@@ -41,6 +41,7 @@ step flow make ci-flow
 step eqcheck make eqcheck
 step early make early
 step floorplan make check-floorplan
+step floorplan-bad-input make check-floorplan-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -35,3 +35,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# Scan ports in functional mode carry no traffic (scan_en is held 0), but every port needs a
+# bound. Half a period each way, from the port's own driver and load.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.471]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.471]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
