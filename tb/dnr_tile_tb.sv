@@ -144,14 +144,10 @@ module dnr_tile_tb;
   logic [95:0] hist_expect [SLOTS * BEATS];
   int          slots_used = 0;
 
-  function automatic void need_file(input string path);
-    int handle;
-    handle = $fopen(path, "r");
-    if (handle == 0) begin
-      fail($sformatf("cannot read %s", path));
-      $finish;
-    end
-    $fclose(handle);
+  // all ones never occurs in these files, so it marks entries that a missing or short file left unread
+  function automatic void unread(input string path);
+    rule_fail(path, $sformatf("%s is missing or short", path));
+    $finish;
   endfunction
 
   function automatic int tile(input string name);
@@ -168,10 +164,16 @@ module dnr_tile_tb;
       $finish;
     end
     base = {"tests/cases/", name};
-    need_file({base, ".in.hex"});
-    need_file({base, ".col.hex"});
-    need_file({base, ".hist.hex"});
-    need_file({base, ".cfg.hex"});
+    for (int i = 0; i < PIXELS; i++) begin
+      slot_pixels[slot * PIXELS + i] = '1;
+    end
+    for (int i = 0; i < BEATS; i++) begin
+      col_expect[slot * BEATS + i] = '1;
+      hist_expect[slot * BEATS + i] = '1;
+    end
+    for (int i = 0; i < SETTINGS; i++) begin
+      slot_cfg[slot * SETTINGS + i] = '1;
+    end
     $readmemh({base, ".in.hex"}, slot_pixels, slot * PIXELS, slot * PIXELS + PIXELS - 1);
     $readmemh({base, ".col.hex"}, col_expect, slot * BEATS, slot * BEATS + BEATS - 1);
     $readmemh({base, ".hist.hex"}, hist_expect, slot * BEATS, slot * BEATS + BEATS - 1);
@@ -180,8 +182,20 @@ module dnr_tile_tb;
     // every tile starts with the start bit and carries it once
     for (int i = 0; i < PIXELS; i++) begin
       if (slot_pixels[slot * PIXELS + i][START_BIT] != (i == 0)) begin
-        fail($sformatf("%s.in.hex: tile-start bit wrong on beat %0d", name, i));
-        $finish;
+        unread({base, ".in.hex"});
+      end
+    end
+    for (int i = 0; i < BEATS; i++) begin
+      if (&col_expect[slot * BEATS + i]) begin
+        unread({base, ".col.hex"});
+      end
+      if (&hist_expect[slot * BEATS + i]) begin
+        unread({base, ".hist.hex"});
+      end
+    end
+    for (int i = 0; i < SETTINGS; i++) begin
+      if (&slot_cfg[slot * SETTINGS + i]) begin
+        unread({base, ".cfg.hex"});
       end
     end
     slot_name[slot] = name;
