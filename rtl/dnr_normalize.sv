@@ -232,7 +232,12 @@ module dnr_normalize
   // result assembly, the variance comes last
   always_ff @(posedge clk) begin
     if (quotient_valid) begin
-      res_data[16*quotient_channel +: 16] <= quotient_half;
+      case (quotient_channel)
+        2'd0: res_data[15:0] <= quotient_half;
+        2'd1: res_data[31:16] <= quotient_half;
+        2'd2: res_data[47:32] <= quotient_half;
+        default: res_data[63:48] <= quotient_half;
+      endcase
     end
   end
 
