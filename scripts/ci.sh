@@ -29,7 +29,7 @@ step() {
 signoff_step() {
   local out
   out=$(mktemp)
-  signoff run signoff/dnr_tile.toml --out build/signoff/function "$@" | tee "$out"
+  signoff run signoff/dnr_tile.toml -j "${SIGNOFF_JOBS:-12}" --out build/signoff/function "$@" | tee "$out"
   local status=${PIPESTATUS[0]}
   grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out" && [ "$status" -eq 0 ]
 }
