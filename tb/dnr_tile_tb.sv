@@ -1,9 +1,9 @@
 // dnr_tile testbench, checked against the reference model's tiles in tests/cases
 module dnr_tile_tb;
-  import dnr_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import dnr_pkg::*;
 
   localparam int PIXELS = 1936;
   localparam int BEATS = 256;
@@ -205,8 +205,9 @@ module dnr_tile_tb;
 
   // core domain
 
+  // both pins are low from time zero, so the first edge is edge 0 of the first reset
   longint core_edge = 0;
-  longint core_fall = 0;
+  longint core_fall = 1;
   longint core_rise = -1;
   real    core_fall_time = 0.0;
   bit     core_pin = 1'b0;
@@ -588,7 +589,7 @@ module dnr_tile_tb;
   // ring domain
 
   longint ring_edge = 0;
-  longint ring_fall = 0;
+  longint ring_fall = 1;
   longint ring_rise = -1;
   real    ring_fall_time = 0.0;
   bit     ring_pin = 1'b0;
@@ -1832,7 +1833,7 @@ module dnr_tile_tb;
       end
     end
     foreach (checks_done[name]) begin
-      $display("  %-20s %0d", name, checks_done[name]);
+      $display("  %0d %s", checks_done[name], name);
     end
     foreach (rule_breaks[rule]) begin
       $display("  rule '%s' broken %0d times", rule, rule_breaks[rule]);
