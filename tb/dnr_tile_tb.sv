@@ -1631,7 +1631,7 @@ module dnr_tile_tb;
     check_tile_count("after the last tile");
   endtask
 
-  // both resets together: idle, in mid-traffic, and the core released while the ring stays in reset
+  // both resets together in mid-traffic, and the core released while the ring stays in reset
   task automatic run_reset_both();
     int waited;
     int started;
