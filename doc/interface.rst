@@ -126,9 +126,11 @@ ring_clk cycle          0     1     2     3     4     5     6
 transfer                B0    none  none  B1    B2    B3
 ======================  ====  ====  ====  ====  ====  ====  ====
 
-The input streams may offer a beat in every cycle. A receiver in the block
-takes no notice of valid while its ready is low, and valid and data may change
-at any edge.
+The input streams may offer a beat in every cycle, and their sources keep the
+same rule: valid stays high, with data unchanged, until the beat is taken. The
+block's receivers do not rely on it, since they take no notice of valid while
+their ready is low, so a source that withdraws a beat loses nothing but that
+beat.
 
 Register ring
 -------------

@@ -98,7 +98,8 @@ module dnr_fifo #(
     end
   end
 
-  push_into_full: assert property (@(posedge clk) disable iff (!rst_n) !(push && free == '0))
+  // off while the reset is low or still unknown in a four-state start
+  push_into_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && free == '0))
     else $error("push into a full FIFO");
 
 endmodule

@@ -450,7 +450,8 @@ module dnr_ring_node (
     .core_busy_held      (core_busy_held)
   );
 
-  packet_overflow: assert property (@(posedge ring_clk) disable iff (!ring_side_rst_n) !(packet_complete && count_after_pop == 2'd2))
+  // off while the reset is low or still unknown in a four-state start
+  packet_overflow: assert property (@(posedge ring_clk) disable iff (ring_side_rst_n !== 1'b1) !(packet_complete && count_after_pop == 2'd2))
     else $error("ring packet buffer overflow");
 
 endmodule
