@@ -1,0 +1,313 @@
+"""Readers of flat gate-level netlists, DEF and LEF for the project's own checks."""
+
+import os
+import re
+
+PLATFORM_DIR = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "asap7"))
+CELL_LEFS = [os.path.join(PLATFORM_DIR, "lef", name) for name in (
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "fakeram7_256x256.lef",
+    "fakeram_256x128.lef",
+)]
+
+# cells that carry a clock straight through, input pin to output pin
+REPEATER = re.compile(r"^(BUF|HB|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICGx")
+SCAN_FLOP = re.compile(r"^SDF")
+FLOP = re.compile(r"^(DFF|SDF)")
+
+
+class CheckError(Exception):
+    """A check that can't run: a missing file or an input it can't read."""
+
+
+def open_text(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"missing file {path}")
+    return open(path, errors="replace")
+
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.width = 0.0
+        self.height = 0.0
+        self.kind = None
+        self.directions = {}
+
+    @property
+    def area(self):
+        return self.width * self.height
+
+
+def read_lef(paths=None):
+    masters = {}
+    for path in paths or CELL_LEFS:
+        master = None
+        pin = None
+        with open_text(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" or (words[0] == "SITE" and master is None):
+                    key = words[1] if words[0] == "MACRO" else "SITE " + words[1]
+                    master = masters.setdefault(key, Master(words[1]))
+                    pin = None
+                elif master is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    master.kind = " ".join(word for word in words[1:] if word != ";")
+                elif words[0] == "SIZE":
+                    master.width = float(words[1])
+                    master.height = float(words[3])
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin:
+                    master.directions[pin] = words[1]
+                elif words[0] == "END" and words[1:] == [pin]:
+                    pin = None
+                elif words[0] == "END" and words[1:] == [master.name]:
+                    master = None
+    if not masters:
+        raise CheckError("no cell found in the LEF files")
+    return masters
+
+
+class Design:
+    """Instances, their pin connections and the top ports of one flat module."""
+
+    def __init__(self, source):
+        self.source = source
+        self.ports = {}
+        self.instances = {}
+        self.connections = {}
+        self.placed = {}
+        self.die = None
+        self.rows = []
+        self.dbu = 1000
+        self._nets = None
+
+    @property
+    def nets(self):
+        """Net name to its (instance, pin) list; a port shows as ('PIN', port)."""
+        if self._nets is None:
+            nets = {}
+            for instance, pins in self.connections.items():
+                for pin, net in pins.items():
+                    nets.setdefault(net, []).append((instance, pin))
+            for port, net in self.port_nets.items():
+                nets.setdefault(net, []).append(("PIN", port))
+            self._nets = nets
+        return self._nets
+
+    @property
+    def port_nets(self):
+        return getattr(self, "_port_nets", {port: port for port in self.ports})
+
+    def driver(self, net, masters):
+        """The (instance, pin) that drives a net, or ('PIN', port) for an input port."""
+        for instance, pin in self.nets.get(net, []):
+            if instance == "PIN":
+                if self.ports.get(pin) == "input":
+                    return instance, pin
+                continue
+            master = masters.get(self.instances[instance])
+            if master and master.directions.get(pin) == "OUTPUT":
+                return instance, pin
+        return None
+
+
+def unescape(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return name.replace("\\", "")
+
+
+VERILOG_TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\[[^\]]*\]|[().,;=]")
+
+
+def read_verilog(path):
+    """A flat module as the synthesis or the layout writes it."""
+    design = Design(path)
+    aliases = {}
+    with open_text(path) as netlist:
+        text = netlist.read()
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+    if text.count("module ") - text.count("endmodule") > 1:
+        raise CheckError(f"{path} holds more than one module; a flat netlist is expected")
+    for statement in re.split(r";(?=\s)|;$", text):
+        statement = statement.replace("endmodule", " ").strip()
+        if not statement:
+            continue
+        words = statement.split(None, 1)
+        keyword = words[0]
+        if keyword == "module" or keyword in ("wire", "reg", "supply0", "supply1", "tri"):
+            continue
+        if keyword in ("input", "output", "inout"):
+            body = words[1]
+            width = re.match(r"\s*(?:wire\s+)?\[(\d+):(\d+)\]\s*(.*)", body, re.S)
+            names = width.group(3) if width else body
+            for name in names.replace(",", " ").split():
+                name = unescape(name)
+                if width:
+                    high, low = int(width.group(1)), int(width.group(2))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        design.ports[f"{name}[{bit}]"] = keyword
+                else:
+                    design.ports[name] = keyword
+            continue
+        if keyword == "assign":
+            left, right = words[1].split("=", 1)
+            aliases[unescape(left)] = unescape(right)
+            continue
+        match = re.match(r"(\S+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            raise CheckError(f"{path}: can't read the statement '{statement[:80]}'")
+        master, instance, body = match.group(1), unescape(match.group(2)), match.group(3)
+        design.instances[instance] = master
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s*)|[^()]*?)\s*\)", body):
+            net = net.strip()
+            if net:
+                pins[pin] = unescape(net)
+        design.connections[instance] = pins
+    if not design.instances:
+        raise CheckError(f"{path} holds no cell instance")
+
+    # an assign joins two names of one net; the port keeps its own name
+    def resolve(name, depth=0):
+        while name in aliases and depth < 100:
+            name = aliases[name]
+            depth += 1
+        return name
+
+    if aliases:
+        port_nets = {}
+        for port in design.ports:
+            port_nets[port] = resolve(port)
+        for pins in design.connections.values():
+            for pin, net in pins.items():
+                pins[pin] = resolve(net)
+        design._port_nets = port_nets
+    return design
+
+
+def def_statements(lines):
+    """Join the '- name ... ;' statements of a DEF section."""
+    statement = []
+    for line in lines:
+        stripped = line.strip()
+        if stripped.startswith("- ") and statement:
+            yield " ".join(statement)
+            statement = []
+        statement.append(stripped)
+        if stripped.endswith(";"):
+            yield " ".join(statement)
+            statement = []
+    if statement:
+        yield " ".join(statement)
+
+
+def read_def(path):
+    """Components, pins, nets, die and rows of a DEF."""
+    design = Design(path)
+    section = None
+    lines = {"COMPONENTS": [], "PINS": [], "NETS": []}
+    with open_text(path) as def_file:
+        for line in def_file:
+            if section:
+                if line.startswith("END " + section):
+                    section = None
+                else:
+                    lines[section].append(line)
+                continue
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in lines:
+                section = words[0]
+            elif words[0] in ("SPECIALNETS", "VIAS", "REGIONS", "GROUPS", "BLOCKAGES"):
+                section = words[0]
+                lines.setdefault(section, [])
+            elif words[0] == "UNITS":
+                design.dbu = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                design.die = tuple(value / design.dbu for value in numbers[:4])
+            elif words[0] == "ROW":
+                x, y = int(words[3]), int(words[4])
+                count_x, count_y = int(words[7]), int(words[9])
+                step_x, step_y = int(words[11]), int(words[12])
+                design.rows.append((words[1], words[2], x, y, count_x, count_y, step_x, step_y))
+    if design.die is None:
+        raise CheckError(f"{path} has no DIEAREA; not a DEF")
+
+    for statement in def_statements(lines["COMPONENTS"]):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        instance = unescape(words[1])
+        design.instances[instance] = words[2]
+        design.connections[instance] = {}
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if placed:
+            design.placed[instance] = (int(placed.group(2)) / design.dbu, int(placed.group(3)) / design.dbu,
+                                       placed.group(4))
+    for statement in def_statements(lines["PINS"]):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        if "+ SPECIAL" in statement:
+            continue
+        design.ports[unescape(words[1])] = direction.group(1).lower() if direction else "inout"
+    port_nets = {}
+    for statement in def_statements(lines["NETS"]):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        net = unescape(words[1])
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0]):
+            if instance == "PIN":
+                port_nets[unescape(pin)] = net
+            elif instance != "*":
+                design.connections.setdefault(unescape(instance), {})[pin] = net
+    design._port_nets = port_nets
+    if not design.instances:
+        raise CheckError(f"{path} holds no component")
+    return design
+
+
+def read_design(path):
+    if path.endswith(".def"):
+        return read_def(path)
+    if path.endswith((".v", ".sv")):
+        return read_verilog(path)
+    raise CheckError(f"{path}: neither a DEF nor a Verilog netlist")
+
+
+def vt_of(master):
+    """L, R or SL from an ASAP7 cell name, None for a macro."""
+    match = re.search(r"_ASAP7_75t_(L|R|SL)$", master)
+    return match.group(1) if match else None
+
+
+def verdict(name, ok, figure):
+    """Print the check's figure and verdict and give its exit status."""
+    print(f"{'PASS' if ok else 'FAIL'} {name}: {figure}")
+    return 0 if ok else 1
+
+
+def run_check(name, body):
+    """Run a check's body; an input it can't read fails the check with the reason."""
+    try:
+        return body()
+    except CheckError as error:
+        print(f"FAIL {name}: can't run, {error}")
+        return 2

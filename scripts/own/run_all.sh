@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# The project's own checks of the targets that sign-off does not measure.
+# Usage: run_all.sh [CHECK...]   (default: every check, each followed by its bad input)
+set -u
+cd "$(dirname "$0")/../.."
+
+export THREADS=${THREADS:-4}
+export PYTHONDONTWRITEBYTECODE=1
+out=build/own
+mkdir -p "$out"
+
+# the design under check: the final views once they exist, else the placed ones
+synth=build/flow/synth/dnr_tile.v
+if [ -f build/flow/final/dnr_tile.def ]; then
+  stage=final
+  layout=build/flow/final/dnr_tile.def
+  netlist=build/flow/final/dnr_tile.v
+else
+  stage=placed
+  layout=build/flow/def/3_place.def
+  netlist=$out/netlist/3_place.v
+fi
+echo "own checks on the $stage design: $layout"
+
+passed=0
+failed=0
+selected=("$@")
+
+wanted() {
+  [ ${#selected[@]} -eq 0 ] && return 0
+  local name
+  for name in "${selected[@]}"; do
+    [[ $1 == "$name" || $1 == "$name-bad" ]] && return 0
+  done
+  return 1
+}
+
+step() {
+  local name=$1
+  shift
+  wanted "$name" || return 0
+  local log=$out/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s), see $log"
+  fi
+  grep -E "^(PASS|FAIL) " "$log" | tail -1 | sed 's/^/    /'
+}
+
+bad_input() {
+  bash scripts/expect_fail.sh "$@"
+}
+
+# flops behind clock gates
+step gated-flops python3 scripts/own/gated_flops.py "$layout"
+step gated-flops-bad bad_input "FAIL gated flops: 40.00%" \
+  python3 scripts/own/gated_flops.py tests/cases/own/ungated_flops.v
+
+# SLVT share
+step slvt-share python3 scripts/own/slvt_share.py "$layout"
+step slvt-share-bad bad_input "FAIL SLVT share: 40.00%" \
+  python3 scripts/own/slvt_share.py tests/cases/own/slvt_heavy.v
+
+# starting utilization
+step utilization python3 scripts/own/utilization.py "$layout" --synth "$synth"
+step utilization-bad bad_input "FAIL starting utilization: core area +5.85%" \
+  python3 scripts/own/utilization.py tests/cases/own/wide_core.def --synth "$synth"
+
+echo "own checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
