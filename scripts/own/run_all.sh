@@ -70,5 +70,11 @@ step utilization python3 scripts/own/utilization.py "$layout" --synth "$synth"
 step utilization-bad bad_input "FAIL starting utilization: core area +5.85%" \
   python3 scripts/own/utilization.py tests/cases/own/wide_core.def --synth "$synth"
 
+# four-state reset
+step four-state python3 scripts/own/four_state_reset.py
+step four-state-bad bad_input "FAIL four-state reset: [1-9]" \
+  python3 scripts/own/four_state_reset.py --work $out/four_state_bad \
+  --mutate rtl/dnr_ingress.sv tests/cases/own/unreset_in_ready.sed
+
 echo "own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,60 @@
+"""File lists and simulator runs shared by the project's own simulation checks."""
+
+import json
+import os
+import shutil
+import subprocess
+import time
+
+from netlist import CheckError
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+SIMULATE = os.path.join(ROOT, "tools", "simulate.sh")
+MACRO_MODELS = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x128.sv"]
+
+
+def rtl_files():
+    with open(os.path.join(ROOT, "design.json")) as design_file:
+        files = json.load(design_file)["files"]
+    return files + ["tb/models/ICGx1_ASAP7_75t_L.sv"] + MACRO_MODELS
+
+
+def mutate(files, work, target, sed_script):
+    """Copy one source into the work folder, edit it with a sed script, and use the copy."""
+    if target not in files:
+        raise CheckError(f"{target} is not one of the sources")
+    if not os.path.isfile(sed_script):
+        raise CheckError(f"missing file {sed_script}")
+    copy = os.path.join(work, "mutated", os.path.basename(target))
+    os.makedirs(os.path.dirname(copy), exist_ok=True)
+    with open(copy, "w") as out:
+        subprocess.run(["sed", "-f", sed_script, target], cwd=ROOT, stdout=out, check=True)
+    if open(copy).read() == open(os.path.join(ROOT, target)).read():
+        raise CheckError(f"{sed_script} changes nothing in {target}")
+    print(f"mutated {target} with {sed_script}")
+    return [copy if name == target else name for name in files]
+
+
+def write_list(path, files):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as file_list:
+        for name in files:
+            file_list.write(os.path.join(ROOT, name) + "\n")
+    return path
+
+
+def simulate(kind, file_list, top, log, timeout, plusargs=(), extra=()):
+    """Run the simulator and return its exit status and output; a time-out can't pass."""
+    if not shutil.which("bash") or not os.path.isfile(SIMULATE):
+        raise CheckError(f"missing {SIMULATE}")
+    command = ["bash", SIMULATE, kind, file_list, top, *extra, *plusargs]
+    start = time.time()
+    try:
+        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=timeout, errors="replace")
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"the simulation ran past {timeout} s")
+    with open(log, "w") as log_file:
+        log_file.write(result.stdout)
+    print(f"simulation: {time.time() - start:.1f} s, exit {result.returncode}, log {log}")
+    return result.returncode, result.stdout
