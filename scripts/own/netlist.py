@@ -311,3 +311,137 @@ def run_check(name, body):
     except CheckError as error:
         print(f"FAIL {name}: can't run, {error}")
         return 2
+
+
+def verilog_name(name):
+    return "\\" + name + " "
+
+
+def bus_width(lef, master, bus, bits):
+    pattern = re.compile(re.escape(bus) + r"\[(\d+)\]$")
+    indices = list(bits)
+    if master in lef:
+        indices += [int(match.group(1)) for match in map(pattern.match, lef[master].directions) if match]
+    return max(indices) + 1
+
+
+def write_verilog(design, path, module, lef, reconnect=None):
+    """A flat Verilog module of a design read from DEF, for simulation.
+
+    lef gives the full width of bus pins, and reconnect maps (instance, pin) to a net name or a
+    constant such as 1'b0."""
+    reconnect = reconnect or {}
+    buses = {}
+    scalars = {}
+    for port, direction in design.ports.items():
+        match = re.match(r"(.+)\[(\d+)\]$", port)
+        if match:
+            buses.setdefault(match.group(1), [direction, set()])[1].add(int(match.group(2)))
+        else:
+            scalars[port] = direction
+    port_nets = design.port_nets
+
+    def port_reference(port):
+        match = re.match(r"(.+)\[(\d+)\]$", port)
+        return f"{verilog_name(match.group(1))}[{match.group(2)}]" if match else verilog_name(port)
+
+    # a net that carries a port's name is that port; every other net is a wire
+    net_names = {}
+    for port, net in port_nets.items():
+        net_names.setdefault(net, port_reference(port))
+    with open(path, "w") as out:
+        out.write(f"module {module} (" + ", ".join(verilog_name(name) for name in list(scalars) + list(buses))
+                  + ");\n")
+        for name, direction in scalars.items():
+            out.write(f"  {direction} {verilog_name(name)};\n")
+        for name, (direction, bits) in buses.items():
+            out.write(f"  {direction} [{max(bits)}:{min(bits)}] {verilog_name(name)};\n")
+        for net in design.nets:
+            if net not in net_names:
+                out.write(f"  wire {verilog_name(net)};\n")
+        # ports that share a net with an earlier port
+        for port, net in port_nets.items():
+            reference = port_reference(port)
+            if net_names[net] != reference:
+                if design.ports[port] == "output":
+                    out.write(f"  assign {reference} = {net_names[net]};\n")
+                else:
+                    raise CheckError(f"input port {port} shares net {net} with {net_names[net]}")
+        # a macro's bus pins join into one concatenation, open bits on wires of their own
+        open_bits = 0
+        for instance, master in design.instances.items():
+            pins = design.connections.get(instance, {})
+            connections = []
+            bus_bits = {}
+            for pin, net in sorted(pins.items()):
+                target = reconnect.get((instance, pin), None)
+                if target is None:
+                    target = net_names.get(net, verilog_name(net))
+                bit = re.match(r"(.+)\[(\d+)\]$", pin)
+                if bit:
+                    bus_bits.setdefault(bit.group(1), {})[int(bit.group(2))] = target
+                else:
+                    connections.append(f".{pin}({target})")
+            for bus, bits in sorted(bus_bits.items()):
+                width = bus_width(lef, master, bus, bits)
+                parts = []
+                for index in range(width - 1, -1, -1):
+                    if index not in bits:
+                        open_bits += 1
+                        out.write(f"  wire {verilog_name(f'open_bit_{open_bits}')};\n")
+                        bits[index] = verilog_name(f"open_bit_{open_bits}")
+                    parts.append(bits[index])
+                connections.append(f".{bus}({{{', '.join(parts)}}})")
+            out.write(f"  {master} {verilog_name(instance)} (" + ", ".join(connections) + ");\n")
+        out.write("endmodule\n")
+
+
+def scan_successors(design, masters, net, inversions=0, depth=0):
+    """Scan inputs and scan output ports fed by a net, through buffers and inverters."""
+    found = []
+    if depth > 32:
+        return found
+    for instance, pin in design.nets.get(net, []):
+        if instance == "PIN":
+            if pin.startswith("scan_out[") and design.ports.get(pin) == "output":
+                found.append((instance, pin, inversions))
+            continue
+        master = design.instances[instance]
+        if pin == "SI" and SCAN_FLOP.match(master):
+            found.append((instance, pin, inversions))
+        elif pin == "A" and (REPEATER.match(master) or INVERTER.match(master)):
+            output = design.connections[instance].get("Y")
+            if output:
+                step = 1 if INVERTER.match(master) else 0
+                found += scan_successors(design, masters, output, inversions + step, depth + 1)
+    return found
+
+
+def scan_chain(design, masters, chain):
+    """Flops of one chain in shift order, and the inversions between scan_in and scan_out."""
+    start = design.port_nets.get(f"scan_in[{chain}]")
+    if start is None:
+        raise CheckError(f"scan_in[{chain}] is not connected")
+    flops = []
+    inversions = 0
+    net = start
+    seen = set()
+    while True:
+        found = scan_successors(design, masters, net)
+        if len(found) != 1:
+            where = flops[-1] if flops else f"scan_in[{chain}]"
+            raise CheckError(f"chain {chain} forks or stops after {where} ({len(found)} successors)")
+        instance, pin, steps = found[0]
+        inversions += steps
+        if instance == "PIN":
+            if pin != f"scan_out[{chain}]":
+                raise CheckError(f"chain {chain} ends at {pin}")
+            return flops, inversions
+        if instance in seen:
+            raise CheckError(f"chain {chain} loops at {instance}")
+        seen.add(instance)
+        flops.append(instance)
+        inversions += 1
+        net = design.connections[instance].get("QN")
+        if net is None:
+            raise CheckError(f"{instance} has no QN connection")

@@ -14,11 +14,9 @@ synth=build/flow/synth/dnr_tile.v
 if [ -f build/flow/final/dnr_tile.def ]; then
   stage=final
   layout=build/flow/final/dnr_tile.def
-  netlist=build/flow/final/dnr_tile.v
 else
   stage=placed
   layout=build/flow/def/3_place.def
-  netlist=$out/netlist/3_place.v
 fi
 echo "own checks on the $stage design: $layout"
 
@@ -69,6 +67,11 @@ step slvt-share-bad bad_input "FAIL SLVT share: 40.00%" \
 step utilization python3 scripts/own/utilization.py "$layout" --synth "$synth"
 step utilization-bad bad_input "FAIL starting utilization: core area +5.85%" \
   python3 scripts/own/utilization.py tests/cases/own/wide_core.def --synth "$synth"
+
+# scan shift through every chain
+step scan-shift python3 scripts/own/scan_shift.py "$layout"
+step scan-shift-bad bad_input "FAIL scan shift: .* chains 7 wrong" \
+  python3 scripts/own/scan_shift.py "$layout" --work $out/scan_cut --cut tests/cases/own/cut_scan_chain.txt
 
 # four-state reset
 step four-state python3 scripts/own/four_state_reset.py

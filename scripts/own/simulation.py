@@ -1,6 +1,7 @@
 """File lists and simulator runs shared by the project's own simulation checks."""
 
 import json
+import re
 import os
 import shutil
 import subprocess
@@ -58,3 +59,32 @@ def simulate(kind, file_list, top, log, timeout, plusargs=(), extra=()):
         log_file.write(result.stdout)
     print(f"simulation: {time.time() - start:.1f} s, exit {result.returncode}, log {log}")
     return result.returncode, result.stdout
+
+
+KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+              "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+              "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
+
+
+def cell_models(work, platform_dir):
+    """The kit's cell models for every threshold voltage the netlist uses.
+
+    The kit ships the RVT models only, so the LVT and SLVT ones are copies under the other suffix,
+    without a second copy of the shared primitives."""
+    folder = os.path.join(platform_dir, "verilog", "stdcell")
+    os.makedirs(work, exist_ok=True)
+    files = []
+    for name in KIT_MODELS:
+        path = os.path.join(folder, name)
+        if not os.path.isfile(path):
+            raise CheckError(f"missing cell models {path}")
+        text = open(path).read()
+        files.append(path)
+        cells_only = re.sub(r"^primitive .*?^endprimitive", "", text, flags=re.S | re.M)
+        for vt in ("L", "SL"):
+            copy = os.path.join(work, name.replace("_RVT_", f"_{vt}VT_"))
+            with open(copy, "w") as out:
+                out.write(cells_only.replace("_ASAP7_75t_R ", f"_ASAP7_75t_{vt} ")
+                          .replace("_ASAP7_75t_R(", f"_ASAP7_75t_{vt}("))
+            files.append(copy)
+    return files
