@@ -32,7 +32,7 @@ module dnr_variance
   logic [5:0] slot_row;
   logic [3:0] slot_word;
   logic [8:0] slot_base;
-  logic [1:0] slot_third;
+  logic [1:0] slot_mod3;
   logic       trigger;
   logic [DELAY-1:0] after;
 
@@ -43,18 +43,18 @@ module dnr_variance
       slot_row <= 6'd0;
       slot_word <= 4'd0;
       slot_base <= 9'd0;
-      slot_third <= 2'd0;
+      slot_mod3 <= 2'd0;
     end else if (trigger) begin
       if (slot_row == 6'(TILE + 1)) begin
         slot_row <= 6'd0;
         slot_word <= 4'd0;
         slot_base <= 9'd0;
-        slot_third <= 2'd0;
+        slot_mod3 <= 2'd0;
       end else if (slot_word == 4'(LAST_WORD)) begin
         slot_row <= slot_row + 6'd1;
         slot_word <= 4'd0;
         slot_base <= slot_base + 9'(WORDS_PER_ROW);
-        slot_third <= (slot_third == 2'd2) ? 2'd0 : slot_third + 2'd1;
+        slot_mod3 <= (slot_mod3 == 2'd2) ? 2'd0 : slot_mod3 + 2'd1;
       end else begin
         slot_word <= slot_word + 4'd1;
       end
@@ -62,10 +62,10 @@ module dnr_variance
   end
 
   // the slot in progress
-  logic [5:0] cur_row;
-  logic [3:0] cur_word;
-  logic [8:0] cur_base;
-  logic [1:0] cur_third;
+  logic [5:0] current_row;
+  logic [3:0] current_word;
+  logic [8:0] current_base;
+  logic [1:0] current_mod3;
   logic [DELAY-1:0] parity_after;
   logic [DELAY-1:0] output_after;
   logic [DELAY:0]   final_after;
@@ -78,10 +78,10 @@ module dnr_variance
 
   always_ff @(posedge clk) begin
     if (trigger) begin
-      cur_row <= slot_row;
-      cur_word <= slot_word;
-      cur_base <= slot_base;
-      cur_third <= slot_third;
+      current_row <= slot_row;
+      current_word <= slot_word;
+      current_base <= slot_base;
+      current_mod3 <= slot_mod3;
     end
   end
 
@@ -103,15 +103,15 @@ module dnr_variance
   logic       top_present;
   logic       middle_present;
   logic       bottom_present;
-  logic [1:0] top_third;
-  logic [1:0] middle_third;
+  logic [1:0] top_mod3;
+  logic [1:0] middle_mod3;
 
   always_comb begin
-    top_present = cur_row >= 6'd2 && cur_row <= 6'(TILE);
-    middle_present = cur_row >= 6'd1 && cur_row <= 6'(TILE);
-    bottom_present = cur_row >= 6'd1 && cur_row <= 6'(LAST_ROW);
-    top_third = (cur_third == 2'd2) ? 2'd0 : cur_third + 2'd1;
-    middle_third = (cur_third == 2'd0) ? 2'd2 : cur_third - 2'd1;
+    top_present = current_row >= 6'd2 && current_row <= 6'(TILE);
+    middle_present = current_row >= 6'd1 && current_row <= 6'(TILE);
+    bottom_present = current_row >= 6'd1 && current_row <= 6'(LAST_ROW);
+    top_mod3 = (current_mod3 == 2'd2) ? 2'd0 : current_mod3 + 2'd1;
+    middle_mod3 = (current_mod3 == 2'd0) ? 2'd2 : current_mod3 - 2'd1;
   end
 
   // in-frame bits of three rows and long-history bits of two, stored by row modulo 3 and 2
@@ -119,10 +119,10 @@ module dnr_variance
   logic [1:0][TILE-1:0] long_rows;
 
   always_ff @(posedge clk) begin
-    if (after[0] && cur_row <= 6'(LAST_ROW)) begin
+    if (after[0] && current_row <= 6'(LAST_ROW)) begin
       for (int p = 0; p < 4; p++) begin
-        frame_rows[cur_third][4 * cur_word + p] <= word_nd[64 * p + 56];
-        long_rows[cur_row[0]][4 * cur_word + p] <= word_nd[64 * p + 48 +: 8] >= 8'd4;
+        frame_rows[current_mod3][4 * current_word + p] <= word_nd[64 * p + 56];
+        long_rows[current_row[0]][4 * current_word + p] <= word_nd[64 * p + 48 +: 8] >= 8'd4;
       end
     end
   end
@@ -160,15 +160,15 @@ module dnr_variance
       // moments of rows Y-2, Y-1 and Y
       if (after[0] && top_present) begin
         request_ce[MEM_MOM_EVEN + int'(parity_after[0])] <= 1'b1;
-        request_addr[MEM_MOM_EVEN + int'(parity_after[0])] <= 8'((cur_base - 9'(2 * WORDS_PER_ROW) + 9'(cur_word)) >> 1);
+        request_addr[MEM_MOM_EVEN + int'(parity_after[0])] <= 8'((current_base - 9'(2 * WORDS_PER_ROW) + 9'(current_word)) >> 1);
       end
       if (after[1] && middle_present) begin
         request_ce[MEM_MOM_ODD - int'(parity_after[1])] <= 1'b1;
-        request_addr[MEM_MOM_ODD - int'(parity_after[1])] <= 8'((cur_base - 9'(WORDS_PER_ROW) + 9'(cur_word)) >> 1);
+        request_addr[MEM_MOM_ODD - int'(parity_after[1])] <= 8'((current_base - 9'(WORDS_PER_ROW) + 9'(current_word)) >> 1);
       end
       if (after[2] && bottom_present) begin
         request_ce[MEM_MOM_EVEN + int'(parity_after[2])] <= 1'b1;
-        request_addr[MEM_MOM_EVEN + int'(parity_after[2])] <= 8'((cur_base + 9'(cur_word)) >> 1);
+        request_addr[MEM_MOM_EVEN + int'(parity_after[2])] <= 8'((current_base + 9'(current_word)) >> 1);
       end
 
       // staged colour of the output word, then the word with its variances
@@ -230,9 +230,9 @@ module dnr_variance
   // column steps, one a cycle, four a slot
   typedef struct packed {
     logic [5:0] column;
-    logic [1:0] top_third;
-    logic [1:0] middle_third;
-    logic [1:0] bottom_third;
+    logic [1:0] top_mod3;
+    logic [1:0] middle_mod3;
+    logic [1:0] bottom_mod3;
     logic       long_row;
     logic       top_present;
     logic       middle_present;
@@ -248,7 +248,7 @@ module dnr_variance
   logic  step_load;
   logic  step_advance;
 
-  assign step_load = after[3] && cur_row >= 6'd1 && cur_row <= 6'(TILE + 1);
+  assign step_load = after[3] && current_row >= 6'd1 && current_row <= 6'(TILE + 1);
   assign step_advance = step_valid && step.column[1:0] != 2'd3;
 
   always_ff @(posedge clk) begin
@@ -263,18 +263,18 @@ module dnr_variance
   // 3 belong to the first three pixels of this word
   always_ff @(posedge clk) begin
     if (step_load) begin
-      step.column <= 6'(4 * cur_word);
-      step.top_third <= top_third;
-      step.middle_third <= middle_third;
-      step.bottom_third <= cur_third;
-      step.long_row <= !cur_row[0];
+      step.column <= 6'(4 * current_word);
+      step.top_mod3 <= top_mod3;
+      step.middle_mod3 <= middle_mod3;
+      step.bottom_mod3 <= current_mod3;
+      step.long_row <= !current_row[0];
       step.top_present <= top_present;
       step.middle_present <= middle_present;
       step.bottom_present <= bottom_present;
       step.row_valid <= middle_present;
-      step.pixel_valid <= (cur_word == 4'd0) ? cur_row >= 6'd2 : middle_present;
+      step.pixel_valid <= (current_word == 4'd0) ? current_row >= 6'd2 : middle_present;
       step.left_edge <= 1'b0;
-      step.right_edge <= cur_word == 4'd0;
+      step.right_edge <= current_word == 4'd0;
     end else if (step_advance) begin
       step.column <= step.column + 6'd1;
       step.pixel_valid <= step.row_valid;
@@ -339,9 +339,9 @@ module dnr_variance
   logic middle_in;
   logic bottom_in;
 
-  assign top_in = step.top_present && frame_rows[step.top_third][step.column];
-  assign middle_in = top_step.middle_present && frame_rows[top_step.middle_third][top_step.column];
-  assign bottom_in = middle_step.bottom_present && frame_rows[middle_step.bottom_third][middle_step.column];
+  assign top_in = step.top_present && frame_rows[step.top_mod3][step.column];
+  assign middle_in = top_step.middle_present && frame_rows[top_step.middle_mod3][top_step.column];
+  assign bottom_in = middle_step.bottom_present && frame_rows[middle_step.bottom_mod3][middle_step.column];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
