@@ -215,16 +215,33 @@ def def_statements(lines):
 
 
 def read_def(path):
-    """Components, pins, nets, die and rows of a DEF."""
+    """Components, pins, net connections, die and rows of a DEF; routing is skipped."""
     design = Design(path)
     section = None
     lines = {"COMPONENTS": [], "PINS": [], "NETS": []}
+    in_routing = False
     with open_text(path) as def_file:
         for line in def_file:
             if section:
                 if line.startswith("END " + section):
                     section = None
-                else:
+                elif section == "NETS":
+                    # keep a net's name and connections, up to its first '+' or ';'
+                    stripped = line.lstrip()
+                    if stripped.startswith("- "):
+                        in_routing = False
+                    if in_routing:
+                        continue
+                    cut = min(index for index in (stripped.find(" +"), stripped.find(";"), len(stripped))
+                              if index >= 0)
+                    if stripped.startswith("+"):
+                        cut = 0
+                    if cut < len(stripped):
+                        in_routing = True
+                        lines["NETS"].append(stripped[:cut] + " ;")
+                    else:
+                        lines["NETS"].append(stripped)
+                elif section in lines:
                     lines[section].append(line)
                 continue
             words = line.split()
@@ -232,9 +249,8 @@ def read_def(path):
                 continue
             if words[0] in lines:
                 section = words[0]
-            elif words[0] in ("SPECIALNETS", "VIAS", "REGIONS", "GROUPS", "BLOCKAGES"):
+            elif words[0] in ("SPECIALNETS", "VIAS", "REGIONS", "GROUPS", "BLOCKAGES", "NONDEFAULTRULES"):
                 section = words[0]
-                lines.setdefault(section, [])
             elif words[0] == "UNITS":
                 design.dbu = int(words[3])
             elif words[0] == "DIEAREA":
@@ -273,7 +289,7 @@ def read_def(path):
         if len(words) < 2 or words[0] != "-":
             continue
         net = unescape(words[1])
-        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0]):
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement):
             if instance == "PIN":
                 port_nets[unescape(pin)] = net
             elif instance != "*":

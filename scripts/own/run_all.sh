@@ -79,5 +79,11 @@ step four-state-bad bad_input "FAIL four-state reset: [1-9]" \
   python3 scripts/own/four_state_reset.py --work $out/four_state_bad \
   --mutate rtl/dnr_ingress.sv tests/cases/own/unreset_in_ready.sed
 
+# operand isolation in the lanes
+step isolation python3 scripts/own/operand_isolation.py
+step isolation-bad bad_input "FAIL operand isolation: [1-9]" \
+  python3 scripts/own/operand_isolation.py --work $out/isolation_bad \
+  --mutate rtl/dnr_lane.sv tests/cases/own/unisolated_lane.sed
+
 echo "own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

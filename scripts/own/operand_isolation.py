@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+"""Operand isolation in the RTL: lane multiplier input registers hold while their tap is invalid."""
+
+import argparse
+import os
+import re
+import sys
+
+from netlist import CheckError, run_check, verdict
+from simulation import ROOT, mutate, rtl_files, simulate, write_list
+
+NAME = "operand isolation"
+BENCH = "tb/dnr_tile_tb.sv"
+MONITOR = "tb/own/dnr_isolation_monitor.sv"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--work", default="build/own/isolation")
+    parser.add_argument("--test", default="review", help="bench run with the frame_corner tile")
+    parser.add_argument("--seed", default="6")
+    parser.add_argument("--mutate", nargs=2, metavar=("SOURCE", "SED"), help="edit a copy of one RTL file first")
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+
+    def body():
+        work = os.path.join(ROOT, args.work)
+        files = rtl_files() + [BENCH, MONITOR]
+        if args.mutate:
+            files = mutate(files, work, *args.mutate)
+        file_list = write_list(os.path.join(work, "files.f"), files)
+        status, output = simulate("rtl", file_list, "dnr_tile_tb", os.path.join(work, "simulation.log"),
+                                  args.timeout, plusargs=[f"+test={args.test}", f"+seed={args.seed}"])
+        if "BENCH PASS" not in output:
+            raise CheckError(f"the bench run {args.test} did not pass (exit {status})")
+        lanes = re.findall(r"ISOLATION (\S+): (\d+) valid taps, (\d+) invalid taps, (\d+) operand changes, "
+                           r"(\d+) behind invalid taps", output)
+        if not lanes:
+            raise CheckError("no lane reported; the monitor is not bound")
+        for line in output.splitlines():
+            if line.startswith("ISOLATION"):
+                print(line)
+        invalid = sum(int(lane[2]) for lane in lanes)
+        changes = sum(int(lane[3]) for lane in lanes)
+        violations = sum(int(lane[4]) for lane in lanes)
+        if invalid == 0 or changes == 0:
+            raise CheckError(f"the run had {invalid} invalid taps and {changes} operand changes, so it shows nothing")
+        return verdict(NAME, status == 0 and violations == 0,
+                       f"{violations} operand register changes behind {invalid} invalid taps in {len(lanes)} lanes "
+                       f"(bench run {args.test}, frame_corner among its tiles)")
+
+    return run_check(NAME, body)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
