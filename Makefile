@@ -1,4 +1,4 @@
-# dnr_tile: synthesis and the physical flow through detailed placement
+# dnr_tile: synthesis, the physical flow to GDS, hand-off views and sign-off
 # Tool commands are in tools/tools.mk. Each stage reruns when the content of its inputs
 # changes: a stage's stamp holds a hash of its inputs and is rewritten only when that changes.
 
@@ -40,11 +40,17 @@ LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable_tree.tcl
+CTS_SCRIPTS = flow/pre_cts.tcl flow/sram_clocks.tcl flow/post_cts.tcl
+ROUTE_SCRIPTS = flow/global_route.tcl flow/layer_rc.tcl
+FINAL_DIR = $(FLOW_DIR)/final
+VIEWS_DIR = build/views
+SIGNOFF_DIR = build/signoff/full
 
-.PHONY: all ci synth floorplan ci-flow place eqcheck check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all ci synth floorplan ci-flow place cts grt route final gds views signoff own-checks eqcheck \
+  check-floorplan check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: gds
 
 # the landing checks
 ci:
@@ -68,6 +74,18 @@ $(FLOW_DIR)/global_place.stamp: $(RESULTS)/2_floorplan.odb FORCE
 
 $(FLOW_DIR)/place.stamp: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/global_place.stamp,)
+
+$(FLOW_DIR)/cts.stamp: $(RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/place.stamp $(CTS_SCRIPTS),)
+
+$(FLOW_DIR)/grt.stamp: $(RESULTS)/4_cts.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/cts.stamp $(ROUTE_SCRIPTS),)
+
+$(FLOW_DIR)/route.stamp: $(RESULTS)/5_1_grt.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/grt.stamp,)
+
+$(FLOW_DIR)/final.stamp: $(RESULTS)/5_route.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/route.stamp,)
 
 # synthesis
 synth: $(NETLIST)
@@ -96,6 +114,104 @@ place: $(DEF_DIR)/3_place.def $(FLOW_DIR)/placement.png $(FLOW_DIR)/reports/3_pl
 
 $(RESULTS)/3_place.odb: $(FLOW_DIR)/place.stamp
 	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# clock tree, with the SRAM branches, and timing repair at both corners
+cts: $(DEF_DIR)/4_cts.def $(FLOW_DIR)/reports/4_cts.timing
+
+$(RESULTS)/4_cts.odb: $(FLOW_DIR)/cts.stamp
+	$(LAYOUT_FLOW) do-4_1_cts do-4_cts
+	cp $(ORFS_DIR)/reports/asap7/dnr_tile/base/4_clock_tree.rpt $(FLOW_DIR)/reports/4_clock_tree.rpt
+
+# global route with repair; detailed routing starts only from a route without overflow
+grt: $(FLOW_DIR)/reports/5_1_grt.timing
+
+$(RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt.stamp
+	$(LAYOUT_FLOW) do-5_1_grt
+	grep -h "GRT-0096\|overflow" $(ORFS_DIR)/logs/asap7/dnr_tile/base/5_1_grt.log | tail -3
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(FLOW_DIR)/route.stamp
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# fill, final report, GDS, final DEF and netlist, and the layout picture
+final: $(FINAL_DIR)/dnr_tile.def $(FINAL_DIR)/dnr_tile.v $(FINAL_DIR)/dnr_tile.sdc $(FLOW_DIR)/reports/6_final.timing
+
+$(RESULTS)/6_final.odb: $(FLOW_DIR)/final.stamp
+	$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FINAL_DIR)/dnr_tile.def: $(RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	DB=$< DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl > $(FINAL_DIR)/def.log 2>&1
+
+$(FINAL_DIR)/dnr_tile.v: $(RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	DB=$< NETLIST=$@ $(LAYOUT_TCL) flow/write_netlist.tcl > $(FINAL_DIR)/netlist.log 2>&1
+
+$(FLOW_DIR)/reports/6_final.timing: $(RESULTS)/6_final.odb $(FUNC_SDC) flow/report_routed.tcl
+	@mkdir -p $(@D)
+	DB=$< SDC=$(FUNC_SDC) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(LAYOUT_TCL) flow/report_routed.tcl > $@.log 2>&1
+	sed -n '/^setup at the slow corner/,$$p' $@.log > $@
+	head -20 $@
+
+$(FINAL_DIR)/dnr_tile.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+gds: $(FINAL_DIR)/dnr_tile.gds $(FINAL_DIR)/layout.png
+
+$(FINAL_DIR)/dnr_tile.gds: $(RESULTS)/6_final.odb
+	$(LAYOUT_FLOW) do-gds
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.gds $@
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/dnr_tile.def
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=$(abspath $@) LEFS="$(LEFS)" RESOLUTION=0.5 \
+	  openroad -no_init -no_splash -gui flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	test -s $@
+
+# hand-off views, each corner in a session of its own from constraints without driving cells
+FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,dnr_tile.gds dnr_tile.lef dnr_tile.v dnr_tile_func.sdc dnr_tile_shift.sdc \
+  dnr_tile_slow.lib dnr_tile_fast.lib dnr_tile_slow.spef dnr_tile_fast.spef)
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/dnr_tile.gds: $(FINAL_DIR)/dnr_tile.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/dnr_tile.v: $(FINAL_DIR)/dnr_tile.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/dnr_tile_%.sdc: constraints/dnr_tile_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS_DIR)/dnr_tile_%.lib $(VIEWS_DIR)/dnr_tile_%.spef: $(RESULTS)/6_final.odb $(VIEWS_DIR)/model.sdc flow/views.tcl
+	DB=$< CORNER=$* LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" SDC=$(VIEWS_DIR)/model.sdc \
+	  RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT=$(VIEWS_DIR) $(LAYOUT_TCL) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1
+
+$(VIEWS_DIR)/dnr_tile.lef: $(VIEWS_DIR)/dnr_tile_slow.lib
+
+# sign-off of the whole block, both modes and every corner, from a clean build
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds views THREADS=$(THREADS)
+	status=0; \
+	signoff run signoff/dnr_tile.toml -j 4 --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@echo "own checks not written yet"
+	@exit 1
 
 $(DEF_DIR)/%.def: $(RESULTS)/%.odb
 	@mkdir -p $(DEF_DIR)
@@ -162,4 +278,4 @@ early: $(CHECKED_DEF)
 	signoff run signoff/dnr_tile.toml --early $(CHECKED_DEF) --out $(FLOW_DIR)/signoff_early
 
 clean:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(VIEWS_DIR)

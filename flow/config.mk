@@ -47,9 +47,20 @@ export PLACE_DENSITY = 0.62
 
 # clock tree
 # The port budgets follow the built tree, so the constraints are read again before repair.
+export PRE_CTS_TCL = $(DNR_ROOT)/flow/pre_cts.tcl
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+  -max_skew 40 -sink_clustering_max_diameter 20 -sink_clustering_size 32
+# A macro clock that leads the gated registers by less than this at the slow corner is reported.
+# The lead is about halved at the fast corner, and the channel registers meet the macros' 50 ps
+# hold without padding from about 30 ps on.
+export SRAM_CLOCK_LEAD_PS = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DNR_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(DNR_ROOT)/flow/global_route.tcl
+export SKIP_REPORT_METRICS = 1
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(DNR_ROOT)/flow/layer_rc.tcl

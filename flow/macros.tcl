@@ -9,7 +9,11 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set channel 11.988
+
+# About 1,050 nets leave each channel at its mouth (both banks' read data, and the write data
+# and address that the channel registers take from the logic below). At 12 um the mouths
+# overflowed in global routing, so the channels are 30 um wide.
+set channel 29.970
 
 set buffers {mom col_a nd col_b}
 set banks {}
@@ -121,4 +125,10 @@ foreach buffer $buffers {
     $group addInst $flop
   }
   utl::info FLW 916 "[dict size $flops] address and write-data flops of $buffer held in its channel"
+
+  # The global placer keeps logic out of the area below the mouth, where the channel's nets
+  # fan out. Without it the mouths overflowed in global routing.
+  set mouth [odb::dbBlockage_create $block [expr {round(($left - 10.0) * $dbu)}] \
+    [expr {round(($bottom - 20.0) * $dbu)}] [expr {round(($right + 10.0) * $dbu)}] [expr {round($bottom * $dbu)}]]
+  $mouth setSoft
 }

@@ -1,4 +1,4 @@
-# placement picture from the DEF
+# layout picture from the DEF, at RESOLUTION um a pixel
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -14,5 +14,6 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
-save_image -area $area -resolution 0.2 $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.2}]
+save_image -area $area -resolution $resolution $::env(IMAGE)
 exit

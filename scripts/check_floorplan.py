@@ -229,7 +229,7 @@ def main():
         for buffer in BUFFERS:
             even, odd = banks[(buffer, "even")], banks[(buffer, "odd")]
             channel = odd["x"] - (even["x"] + sizes[even["master"]][0])
-            if even["orient"] != MIRRORED or odd["orient"] != UNMIRRORED or not 8 <= channel <= 16:
+            if even["orient"] != MIRRORED or odd["orient"] != UNMIRRORED or not 8 <= channel <= 32:
                 pairs_ok = False
                 detail = f"{buffer}: {even['orient']} and {odd['orient']}, channel {channel:.2f} um"
         if pairs_ok and order != sorted(order):

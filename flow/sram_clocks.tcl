@@ -1,0 +1,249 @@
+# early clock taps for the SRAMs
+# The tree builder balances each macro's clock pin against the registers, which leaves the
+# channel registers short of the macros' 50 ps hold at every address, data and enable pin.
+# The macros get a branch of their own instead. It leaves the block gate through a root buffer
+# of its own and runs by repeaters to the end of each channel where the clock pins of both
+# banks are. Each bank's clock gate and its buffer sit beside the pin. A macro that leads the
+# gated registers by less than SRAM_CLOCK_LEAD_PS (slow corner) is reported.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set lead $::env(SRAM_CLOCK_LEAD_PS)
+set repeater_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set root_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set site_width 54
+set row_height 270
+set core [$block getCoreArea]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  get_property $pin arrival_max_rise
+}
+
+proc microns {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc on_site {value origin step} {
+  expr {$origin + int(($value - $origin) / $step) * $step}
+}
+
+# macros, their gates and pairs
+set pairs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set gate [[driver_of [[$inst findITerm clk] getNet]] getInst]
+  while {![string match ICG* [[$gate getMaster] getName]]} {
+    set gate [[driver_of [[$gate findITerm A] getNet]] getInst]
+  }
+  regexp {u_mem_([a-z_]+)_(even|odd)} [$inst getName] -> buffer bank
+  dict lappend pairs $buffer [list $inst $gate]
+}
+
+# the block gate above the SRAM gates, and the tree below it
+set first_gate [lindex [dict get $pairs [lindex [dict keys $pairs] 0]] 0 1]
+set source [[driver_of [[$first_gate findITerm CLK] getNet]] getInst]
+while {![string match ICG* [[$source getMaster] getName]]} {
+  set source [[driver_of [[$source findITerm A] getNet]] getInst]
+}
+set source_net [[$source findITerm GCLK] getNet]
+set tree_buffers {}
+set nets [list $source_net]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend tree_buffers $inst
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set nets $next
+}
+
+# the root buffer of the SRAM branch, beside the block gate
+set root [odb::dbInst_create $block $root_master sram_clock_root]
+set root_net [odb::dbNet_create $block sram_clock_root]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $source_net
+[$root findITerm Y] connect $root_net
+lassign [$source getLocation] source_x source_y
+$root setLocation [on_site $source_x [$core xMin] $site_width] [on_site [expr {$source_y + $row_height}] [$core yMin] $row_height]
+$root setPlacementStatus PLACED
+lassign [$root getLocation] root_x root_y
+
+estimate_parasitics -placement
+set register_arrivals {}
+foreach buffer $tree_buffers {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend register_arrivals [pin_arrival $iterm]
+    }
+  }
+}
+set register_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+utl::info FLW 941 [format "gated registers clocked at %.1f ps on average, SRAM root at %.1f ps" \
+  $register_arrival [pin_arrival [$root findITerm Y]]]
+
+set old_nets {}
+set spacing 100.0
+dict for {buffer members} $pairs {
+  set group [$block findGroup channel_$buffer]
+  set region [lindex [[$group getRegion] getBoundaries] 0]
+  set pin_y [[[[lindex $members 0 0] findITerm clk] getBBox] yMin]
+  set left [expr {min([[[lindex $members 0 0] getBBox] xMax], [[[lindex $members 1 0] getBBox] xMax])}]
+  set right [expr {max([[[lindex $members 0 0] getBBox] xMin], [[[lindex $members 1 0] getBBox] xMin])}]
+  set channel_x [on_site [expr {($left + $right) / 2 - 700}] [$core xMin] $site_width]
+
+  # The clock pins sit at one end of the channel. The gates take the row there and the gate
+  # buffers the next one in, and the branch ends two rows further.
+  if {$pin_y - [$region yMin] < [$region yMax] - $pin_y} {
+    set gate_y [on_site [expr {[$region yMin] + $row_height - 1}] [$core yMin] $row_height]
+    set inward $row_height
+    set end_y [expr {$gate_y - 3 * $row_height}]
+  } else {
+    set gate_y [on_site [expr {[$region yMax] - $row_height}] [$core yMin] $row_height]
+    set inward [expr {-$row_height}]
+    set end_y [expr {$gate_y - 2 * $row_height}]
+  }
+
+  # Repeaters run along the root's row to the channel, then along the channel to its end, where
+  # the last of them drives both gates. Those inside the channel join its group, which the
+  # legalizer otherwise keeps other cells out of.
+  set across [expr {abs($channel_x - $root_x)}]
+  set up [expr {abs($end_y - $root_y)}]
+  set length [expr {$across + $up}]
+  set count [expr {max(1, int(ceil([microns $length] / $spacing)))}]
+  set previous $root_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / $count}]
+    if {$along <= $across} {
+      set x [expr {$root_x + ($channel_x > $root_x ? $along : -$along)}]
+      set y $root_y
+    } else {
+      set x $channel_x
+      set y [expr {$root_y + ($end_y > $root_y ? 1 : -1) * ($along - $across)}]
+    }
+    set name [expr {$index == $count ? "sram_clock_branch_$buffer" : "sram_clock_repeater_${buffer}_$index"}]
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $previous
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation [on_site $x [$core xMin] $site_width] [on_site $y [$core yMin] $row_height]
+    $repeater setPlacementStatus PLACED
+    if {$x == $channel_x && $y >= [$region yMin]} {
+      $group addInst $repeater
+    }
+    set previous $net
+  }
+  set branch_net $previous
+
+  # Each gate and its buffer sit beside the macro's clock pin.
+  foreach member $members {
+    lassign $member macro gate
+    lappend old_nets [[$gate findITerm CLK] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $branch_net
+
+    set macro_pin [[$macro findITerm clk] getBBox]
+    if {[$macro_pin xMin] < $channel_x} {
+      set x [on_site [expr {[$macro_pin xMax] + 1200}] [$core xMin] $site_width]
+    } else {
+      set x [on_site [expr {[$macro_pin xMin] - 3000}] [$core xMin] $site_width]
+    }
+    $gate setLocation $x $gate_y
+    $gate setPlacementStatus FIRM
+    if {[$gate getGroup] eq "NULL"} {
+      $group addInst $gate
+    }
+    set gate_buffer [[driver_of [[$macro findITerm clk] getNet]] getInst]
+    if {$gate_buffer ne $gate} {
+      $gate_buffer setLocation $x [expr {$gate_y + $inward}]
+      $gate_buffer setPlacementStatus FIRM
+      if {[$gate_buffer getGroup] eq "NULL"} {
+        $group addInst $gate_buffer
+      }
+    }
+  }
+  utl::info FLW 942 "SRAM pair $buffer: $count repeaters from the root"
+}
+
+# A tree buffer left without loads is taken out.
+foreach net [lsort -unique $old_nets] {
+  set driver [driver_of $net]
+  if {[llength [$net getITerms]] == 1 && $driver ne "NULL"} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
+# leaf buffers of the channel registers
+# They join the channel's group at the centre of their registers, or the legalizer keeps them
+# outside and the long wires slow the clock edges there.
+foreach group [$block getGroups] {
+  set leaves {}
+  foreach inst [$group getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
+      set leaf [[driver_of [$clock_pin getNet]] getInst]
+      if {[string match BUF* [[$leaf getMaster] getName]] && [$leaf getGroup] eq "NULL"} {
+        dict set leaves $leaf 1
+      }
+    }
+  }
+  foreach leaf [dict keys $leaves] {
+    set x 0
+    set y 0
+    set sinks 0
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+        incr sinks
+      }
+    }
+    $leaf setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+    $group addInst $leaf
+  }
+  utl::info FLW 944 "[dict size $leaves] leaf buffers moved into [$group getName]"
+}
+
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# arrivals after the taps
+estimate_parasitics -placement
+dict for {buffer members} $pairs {
+  foreach member $members {
+    set macro [lindex $member 0]
+    set arrival [pin_arrival [$macro findITerm clk]]
+    set ahead [expr {$register_arrival - $arrival}]
+    utl::info FLW 943 [format "%s clocked at %.1f ps, %.1f ps ahead of the gated registers" \
+      [$macro getName] $arrival $ahead]
+    if {$ahead < $lead} {
+      utl::warn FLW 948 [format "%s leads by less than %.0f ps, so hold repair pads its inputs" \
+        [$macro getName] $lead]
+    }
+  }
+}

@@ -1,0 +1,24 @@
+# hand-off views of the routed block at one corner
+# Environment: DB, CORNER, LIBS, SDC (functional constraints without set_driving_cell), RULES
+# (extraction rules), OUT. The LEF is written with the slow corner.
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# parasitics
+extract_parasitics -ext_model_file $::env(RULES)
+write_spef $::env(OUT)/dnr_tile_$::env(CORNER).spef
+read_spef $::env(OUT)/dnr_tile_$::env(CORNER).spef
+
+# timing model
+# The model counts the clock tree into its arcs, so no source latency may stand beside it.
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name dnr_tile_$::env(CORNER) $::env(OUT)/dnr_tile_$::env(CORNER).lib
+
+if {$::env(CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/dnr_tile.lef
+}
