@@ -137,15 +137,21 @@ module dnr_norm_quotient
   // round to nearest even
   logic [24:0] twice;
   logic        round_up;
+  logic [15:0] truncated;
+  logic [15:0] incremented;
 
   assign twice = {c_remainder, 1'b0};
   assign round_up = ((twice > {1'b0, c_divisor}) | ((twice == {1'b0, c_divisor}) & c_mantissa[0])) & !c_mantissa[11];
+
+  // Both sums are formed beside the comparison, so the rounding decision only selects one.
+  assign truncated = {c_exponent, 10'd0} + 16'(c_mantissa);
+  assign incremented = {c_exponent, 10'd0} + 16'(c_mantissa) + 16'd1;
 
   always_ff @(posedge clk) begin
     if (c_valid) begin
       out_lane <= c_lane;
       out_channel <= c_channel;
-      half <= {c_exponent, 10'd0} + 16'(c_mantissa) + 16'(round_up);
+      half <= round_up ? incremented : truncated;
     end
   end
 
