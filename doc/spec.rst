@@ -120,7 +120,8 @@ weights. History is used only when ``S > 0``; otherwise the length restarts at 1
 example fx = fy = 0 gives weights 1024, 0, 0, 0: if tap 0 fails its test and tap 3 passes, ``S`` is 0
 and the pixel starts a new history, although one tap passed.
 
-With history, ``r = floor(2^20 / S)`` and each valid tap gets ``nw_i = (w_i * r + 512) >> 10``
+With history, ``r = floor(2^20 / S)`` (a 64-segment quadratic table and one remainder test give it
+exactly) and each valid tap gets ``nw_i = (w_i * r + 512) >> 10``
 (invalid taps 0). The resampled history of each channel is ``min(max, (sum nw_i * x_i + 512) >> 10)``,
 for colour and m1 in U8.10 and m2 in U16.16.
 
@@ -243,6 +244,29 @@ The macros have no write mask. Writes are whole words, and where a group of resu
 of a word, the write path combines it with the neighbouring group's results; slots outside a pass's
 region carry data that no later read selects. The macro's read data is valid only in the cycle after
 the read, and the window select registers it in that cycle.
+
+Front-phase bank schedule
+-------------------------
+
+During ingress every written word opens a slot of at least four cycles. In slot ``c0 .. c3`` of the
+word ``(Y, j)``, with ``P`` the bank of that word and ``Q`` the other one:
+
+==============  ===============  ===============  ===============  ===============  =====================
+bank            c0               c1               c2               c3               most in four cycles
+==============  ===============  ===============  ===============  ===============  =====================
+moments P       write (Y, j)     read (Y-2, j)                     read (Y, j)      3
+moments Q                                         read (Y-1, j)                     1
+normal-depth P  write                                                               1
+colour B P      write                                                               2
+colour A P                                                                          1
+==============  ===============  ===============  ===============  ===============  =====================
+
+Colour B is read back at ``c7`` for the variance unit's output word, which lands in the next slot
+on that slot's other bank, and colour A is written at ``c13``. A row start adds no fourth access,
+because slot ``(Y, 0)`` reads word 0 of rows ``Y - 2`` to ``Y`` for the next variance row. The
+variance unit reads no normal-depth word: it keeps the in-frame bits of three rows and the
+"length at least 4" bits of two rows in registers, taken from the words as they are written. So
+ingress never waits for a bank, and the front phase takes 2,011 cycles at full rate.
 
 Tile schedule and throughput
 ============================
