@@ -25,15 +25,14 @@ First review
      - The normalizer has a pipelined reciprocal that takes one weight sum a cycle and a multiplier
        shared over the group slot, with a remainder correction that makes each result the exact
        rounded quotient.
-     - workload run, ``FIGURE tile_cycles`` against 80,000 / lanes + 4,000; bit-exact comparison of
-       every tile.
+     - ``workload`` run: 42,496 cycles a tile at two lanes against 44,000; every tile bit for bit.
    * - R2
      - Pixel (0, 10) with history length 2 reads word ``11 y - 1``, the end of row 9, so far-side
        pixels enter its 3 x 3 mean; rows 0 and 43 read addresses never written.
      - high
      - The mean is clipped to the tile and to in-frame pixels and divides by the count used (1 to 9);
        the variance unit keeps the in-frame bits of the two previous rows.
-     - ``first_frame`` tile (every length 1) and ``frame_corner`` tile, bit for bit.
+     - ``review`` run: ``first_frame`` tile (every length 1) and ``frame_corner`` tile, bit for bit.
    * - R3
      - A ring reset of this node in mid-packet makes it read the packet's tail as a header, and all
        later packets are misaligned.
@@ -41,29 +40,30 @@ First review
      - Packets carry first and last markers; after reset a node discards up to the next first byte,
        a first byte always starts a packet, and a packet whose length does not match its markers is
        dropped.
-     - ring-reset scenario of the resets run, checking the packets that follow.
+     - ``reset_ring`` run: eight ring resets in mid-packet, then the following packets checked.
    * - R4
      - In pass 3 with ``col_ready`` low and the colour FIFO full, ``rst_n`` is asserted; push and pop
        are 0, the FIFO's clock gate stays closed and ``col_valid`` stays 1 after the reset.
      - medium
      - Every clock gate's enable includes its domain's synchronized reset, the block gate too.
-     - core reset with both ready inputs low in pass 3, and reset of an idle core, each followed by
-       valids low and a correct tile.
+     - ``reset_core`` run: reset in pass 3 with both sinks stopped, and reset of an idle core, each
+       followed by valids low and a correct tile.
    * - R5
      - After a core reset ``in_ready`` rises at once and the settings handshake completes 20 to 35
        cycles into the tile, so one tile sees two sets of settings.
      - medium
      - The core captures settings only between tiles, with the lanes drained; after a core reset
        ``in_ready`` stays low until the first capture completes.
-     - ring write during a tile (model applies it from the next tile); tile offered in the first
-       cycle after a core reset.
+     - ``ring`` run (a write during a tile applies from the next tile); ``reset_core`` run (a tile
+       offered in the first cycle after the reset ends).
    * - R6
      - fx = fy = 0, tap 00 rejected and tap 11 accepted: the valid weight sum is 0 and the
        renormalizing reciprocal divides by 0; a sky pixel in the filter gives 0/0.
      - medium
      - History is used only with a valid weight sum above 0; the centre tap's edge weight is exactly
        1, so a filter weight sum is at least 144/1024; non-finite FP16 inputs have defined values.
-     - ``edge_cases`` tile (that footprint, sky pixels, NaN, infinities, negative values), bit for bit.
+     - ``review`` run: ``edge_cases`` tile (that footprint, sky pixels, NaN, infinities, negative
+       values), bit for bit.
    * - R7
      - The block gate closes while the registered ``in_ready`` is high, so the next tile's first pixel
        transfers but is never captured; with ``in_ready`` low nothing clocks ``in_valid``.
@@ -71,13 +71,14 @@ First review
      - The ingress handshake, the crossings and the tile control stay on the free-running clock;
        ``in_ready`` is low while the block gate is closed, and the gate opens on the registered
        ``in_valid``.
-     - idle and quarter-rate runs, idle to busy on every tile, bit for bit.
+     - ``idle`` and ``quarter`` runs, idle to busy on every tile, bit for bit.
    * - R8
      - Operator counts give about 68,000 placed cells at four lanes, not 50,000.
      - medium
      - The unit table is re-estimated with hold buffers, clock tree and repair; ``LANES`` is set at
        the first synthesis to come nearest 50,000 placed cells; the outline is a formula.
-     - first synthesis's cell count by unit and the ``LANES`` decision in ``runs/``.
+     - ``runs/001_first_synthesis.rst``: cells by unit and the choice of two lanes. The count is
+       still 2.7 times the estimate, which stays open.
 
 Second review
 =============
@@ -97,25 +98,27 @@ Second review
      - medium
      - Luminance is clamped at 255.0 before both moments, so m2 is at most 65,025; all FP16 results
        saturate at 65504; history taps with non-finite moments or colour are invalid.
-     - ``fireflies`` and ``edge_cases`` tiles, bit for bit.
+     - ``review`` run: ``fireflies`` and ``edge_cases`` tiles, bit for bit.
    * - S2
      - ``rst_n`` alone in mid-tile while the source keeps sending: the block takes pixel 900 as
        (0, 0) and every later tile is shifted.
      - medium
      - A tile-start bit in the ingress beat (bit 665); at raster position 0 the ingress drops beats
        without it. Both egress streams mark their first beat (``col_first``, ``hist_first``).
-     - core reset in mid-tile with the source continuing, in the resets run.
+     - ``reset_core`` run: reset in mid-ingress while the source carries on.
    * - S3
      - A last marker alone cannot show where a packet starts after reset: a node either swallows the
        first packet or decodes a tail as a header.
      - medium
      - ``ring_rx_first`` and ``ring_tx_first`` mark the first byte; a node waits for one after reset,
        and a first byte always starts a new packet.
-     - ring packet in the first cycle after a ring reset, and ring reset in mid-packet.
+     - ``reset_ring`` run: the first byte after the release is taken at the third edge, and resets
+       in mid-packet.
    * - S4
      - After ``ring_rst_n`` alone the registers read their defaults while the core keeps filtering
        with the old settings.
      - medium
      - Leaving ring reset sets the change flag, so the core captures the reset values before its
        next tile.
-     - ring reset alone between tiles, then a tile compared with the model at default settings.
+     - ``reset_ring`` run: a ring reset between tiles, then a tile compared with the model at the
+       default settings.
