@@ -259,6 +259,12 @@ module dnr_tile_tb;
   logic [96:0] hist_last;
   bit          in_stall_reported = 1'b0;
 
+  // longest run of cycles with a beat offered and refused, per output
+  int     col_wait = 0;
+  int     hist_wait = 0;
+  int     col_wait_longest = 0;
+  int     hist_wait_longest = 0;
+
   function automatic bit core_in_reset();
     // from edge 2 after the pin is sampled low until the domain has left reset
     if (!core_pin) begin
@@ -446,6 +452,10 @@ module dnr_tile_tb;
         col_refused = 1'b0;
         hist_refused = 1'b0;
       end
+      col_wait = col_valid && !col_ready ? col_wait + 1 : 0;
+      hist_wait = hist_valid && !hist_ready ? hist_wait + 1 : 0;
+      col_wait_longest = col_wait > col_wait_longest ? col_wait : col_wait_longest;
+      hist_wait_longest = hist_wait > hist_wait_longest ? hist_wait : hist_wait_longest;
 
       // once the core works on a tile it takes a beat in every cycle that one is offered
       if (in_valid && !in_ready && in_current >= 0 && in_index >= ENTERED_BEATS && !core_settling() &&
@@ -540,7 +550,9 @@ module dnr_tile_tb;
   logic col_level = 1'b1;
   logic hist_level = 1'b1;
 
-  task automatic step_ready(input int mode, inout int timer, inout logic level);
+  // The timer and level are passed by reference. As inout arguments the simulator kept the timer
+  // in a temporary that did not survive between calls, so the long patterns never held ready low.
+  task automatic step_ready(input int mode, ref int timer, ref logic level);
     case (mode)
       READY_ON: level = 1'b1;
       READY_OFF: level = 1'b0;
@@ -1435,7 +1447,7 @@ module dnr_tile_tb;
   endtask
 
   task automatic run_backpressure();
-    required = '{"colour tile", "history tile", "tile count", "colour rules", "history rules"};
+    required = '{"colour tile", "history tile", "tile count", "colour rules", "history rules", "long stall"};
     watchdog_cycles = 3 * 4 * TILE_LIMIT;
     bring_up();
     program_settings("scene0", 1'b1);
@@ -1445,6 +1457,13 @@ module dnr_tile_tb;
     in_junk = 1'b1;
     queue_tiles('{"scene0", "scene1"});
     wait_tiles(2, 2 * 4 * TILE_LIMIT);
+
+    // beats held far longer than the FIFOs last, so the back end must have waited for room
+    $display("longest refusals: colour %0d, history %0d cycles", col_wait_longest, hist_wait_longest);
+    if (col_wait_longest < 1000 || hist_wait_longest < 1000) begin
+      fail("the long ready pattern never held a beat for 1000 cycles");
+    end
+    note_check("long stall");
     col_mode = READY_COIN;
     hist_mode = READY_BURST;
     in_gap_percent = 0;
