@@ -40,6 +40,7 @@ coarse_cells: true
 clock: ['clk', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0}
+clock_gates: as_enables
 hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: 1800

@@ -17,9 +17,11 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeram7_256x256.lib
 read_liberty $lib_dir/fakeram_256x128.lib
 
-# Every flop must have a scan twin (SDFH), which leaves DFFHQN x1 to x3. Clock gates are
-# only those that the RTL instantiates, and the small drive strengths crowd the rows.
+# Every flop must have a scan twin (SDFH), which leaves DFFHQN x1 to x3. Inferred clock gates
+# are the cell that the RTL instantiates, and the small drive strengths crowd the rows.
+set clock_gate_cell ICGx1_ASAP7_75t_L
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FA* HA* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+unset_dont_use $clock_gate_cell
 
 # design
 read_rtl -top dnr_tile {*}$::env(SYNTH_RTL)
@@ -33,10 +35,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Load-enabled register banks get clock gates in place of their feedback multiplexers. Without
+# -max_bits a gate takes only the flops that its drive allows (at most seven here), so the clock
+# needs no tree behind it. The test enables are tied low and joined to scan_en after the floorplan.
+set_clock_gating -cells $clock_gate_cell
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
 synthesize -stages $out_dir/stages
+write_hints $out_dir/stages
 
 # results
 report_results > $out_dir/results.txt
