@@ -164,6 +164,47 @@ def tile_fireflies(seed):
     return tile_scene(seed, brightness=40.0, fireflies=0.05)
 
 
+def tile_sparse_surface(seed):
+    """Sky with four surface pixels on row 20, one per pass along the widest taps to the right edge.
+
+    Every other centre keeps only its own weight, so a variance change at x = 43 reaches the colour
+    beat at (29, 20). The left column is bright, and bright pixels outside the frame sit next to the
+    surface pixels; no variance window of the surface pixels may count any of them.
+    """
+    scene = Scene(seed)
+    surface = make_nd(fp16(10.0), unit_normal(0.0, 0.0, 1.0))
+    grey = fp16(1.0)
+    bright = fp16(16.0)
+    outside = [(28, 19), (30, 21), (36, 19), (38, 21), (40, 19), (42, 21)]
+    pixels = []
+    for y in range(m.TILE):
+        for x in range(m.TILE):
+            p = scene.pixel(x, y, in_frame=0 if (x, y) in outside else 1, prev_mask=0)
+            p.color = (bright,) * 3 if x == 0 or (x, y) in outside else (grey,) * 3
+            p.nd = surface if y == 20 and x in (29, 37, 41, 43) else INF
+            pixels.append(p)
+    return pixels
+
+
+# Lone steps on odd columns of the history region. At sigma_l = 57 their prefilter gives a divisor
+# 1 + sigma_l * deviation of 1141 or 16132, which leaves a remainder of 2^20 within four of itself.
+LUMINANCE_STEPS = {(15, 15): 0x3CDF, (21, 15): 0x3CE8, (27, 15): 0x4485, (15, 21): 0x4486, (21, 21): 0x4487}
+
+
+def tile_luminance_steps(seed):
+    """A flat grey wall without history and single brighter pixels, spaced so their windows do not meet."""
+    scene = Scene(seed)
+    wall = make_nd(fp16(6.0), unit_normal(0.1, -0.2, 1.0))
+    pixels = []
+    for y in range(m.TILE):
+        for x in range(m.TILE):
+            p = scene.pixel(x, y, prev_mask=0)
+            p.color = (LUMINANCE_STEPS.get((x, y), fp16(1.0)),) * 3
+            p.nd = wall
+            pixels.append(p)
+    return pixels
+
+
 CASES = {
     "scene0": (lambda: tile_scene(101), m.Settings()),
     "scene1": (lambda: tile_scene(202, brightness=3.0), m.Settings(sigma_l=24, sigma_z=40, sigma_n=60,
@@ -176,6 +217,8 @@ CASES = {
     "work0": (lambda: tile_scene(707, disocclusion=0.02), m.Settings()),
     "work1": (lambda: tile_scene(808, brightness=0.05), m.Settings()),
     "work2": (lambda: tile_scene(909, brightness=8.0, disocclusion=0.3), m.Settings()),
+    "sparse_surface": (lambda: tile_sparse_surface(1111), m.Settings()),
+    "luminance_steps": (lambda: tile_luminance_steps(1212), m.Settings(sigma_l=57)),
 }
 
 
