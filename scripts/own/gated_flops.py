@@ -40,6 +40,22 @@ def trace_clock(design, masters, net, cache, depth=0):
     return result
 
 
+def test_enable_port(design, masters, gate):
+    """The port behind a clock gate's test enable, through buffers, or None."""
+    net = design.connections[gate].get("SE")
+    for _ in range(DEPTH_LIMIT):
+        driver = design.driver(net, masters) if net else None
+        if driver is None:
+            return None
+        instance, pin = driver
+        if instance == "PIN":
+            return pin
+        if not REPEATER.match(design.instances[instance]):
+            return None
+        net = design.connections[instance].get("A")
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="final netlist (.v) or placed DEF")
@@ -78,6 +94,10 @@ def main():
         for port in sorted(by_port):
             print(f"  {port:10} {by_port[port]:7d} flops, {gated_by_port[port]:7d} behind a gate")
         print("ungated flops by unit: " + ", ".join(f"{unit} {count}" for unit, count in ungated_by_unit.most_common()))
+        # scan shift needs every gate open, which only a test enable on scan_en gives
+        on_scan_enable = [gate for gate in fanout if test_enable_port(design, masters, gate) == "scan_en"]
+        print(f"gates with their test enable on scan_en: {len(on_scan_enable)} of {len(fanout)}, "
+              f"{sum(fanout[gate] for gate in on_scan_enable)} of {gated} gated flops behind them")
         largest = fanout.most_common(3)
         print("largest gate fanouts: " + ", ".join(f"{gate} {count}" for gate, count in largest))
         share = 100.0 * gated / flops

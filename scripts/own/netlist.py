@@ -20,6 +20,9 @@ CLOCK_GATE = re.compile(r"^ICGx")
 SCAN_FLOP = re.compile(r"^SDF")
 FLOP = re.compile(r"^(DFF|SDF)")
 
+# fill, decap and tap cells, which carry no logic
+PHYSICAL_KINDS = ("CORE SPACER", "CORE WELLTAP")
+
 
 class CheckError(Exception):
     """A check that can't run: a missing file or an input it can't read."""
@@ -90,6 +93,7 @@ class Design:
         self.die = None
         self.rows = []
         self.dbu = 1000
+        self.port_nets = {}
         self._nets = None
 
     @property
@@ -105,10 +109,6 @@ class Design:
             self._nets = nets
         return self._nets
 
-    @property
-    def port_nets(self):
-        return getattr(self, "_port_nets", {port: port for port in self.ports})
-
     def driver(self, net, masters):
         """The (instance, pin) that drives a net, or ('PIN', port) for an input port."""
         for instance, pin in self.nets.get(net, []):
@@ -120,6 +120,13 @@ class Design:
             if master and master.directions.get(pin) == "OUTPUT":
                 return instance, pin
         return None
+
+
+def drop_physical_cells(design, masters):
+    """Take the fill, decap and tap cells out of a design, which simulation has no models for."""
+    for instance in [name for name, master in design.instances.items()
+                     if master in masters and masters[master].kind in PHYSICAL_KINDS]:
+        del design.instances[instance]
 
 
 def unescape(name):
@@ -139,7 +146,7 @@ def read_verilog(path):
     with open_text(path) as netlist:
         text = netlist.read()
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
-    if text.count("module ") - text.count("endmodule") > 1:
+    if len(re.findall(r"^\s*module\s", text, flags=re.M)) > 1:
         raise CheckError(f"{path} holds more than one module; a flat netlist is expected")
     for statement in re.split(r";(?=\s)|;$", text):
         statement = statement.replace("endmodule", " ").strip()
@@ -187,14 +194,11 @@ def read_verilog(path):
             depth += 1
         return name
 
+    design.port_nets = {port: resolve(port) for port in design.ports}
     if aliases:
-        port_nets = {}
-        for port in design.ports:
-            port_nets[port] = resolve(port)
         for pins in design.connections.values():
             for pin, net in pins.items():
                 pins[pin] = resolve(net)
-        design._port_nets = port_nets
     return design
 
 
@@ -294,7 +298,7 @@ def read_def(path):
                 port_nets[unescape(pin)] = net
             elif instance != "*":
                 design.connections.setdefault(unescape(instance), {})[pin] = net
-    design._port_nets = port_nets
+    design.port_nets = port_nets
     if not design.instances:
         raise CheckError(f"{path} holds no component")
     return design

@@ -6,15 +6,14 @@ import os
 import re
 import sys
 
-from netlist import (PLATFORM_DIR, SCAN_FLOP, CheckError, read_design, read_lef, run_check, scan_chain, verdict,
-                     write_verilog)
+from netlist import (PLATFORM_DIR, SCAN_FLOP, CheckError, drop_physical_cells, read_design, read_lef, run_check,
+                     scan_chain, verdict, write_verilog)
 from simulation import MACRO_MODELS, ROOT, cell_models, simulate, write_list
 
 NAME = "scan shift"
 TOP = "dnr_scan_tb"
 HARNESS = "tb/own/dnr_scan_tb.sv"
 CHAINS = 16
-PHYSICAL_KINDS = ("CORE SPACER", "CORE WELLTAP")
 
 
 def read_cut(path):
@@ -60,9 +59,7 @@ def main():
             print(f"copy with the scan input of {flops[position - 1]} (chain {chain}, flop {position}) tied low")
 
         # netlist copy without the physical-only cells, and the cell models
-        for instance in [name for name, master in design.instances.items()
-                         if (masters[master].kind if master in masters else None) in PHYSICAL_KINDS]:
-            del design.instances[instance]
+        drop_physical_cells(design, masters)
         netlist = os.path.join(work, "dnr_tile.v")
         write_verilog(design, netlist, "dnr_tile", masters, reconnect)
         models = cell_models(os.path.join(ROOT, "build", "own", "cells"), PLATFORM_DIR)

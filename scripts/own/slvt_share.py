@@ -5,12 +5,9 @@ import argparse
 import collections
 import sys
 
-from netlist import CheckError, read_design, read_lef, run_check, verdict, vt_of
+from netlist import PHYSICAL_KINDS, CheckError, read_design, read_lef, run_check, verdict, vt_of
 
 NAME = "SLVT share"
-
-# Fill, decap and tap cells carry no logic, so they are left out of the count.
-PHYSICAL_KINDS = ("CORE SPACER", "CORE WELLTAP")
 
 
 def main():
