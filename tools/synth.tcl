@@ -35,10 +35,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Load-enabled register banks get clock gates in place of their feedback multiplexers. Without
-# -max_bits a gate takes only the flops that its drive allows (at most seven here), so the clock
-# needs no tree behind it. The test enables are tied low and joined to scan_en after the floorplan.
-set_clock_gating -cells $clock_gate_cell
+# Load-enabled register banks get clock gates in place of their feedback multiplexers. A gate
+# takes up to 32 flops, one leaf cluster of the clock tree. Split by drive alone (seven flops) the
+# 2,953 gates each got a leaf buffer, and the tree's skew rose from 73 to 181 ps.
+# The test enables are tied low here and joined to scan_en after the floorplan.
+set_clock_gating -cells $clock_gate_cell -max_bits 32
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
