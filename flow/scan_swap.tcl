@@ -34,3 +34,5 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 902 "$swapped flops swapped for scan flops"
+
+source [file join [file dirname [info script]] gate_test_enable.tcl]
