@@ -186,6 +186,46 @@ def tile_sparse_surface(seed):
     return pixels
 
 
+def tile_history_weights(seed):
+    """History through one previous-frame tap of every weight, and four taps that sum past one.
+
+    A pixel with tap 0 alone has a weight sum of 1024 - fx. Centre rows 14 to 25 step that sum
+    through 512 to 1023, so every segment of the temporal reciprocal's table shows in the history
+    beats, and the other pixels outside rows 26 to 29 of the centre spread it over 1 to 1024. In
+    those four rows all taps hold the largest finite FP16 and fx = 256, fy = 2 round the normalized
+    weights up to a sum of 1025, so the resampled history saturates.
+    """
+    scene = Scene(seed)
+    top = 0x7BFF
+    pixels = []
+    centre = 0
+    for y in range(m.TILE):
+        for x in range(m.TILE):
+            p = scene.pixel(x, y)
+            inside = m.CENTRE_LO <= x <= m.CENTRE_HI and m.CENTRE_LO <= y <= m.CENTRE_HI
+            if inside and y >= 26:
+                p.prev = 0xF
+                p.fx = 256
+                p.fy = 2
+                for tap in p.taps:
+                    tap.nd = p.nd
+                    tap.color = (top, top, top)
+                    tap.m1 = top
+                    tap.m2 = top
+            else:
+                if inside:
+                    weight = 512 + centre * 511 // 191
+                    centre += 1
+                else:
+                    weight = 1 + (y * m.TILE + x) * 389 % 1024
+                p.prev = 0x1
+                p.fx = 1024 - weight
+                p.fy = 0
+                p.taps[0].nd = p.nd
+            pixels.append(p)
+    return pixels
+
+
 # Lone steps on odd columns of the history region. At sigma_l = 57 their prefilter gives a divisor
 # 1 + sigma_l * deviation of 1141 or 16132, which leaves a remainder of 2^20 within four of itself.
 LUMINANCE_STEPS = {(15, 15): 0x3CDF, (21, 15): 0x3CE8, (27, 15): 0x4485, (15, 21): 0x4486, (21, 21): 0x4487}
@@ -219,6 +259,7 @@ CASES = {
     "work2": (lambda: tile_scene(909, brightness=8.0, disocclusion=0.3), m.Settings()),
     "sparse_surface": (lambda: tile_sparse_surface(1111), m.Settings()),
     "luminance_steps": (lambda: tile_luminance_steps(1212), m.Settings(sigma_l=57)),
+    "history_weights": (lambda: tile_history_weights(1313), m.Settings()),
 }
 
 

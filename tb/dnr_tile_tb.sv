@@ -1536,11 +1536,12 @@ module dnr_tile_tb;
 
   task automatic run_review();
     required = '{"colour tile", "history tile", "tile count"};
-    watchdog_cycles = 7 * 2 * TILE_LIMIT;
+    watchdog_cycles = 8 * 2 * TILE_LIMIT;
     bring_up();
     program_settings("first_frame", 1'b1);
-    queue_tiles('{"first_frame", "frame_corner", "edge_cases", "fireflies", "sparse_surface", "luminance_steps"});
-    wait_tiles(6, 6 * 2 * TILE_LIMIT);
+    queue_tiles('{"first_frame", "frame_corner", "edge_cases", "fireflies", "sparse_surface", "luminance_steps",
+                  "history_weights"});
+    wait_tiles(7, 7 * 2 * TILE_LIMIT);
     check_tile_count("after the review tiles");
   endtask
 
