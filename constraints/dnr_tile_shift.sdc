@@ -91,3 +91,9 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# scan_en is read in both domains and carries a delay against each clock. Its delay against one
+# clock says nothing of its path into the other domain, which the other delay bounds, so the
+# crossing bound above does not apply to it.
+set_false_path -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks ring_clk]
+# The same for the ring side's delay into the core.
+set_false_path -from [get_clocks ring_clk] -through [get_nets scan_en] -to [get_clocks clk]

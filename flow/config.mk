@@ -44,6 +44,9 @@ export PRE_IO_PLACEMENT_TCL = $(DNR_ROOT)/flow/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
+# Repairs keep slews 10% under the libraries' limits, since extraction at sign-off put one
+# rebuffered net 2 ps over at SS.
+export SLEW_MARGIN = 10
 
 # clock tree
 # The port budgets follow the built tree, so the constraints are read again before repair.
