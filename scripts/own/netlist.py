@@ -13,7 +13,7 @@ CELL_LEFS = [os.path.join(PLATFORM_DIR, "lef", name) for name in (
     "fakeram_256x128.lef",
 )]
 
-# cells that carry a clock straight through, input pin to output pin
+# cell families by name
 REPEATER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICGx")
@@ -127,6 +127,8 @@ def drop_physical_cells(design, masters):
     for instance in [name for name, master in design.instances.items()
                      if master in masters and masters[master].kind in PHYSICAL_KINDS]:
         del design.instances[instance]
+        design.connections.pop(instance, None)
+    design._nets = None
 
 
 def unescape(name):
@@ -134,9 +136,6 @@ def unescape(name):
     if name.startswith("\\"):
         name = name[1:]
     return name.replace("\\", "")
-
-
-VERILOG_TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\[[^\]]*\]|[().,;=]")
 
 
 def read_verilog(path):

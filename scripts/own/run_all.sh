@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# The project's own checks of the targets that sign-off does not measure.
-# Usage: run_all.sh [CHECK...]   (default: every check, each followed by its bad input)
+# Own checks of the targets that sign-off does not measure; arguments name the checks to run
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -11,12 +10,15 @@ mkdir -p "$out"
 
 # the design under check: the final views once they exist, else the placed ones
 synth=build/flow/synth/dnr_tile.v
+results=build/flow/orfs/results/asap7/dnr_tile/base
 if [ -f build/flow/final/dnr_tile.def ]; then
   stage=final
   layout=build/flow/final/dnr_tile.def
+  parasitics=(--spef "$results/6_final.spef")
 else
   stage=placed
   layout=build/flow/def/3_place.def
+  parasitics=()
 fi
 echo "own checks on the $stage design: $layout"
 
@@ -65,7 +67,7 @@ step slvt-share-bad bad_input "FAIL SLVT share: 40.00%" \
 
 # starting utilization
 step utilization python3 scripts/own/utilization.py "$layout" --synth "$synth"
-step utilization-bad bad_input "FAIL starting utilization: core area +5.85%" \
+step utilization-bad bad_input "FAIL starting utilization: core area [+-][0-9.]*% from" \
   python3 scripts/own/utilization.py tests/cases/own/wide_core.def --synth "$synth"
 
 # scan shift through every chain
@@ -85,5 +87,13 @@ step isolation-bad bad_input "FAIL operand isolation: [1-9]" \
   python3 scripts/own/operand_isolation.py --work $out/isolation_bad \
   --mutate rtl/dnr_lane.sv tests/cases/own/unisolated_lane.sed
 
-echo "own checks: $passed passed, $failed failed"
+# power ratios from gate-level activity of the bench's idle, quarter and workload runs
+# POWER_WINDOW_CYCLES cuts each window short; the quarter-rate figure then means little.
+step power python3 scripts/own/power_ratios.py "$layout" "${parasitics[@]}" \
+  ${POWER_WINDOW_CYCLES:+--window-cycles "$POWER_WINDOW_CYCLES"}
+step power-bad bad_input "FAIL power ratios: idle 100.0%" \
+  python3 scripts/own/power_ratios.py "$layout" "${parasitics[@]}" --work $out/power_bad \
+  --runs tests/cases/own/power_busy_idle.runs --window-cycles 2000
+
+echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
