@@ -120,6 +120,7 @@ cts: $(DEF_DIR)/4_cts.def $(FLOW_DIR)/reports/4_cts.timing
 
 $(RESULTS)/4_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(LAYOUT_FLOW) do-4_1_cts do-4_cts
+	@mkdir -p $(FLOW_DIR)/reports
 	cp $(ORFS_DIR)/reports/asap7/dnr_tile/base/4_clock_tree.rpt $(FLOW_DIR)/reports/4_clock_tree.rpt
 
 # global route with repair; detailed routing starts only from a route without overflow
@@ -127,7 +128,7 @@ grt: $(FLOW_DIR)/reports/5_1_grt.timing
 
 $(RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt.stamp
 	$(LAYOUT_FLOW) do-5_1_grt
-	grep -h "GRT-0096\|overflow" $(ORFS_DIR)/logs/asap7/dnr_tile/base/5_1_grt.log | tail -3
+	grep -h "GRT-9010\|GRT-9011" $(ORFS_DIR)/logs/asap7/dnr_tile/base/5_1_grt.log | tail -2 || true
 
 route: $(RESULTS)/5_route.odb
 
@@ -203,7 +204,7 @@ $(VIEWS_DIR)/dnr_tile.lef: $(VIEWS_DIR)/dnr_tile_slow.lib
 # sign-off of the whole block, both modes and every corner, from a clean build
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds views THREADS=$(THREADS)
+	$(MAKE) final gds views THREADS=$(THREADS)
 	status=0; \
 	signoff run signoff/dnr_tile.toml -j 4 --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -219,7 +220,8 @@ $(DEF_DIR)/%.def: $(RESULTS)/%.odb
 
 $(FLOW_DIR)/reports/%.timing: $(RESULTS)/%.odb $(FUNC_SDC)
 	@mkdir -p $(@D)
-	DB=$< SDC=$(FUNC_SDC) LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_TCL) flow/report_timing.tcl > $@.log 2>&1
+	DB=$< SDC=$(FUNC_SDC) LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) CLOCKS=$(if $(filter 3_%,$*),ideal,propagated) \
+	  $(LAYOUT_TCL) flow/report_timing.tcl > $@.log 2>&1
 	sed -n '/^worst slack/,$$p' $@.log > $@
 	head -2 $@
 

@@ -1,8 +1,10 @@
-# timing of a saved stage at the slow corner, with placement parasitics and ideal clocks
+# timing of a saved stage at the slow corner, with placement parasitics
+# CLOCKS is ideal before the clock tree and propagated after it.
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(DB)
+set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
