@@ -76,8 +76,9 @@ while {[llength $nets]} {
 }
 
 # the root buffer of the SRAM branch, beside the block gate
+# Nets take names apart from their drivers', since a netlist cannot hold both under one name.
 set root [odb::dbInst_create $block $root_master sram_clock_root]
-set root_net [odb::dbNet_create $block sram_clock_root]
+set root_net [odb::dbNet_create $block sram_clock_root_out]
 $root_net setSigType CLOCK
 [$root findITerm A] connect $source_net
 [$root findITerm Y] connect $root_net
@@ -140,7 +141,7 @@ dict for {buffer members} $pairs {
     }
     set name [expr {$index == $count ? "sram_clock_branch_$buffer" : "sram_clock_repeater_${buffer}_$index"}]
     set repeater [odb::dbInst_create $block $repeater_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$repeater findITerm A] connect $previous
     [$repeater findITerm Y] connect $net
