@@ -226,6 +226,20 @@ def tile_history_weights(seed):
     return pixels
 
 
+def tile_grazing_normals(seed):
+    """A surface that turns to within 8 degrees of edge-on, so many normals have nz below 0.5."""
+    scene = Scene(seed)
+    pixels = []
+    for y in range(m.TILE):
+        for x in range(m.TILE):
+            p = scene.pixel(x, y, prev_mask=0)
+            tilt = math.radians(82.0) * math.sin(0.23 * x + 0.17 * y)
+            normal = unit_normal(math.sin(tilt), 0.3 * math.sin(tilt), math.cos(tilt))
+            p.nd = make_nd(fp16(8.0), normal)
+            pixels.append(p)
+    return pixels
+
+
 # Lone steps on odd columns of the history region. At sigma_l = 57 their prefilter gives a divisor
 # 1 + sigma_l * deviation of 1141 or 16132, which leaves a remainder of 2^20 within four of itself.
 LUMINANCE_STEPS = {(15, 15): 0x3CDF, (21, 15): 0x3CE8, (27, 15): 0x4485, (15, 21): 0x4486, (21, 21): 0x4487}
@@ -260,6 +274,7 @@ CASES = {
     "sparse_surface": (lambda: tile_sparse_surface(1111), m.Settings()),
     "luminance_steps": (lambda: tile_luminance_steps(1212), m.Settings(sigma_l=57)),
     "history_weights": (lambda: tile_history_weights(1313), m.Settings()),
+    "grazing_normals": (lambda: tile_grazing_normals(1414), m.Settings()),
 }
 
 

@@ -221,6 +221,11 @@ module dnr_tile_tb;
   bit     in_junk = 1'b0;
   bit     in_pause = 1'b0;
 
+  // beats from the tail of each tile sent ahead of it, then one bubble before its start beat
+  int     in_lead = 0;
+  int     in_lead_left = 0;
+  bit     in_bubble_due = 1'b0;
+
   // tiles in flight at the egress ports
   int     col_queue [$];
   int     hist_queue [$];
@@ -465,7 +470,10 @@ module dnr_tile_tb;
       end
 
       // ingress
-      if (in_valid && in_ready) begin
+      if (in_valid && in_ready && in_lead_left > 0) begin
+        in_lead_left--;
+        in_bubble_due = in_lead_left == 0;
+      end else if (in_valid && in_ready) begin
         if (in_data[START_BIT] && in_current >= 0 && in_index == 0) begin
           col_queue.push_back(tile_slot.size());
           hist_queue.push_back(tile_slot.size());
@@ -524,14 +532,21 @@ module dnr_tile_tb;
     if (in_current < 0 && in_queue.size() > 0 && !in_pause) begin
       in_current = in_queue.pop_front();
       in_index = 0;
+      in_lead_left = in_lead;
     end
     if (in_current >= 0 && !(in_valid && !in_ready_sampled)) begin
       in_offer = in_gap_percent == 0 || $urandom_range(99) >= in_gap_percent;
+      if (in_bubble_due) begin
+        in_offer = 1'b0;
+        in_bubble_due = 1'b0;
+      end
     end else if (in_current < 0) begin
       in_offer = 1'b0;
     end
     in_valid <= in_offer && in_current >= 0;
-    if (in_offer && in_current >= 0) begin
+    if (in_offer && in_current >= 0 && in_lead_left > 0) begin
+      in_data <= slot_pixels[in_current * PIXELS + PIXELS - in_lead_left];
+    end else if (in_offer && in_current >= 0) begin
       in_data <= slot_pixels[in_current * PIXELS + in_index];
     end else if (in_junk) begin
       // data is free while valid is low, so the block must ignore it
@@ -1455,6 +1470,8 @@ module dnr_tile_tb;
     hist_mode = READY_LONG;
     in_gap_percent = 10;
     in_junk = 1'b1;
+    // each tile follows 40 beats of its own tail, which ingress must drop, and one bubble
+    in_lead = 40;
     queue_tiles('{"scene0", "scene1"});
     wait_tiles(2, 2 * 4 * TILE_LIMIT);
 
@@ -1536,12 +1553,12 @@ module dnr_tile_tb;
 
   task automatic run_review();
     required = '{"colour tile", "history tile", "tile count"};
-    watchdog_cycles = 8 * 2 * TILE_LIMIT;
+    watchdog_cycles = 9 * 2 * TILE_LIMIT;
     bring_up();
     program_settings("first_frame", 1'b1);
     queue_tiles('{"first_frame", "frame_corner", "edge_cases", "fireflies", "sparse_surface", "luminance_steps",
-                  "history_weights"});
-    wait_tiles(7, 7 * 2 * TILE_LIMIT);
+                  "history_weights", "grazing_normals"});
+    wait_tiles(8, 8 * 2 * TILE_LIMIT);
     check_tile_count("after the review tiles");
   endtask
 
