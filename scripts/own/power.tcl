@@ -1,4 +1,4 @@
-# power of one activity file at the slow corner, with extracted or placement parasitics
+# power of one activity file, with extracted or placement parasitics
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }

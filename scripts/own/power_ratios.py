@@ -27,16 +27,16 @@ SIMULATE = os.path.join(ROOT, "tools", "simulate.sh")
 LEFS = [os.path.join(PLATFORM_DIR, "lef", "asap7_tech_1x_201209.lef")] + CELL_LEFS
 
 
-def slow_libraries():
+def corner_libraries(corner):
     folder = os.path.join(PLATFORM_DIR, "lib", "NLDM")
     libraries = []
     for vt in ("LVT", "RVT", "SLVT"):
         for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
-            libraries += sorted(glob.glob(os.path.join(folder, f"asap7sc7p5t_{group}_{vt}_SS_nldm_*.lib*")))
+            libraries += sorted(glob.glob(os.path.join(folder, f"asap7sc7p5t_{group}_{vt}_{corner}_nldm_*.lib*")))
     libraries += [os.path.join(folder, "fakeram7_256x256.lib"), os.path.join(folder, "fakeram_256x128.lib")]
     missing = [path for path in libraries if not os.path.isfile(path)]
     if len(libraries) != 17 or missing:
-        raise CheckError(f"slow-corner Liberty incomplete ({len(libraries)} files, missing {missing})")
+        raise CheckError(f"{corner} Liberty incomplete ({len(libraries)} files, missing {missing})")
     return libraries
 
 
@@ -161,6 +161,8 @@ def main():
     parser.add_argument("def_file", metavar="DEF", help="final or placed DEF, simulated and measured")
     parser.add_argument("--spef", default="", help="extracted parasitics; placement estimates without")
     parser.add_argument("--sdc", default="constraints/dnr_tile_func.sdc")
+    parser.add_argument("--corner", default="SS", choices=("SS", "TT", "FF"),
+                        help="library corner; SS, the sign-off corner, has the highest leakage share")
     parser.add_argument("--work", default="build/own/power")
     parser.add_argument("--runs", help="file of 'role test seed' rows in place of the bench's runs")
     parser.add_argument("--window-cycles", type=int, default=0, help="cut each window to this many cycles")
@@ -173,7 +175,7 @@ def main():
         for path in (args.def_file, args.spef):
             if path and not os.path.isfile(path):
                 raise CheckError(f"missing file {path}")
-        libraries = slow_libraries()
+        libraries = corner_libraries(args.corner)
         runs = bench_runs(args.runs)
 
         # The layout may be rebuilt while this runs, so every step reads one copy of it.
@@ -241,7 +243,7 @@ def main():
             pin_saif = os.path.join(work, f"{role}_pins.saif")
             pins, missing = write_pin_activity(design, nets, duration, pin_saif)
 
-            # power at the slow corner
+            # power at the chosen corner
             log = os.path.join(work, f"{role}_power.log")
             status, output, power_seconds = run_command(
                 ["bash", LAYOUT_SCRIPT, os.path.join(ROOT, "scripts", "own", "power.tcl")], log, args.timeout,
@@ -266,8 +268,8 @@ def main():
         window = f"windows cut to {args.window_cycles} cycles" if args.window_cycles else "whole bench windows"
         return verdict(NAME, ok, f"idle {ratios['idle']:.1f}% (limit {LIMITS['idle']:g}%), quarter "
                                  f"{ratios['quarter']:.1f}% (limit {LIMITS['quarter']:g}%) of "
-                                 f"{1000 * power['workload']:.2f} mW standard-cell workload power, {window}, "
-                                 f"{parasitics}")
+                                 f"{1000 * power['workload']:.2f} mW standard-cell workload power at {args.corner}, "
+                                 f"{window}, {parasitics}")
 
     return run_check(NAME, body)
 
