@@ -161,8 +161,9 @@ def main():
     parser.add_argument("def_file", metavar="DEF", help="final or placed DEF, simulated and measured")
     parser.add_argument("--spef", default="", help="extracted parasitics; placement estimates without")
     parser.add_argument("--sdc", default="constraints/dnr_tile_func.sdc")
-    parser.add_argument("--corner", default="SS", choices=("SS", "TT", "FF"),
-                        help="library corner; SS, the sign-off corner, has the highest leakage share")
+    parser.add_argument("--corner", default="TT", choices=("SS", "TT", "FF"),
+                        help="library corner; TT, as the sign-off power figure and the power budget take it "
+                             "(SS, at 100 C, has the highest leakage share)")
     parser.add_argument("--work", default="build/own/power")
     parser.add_argument("--runs", help="file of 'role test seed' rows in place of the bench's runs")
     parser.add_argument("--window-cycles", type=int, default=0, help="cut each window to this many cycles")
