@@ -36,7 +36,7 @@ signoff_step() {
 
 step model python3 model/test_model.py
 step model-bad-input bash scripts/expect_fail.sh "differs from its generator" python3 model/test_model.py --cases tests/cases/bad_model --names scene0
-step function signoff_step --only "${SIGNOFF_FUNCTION:-lock,design,bench,mutants}"
+step function signoff_step --only "${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage}"
 step flow make ci-flow
 step eqcheck make eqcheck
 step early make early
