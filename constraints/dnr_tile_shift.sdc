@@ -52,11 +52,9 @@ set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_arrival -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[15]}]
 
-# shift enable, read in both domains
+# shift enable, read in both domains and timed against the core clock
 set_input_delay {*}$core_arrival -max 5000 [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
-set_input_delay {*}$ring_arrival -max 5000 [get_ports scan_en] -add_delay
-set_input_delay {*}$ring_arrival -min 0 [get_ports scan_en] -add_delay
 
 # pixel ingress and egress
 set core_inputs [get_ports {in_valid in_data[*] col_ready hist_ready}]
@@ -91,9 +89,6 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# scan_en is read in both domains and carries a delay against each clock. Its delay against one
-# clock says nothing of its path into the other domain, which the other delay bounds, so the
-# crossing bound above does not apply to it.
-set_false_path -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks ring_clk]
-# The same for the ring side's delay into the core.
-set_false_path -from [get_clocks ring_clk] -through [get_nets scan_en] -to [get_clocks clk]
+# scan_en reaches the ring flops from its core-clock delay, which makes it a crossing. It settles
+# once per shift, so one shift period bounds it in place of the core period above.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
