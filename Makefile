@@ -168,7 +168,7 @@ $(FINAL_DIR)/dnr_tile.gds: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.gds $@
 
 $(FINAL_DIR)/layout.png: $(FINAL_DIR)/dnr_tile.def
-	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=$(abspath $@) LEFS="$(LEFS)" RESOLUTION=0.5 \
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=$(abspath $@) LEFS="$(LEFS)" RESOLUTION=0.6 \
 	  openroad -no_init -no_splash -gui flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	test -s $@
 
