@@ -210,9 +210,9 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# the project's own checks of the targets that sign-off does not measure (scripts/own/)
 own-checks:
-	@echo "own checks not written yet"
-	@exit 1
+	THREADS=4 bash scripts/own/run_all.sh
 
 $(DEF_DIR)/%.def: $(RESULTS)/%.odb
 	@mkdir -p $(DEF_DIR)
