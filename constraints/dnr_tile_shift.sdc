@@ -5,15 +5,12 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
-# core clock, slowed to the shift rate
-create_clock -name clk -period 10000 [get_ports clk]
+# shift clock
+# The tester drives both clock pins from one shift clock, in phase, so in this mode the core and
+# ring flops are one clock domain and scan_en reaches both without a crossing.
+create_clock -name clk -period 10000 [get_ports {clk ring_clk}]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
-
-# ring clock
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
-set_clock_uncertainty -setup 28 [get_clocks ring_clk]
-set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -34,7 +31,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */f
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
 
 set core_arrival [at_mean_arrival clk]
-set ring_arrival [at_mean_arrival ring_clk]
+set ring_arrival $core_arrival
 
 # scan chains, 0 to 14 on clk and 15 on ring_clk
 set core_scan_inputs {}
@@ -52,7 +49,7 @@ set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_arrival -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[15]}]
 
-# shift enable, read in both domains and timed against the core clock
+# shift enable, read by every scan flop and clock gate
 set_input_delay {*}$core_arrival -max 5000 [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 
@@ -78,17 +75,3 @@ set_output_delay {*}$ring_arrival -min 0 $ring_outputs
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # A hold check against a clock that the raw reset does not follow has no meaning.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-
-# clock domain crossings
-# Every scan chain stays in one domain, so in this mode too the domains meet only at the
-# synchronizers and handshakes, bounded as in functional mode.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# The same bound from the ring side.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Hold has no meaning between asynchronous clocks.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# Hold has no meaning between asynchronous clocks.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# scan_en reaches the ring flops from its core-clock delay, which makes it a crossing. It settles
-# once per shift, so one shift period bounds it in place of the core period above.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -18,7 +18,9 @@ Connections
 * The pixel ingress comes from the adjacent fetch unit with 425 ps of input delay. Both egress
   streams allow 375 ps of output delay.
 * ``scan_en`` is 0 in functional mode. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``;
-  chain 15 holds the ring-clock flops.
+  chain 15 holds the ring-clock flops. In scan shift both clock pins take one 100 MHz shift clock,
+  in phase. ASAP7's scan flop has only an inverting output, so a chain may invert its pattern;
+  ``scripts/own/scan_shift.py`` prints each chain's length and polarity.
 
 Physical
 ========
