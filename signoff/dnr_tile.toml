@@ -51,3 +51,26 @@ modes = ["func"]
 output_ns = [0.0, 0.471]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# crossings between the core and the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.change_flag", "u_ring_node.settings_ack", "u_ring_node.tile_ack", "u_ring_node.u_core.core_busy_held", "u_ring_node.u_core.settings_request", "u_ring_node.u_core.tile_request"]
+reason = "four-phase request and acknowledge flags of the settings capture and the tile-done event, the change flag and the busy level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_sigma_l", "u_ring_node.snapshot_sigma_z", "u_ring_node.snapshot_sigma_n", "u_ring_node.snapshot_depth_tol", "u_ring_node.snapshot_normal_thr"]
+reason = "the ring side holds its settings snapshot steady from request to acknowledge; the core loads it only on the synchronized acknowledge, which also opens the registers' clock gate"
+
+# in scan shift the raw resets still enter their synchronizers only
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins, synchronized in their own domain"
+
+[[allow]]
+what = "unread_input"
+names = ["in_data[222]", "in_data[223]", "in_data[358]", "in_data[359]", "in_data[494]", "in_data[495]", "in_data[630]", "in_data[631]", "in_data[666]", "in_data[667]", "in_data[668]", "in_data[669]", "in_data[670]", "in_data[671]"]
+reason = "reserved ingress bits that the specification ignores: bits 47 and 46 of each history tap's normal-depth field and the six bits above the tile-start bit"
