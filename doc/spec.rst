@@ -310,7 +310,10 @@ Floorplan
 =========
 
 The outline is a 2:1 rectangle with core area ``(synthesized cell area + 19,567 um2) / 0.54``, fixed at
-RTL freeze. The macro row runs along the north edge, 84 um deep: moments, colour A, normal-depth and
+RTL freeze. The RTL froze at commit e897002. Its synthesis gives 113,952 cells (20,342 registers)
+in 16,353 um2, so the core is 364.50 x 182.25 um (66,430 um2, 54.07% filled) inside a die of
+368.82 x 186.57 um (68,811 um2). Later RTL changes need a reason from a report, a review or a
+failing test. The macro row runs along the north edge, 84 um deep: moments, colour A, normal-depth and
 colour B from west to east, each pair mirrored (MY and R0) so both banks' pins face one shared channel
 of about 12 um, which holds the pair's address, write-data and window registers. The logic fills the
 south strip: ingress and temporal at the west below the ingress pins, variance beside moments and A,

@@ -38,6 +38,12 @@ has passed on them yet. `signoff/pending` lists the open items.
 Power and IR-drop figures rest on the abstract SRAM models (a typical-only view, and 4 mW or 2.5 mW
 per macro), so they are estimates.
 
+## RTL freeze
+
+The RTL froze at commit e897002, at 113,952 synthesized cells. The outline follows from it: core
+364.50 x 182.25 um (66,430 um2), die 368.82 x 186.57 um (68,811 um2), 54.07% filled at the
+floorplan. Later RTL changes need a reason from a report, a review or a failing test.
+
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL at two lanes, the testbench
@@ -47,7 +53,7 @@ own checks for gated flops, SLVT, utilization, scan shift, four-state reset, ope
 power ratios.
 
 Open: a whole sign-off run that passes on the current commit (the shift-mode timing, IR drop and
-crossing fixes are not yet through one), DRC on the current grid, RTL freeze, and the cell count,
+crossing fixes are not yet through one), DRC on the current grid, and the cell count,
 which is 2.3 times the requirements' estimate. The idle power ratio meets its limit at the typical
 corner and misses it at SS, where leakage at 100 C dominates idle power.
 
