@@ -1,0 +1,15 @@
+run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
+002_placement,e897002,place,-15.4,-26.4,,,,18560,146226,ideal clocks at SS
+003_stock_tree,860f65a,cts,,,,,,,,trial: stock tree; macro clocks 50 to 130 ps after the channel registers; not repaired
+003_taps_on_tree,860f65a,cts,19.4,0,10.0,,,,,trial: SRAM gates fed from tree nets; 2868 hold cells (778 at macro inputs)
+003_macros_turned,860f65a,cts,2.9,0,10.0,6962,,,,trial: macros upside down; 1781 hold cells; placed WNS -140 ps; dropped
+003_own_branch,860f65a,cts,16.0,0,10.0,8709,,,,own SRAM branch at 12 um channels; 2117 hold cells (231 at macro inputs)
+004_channels_24,860f65a,grt,8.6,0,10.0,1925,,,,trial: 24 um channels; setup and hold after the tree
+004_adjust_015,860f65a,grt,,,,601,,,,trial: global-route adjustment 0.15
+004_mouth_10,860f65a,grt,17.5,0,10.0,262,,,,trial: soft blockage below each channel mouth
+004_channels_30,860f65a,grt,15.9,0,10.0,144,,,,trial: 30 um channels and 15 um blockage
+004_adjust_010,860f65a,grt,,,,56,,,,adjustment 0.10 on M3 to M7; remaining edges have free tracks
+005_routed,dd383b1,route,15.3,0,9.9,56,0,,,extracted at SS and FF; 133117 synthesized cells
+005_inferred_gates,dd383b1,route,9.3,0,7.3,29,0,,,117144 synthesized cells; sign-off shift setup -5.13 ns and one slew pin over
+006_signoff_build,50e7a7f,signoff,22.6,0,6.3,18,0,20425,136474,full sign-off: timing crashed in shift mode; VDD drop 218%; structure and crossings need entries; DRC stopped at 55 of 141 windows
+006_grid_fix,5a2c6f6,route,15.8,0,7.8,12,0,20472,,M8 straps between M6 pairs; grid structure and crossings pass with the configuration entries
