@@ -5,12 +5,15 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
-# shift clock
-# The tester drives both clock pins from one shift clock, in phase, so in this mode the core and
-# ring flops are one clock domain and scan_en reaches both without a crossing.
-create_clock -name clk -period 10000 [get_ports {clk ring_clk}]
+# shift clocks
+# The tester drives both clock pins from one shift clock, in phase, so the two clocks are timed
+# together in this mode and scan_en reaches both domains without a crossing.
+create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -31,7 +34,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */f
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
 
 set core_arrival [at_mean_arrival clk]
-set ring_arrival $core_arrival
+set ring_arrival [at_mean_arrival ring_clk]
 
 # scan chains, 0 to 14 on clk and 15 on ring_clk
 set core_scan_inputs {}
@@ -75,3 +78,9 @@ set_output_delay {*}$ring_arrival -min 0 $ring_outputs
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # A hold check against a clock that the raw reset does not follow has no meaning.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# ring to core
+# No scan chain crosses the domains, and while scan_en is high every flop takes its scan input,
+# so the functional paths from the ring flops into the core carry nothing in this mode. Their
+# hold checks would only weigh the ring tree's shorter insertion delay against the core tree's.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -292,8 +292,9 @@ Clocks, resets and gating
 =========================
 
 ``clk`` (0.943 ns) runs everything but the ring node, which runs on ``ring_clk`` (10 ns, asynchronous).
-Scan shift runs both at 10 ns, driven by the tester from one shift clock in phase, so that in shift
-mode the core and ring flops form one clock domain and ``scan_en`` reaches both without a crossing. Each reset is synchronized in its own domain by two flops and then acts
+Scan shift runs both at 10 ns, driven by the tester from one shift clock in phase, so in shift mode
+the two clocks are timed together and ``scan_en`` reaches both domains without a crossing. No scan
+chain crosses the domains, so the functional paths between them carry nothing while shifting. Each reset is synchronized in its own domain by two flops and then acts
 synchronously, so every flop can be a scan flop. The crossings are the settings capture (four-phase,
 started by the core between tiles), the tile-done event (four-phase) and the busy flag (two flops);
 ``doc/interface.rst`` gives their rules and the reset lengths.
