@@ -13,3 +13,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 005_inferred_gates,dd383b1,route,9.3,0,7.3,29,0,,,117144 synthesized cells; sign-off shift setup -5.13 ns and one slew pin over
 006_signoff_build,50e7a7f,signoff,22.6,0,6.3,18,0,20425,136474,full sign-off: timing crashed in shift mode; VDD drop 218%; structure and crossings need entries; DRC stopped at 55 of 141 windows
 006_grid_fix,5a2c6f6,route,15.8,0,7.8,12,0,20472,,M8 straps between M6 pairs; grid structure and crossings pass with the configuration entries
+007_timing_shift_one_clock,789cecc,route,,,-200.4,,,,136474,sign-off timing on the 50e7a7f layout: shift hold misses 47 endpoints with one clock on both pins
+007_timing_shift_two_clocks,cdf197e,route,,,,,,,136474,sign-off slack passes in both modes at SS TT FF on the 50e7a7f layout
