@@ -315,8 +315,10 @@ RTL freeze. The RTL froze at commit e897002. Its synthesis gives 113,952 cells (
 in 16,353 um2, so the core is 364.50 x 182.25 um (66,430 um2, 54.07% filled) inside a die of
 368.82 x 186.57 um (68,811 um2). Later RTL changes need a reason from a report, a review or a
 failing test. The macro row runs along the north edge, 84 um deep: moments, colour A, normal-depth and
-colour B from west to east, each pair mirrored (MY and R0) so both banks' pins face one shared channel
-of about 12 um, which holds the pair's address, write-data and window registers. The logic fills the
+colour B from west to east, each pair mirrored (MY and R0) so both banks' pins face one shared channel,
+which holds the pair's address and write-data registers. The plan's 12 um channels overflowed global
+routing by 8,709 tracks at their mouths, so each channel is 30 um wide with a soft placement
+blockage below its mouth, and the row ends 353 um into the core. The logic fills the
 south strip: ingress and temporal at the west below the ingress pins, variance beside moments and A,
 the lanes below normal-depth between A and B, normalize and egress toward the east. A 25 x 25 um
 keep-out at the south-east corner blocks cells and M1 to M5 for the process and voltage monitor.
