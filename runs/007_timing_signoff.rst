@@ -31,7 +31,13 @@ crosses the domains, and with ``scan_en`` high every flop takes its scan input. 
     PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
     PASS  corners      11 of 11 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+    figures: period_ns=0.943 setup_slack_ns=0.021301 hold_slack_ns=0.004229
 
-The early run on a placed block passes sdc, constrained and exceptions with the same constraints.
-Not judged in this run when it was recorded: clocks, sdc, exceptions and constrained on the routed
-block, which were still running, and every check outside the timing group.
+So the routed block meets setup by 21.3 ps and hold by 4.2 ps over both modes and all three
+corners, with 5% derates, 10% on the macros and the specification's uncertainties. The early run
+on a placed block passes sdc, constrained and exceptions with the same constraints. Not judged
+here: every check outside the timing group, and the grid fix that came after this layout.

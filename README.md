@@ -26,8 +26,8 @@ that layout (`runs/007_timing_signoff.rst`) and the power grid is fixed, but no 
 | throughput | at most 80,000 / lanes + 4,000 cycles a tile | 42,496 cycles at 2 lanes (limit 44,000) | workload run |
 | lanes | 2 to 4, nearest 50,000 placed cells | 2 | `runs/001_first_synthesis.rst` |
 | cells | about 50,000 (an estimate) | 113,952 synthesized, 136,474 placed | `runs/006_full_signoff.rst` |
-| setup at SS, 5% OCV, 28 ps | slack >= 0 | sign-off slack passes at SS, TT and FF in both modes; the flow read +22.6 ps | `runs/007_timing_signoff.rst` |
-| hold at SS and FF, 8 ps | slack >= 0 | sign-off slack passes; the flow read +14.9 ps at SS, +6.3 ps at FF | `runs/007_timing_signoff.rst` |
+| setup at SS, 5% OCV, 28 ps | slack >= 0 | +21.3 ps by sign-off, both modes, all corners | `runs/007_timing_signoff.rst` |
+| hold at SS and FF, 8 ps | slack >= 0 | +4.2 ps by sign-off, both modes, all corners | `runs/007_timing_signoff.rst` |
 | placed timing (trial netlist) | WNS no worse than -47 ps | -15.4 ps, then +2.6 ps with inferred clock gates | `runs/002_placement.rst` |
 | starting utilization | 54% | 54.07% (core -0.13% from the formula) | `runs/006_own_checks.rst` |
 | SLVT share | at most 28% of cells | 14.3% | `runs/006_own_checks.rst` |
