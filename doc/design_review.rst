@@ -122,3 +122,45 @@ Second review
        next tile.
      - ``reset_ring`` run: a ring reset between tiles, then a tile compared with the model at the
        default settings.
+
+Channel width review
+====================
+
+The SRAM pair channels were widened from the plan's 12 um to 30 um after global routing
+(``runs/004_global_route.rst``). That change was reviewed the same way, on the frozen outline and the
+routed layout of commit e1404c1. The cases that held: the row (352.82 um) fits the 364.50 um core
+clear of the keep-out; about 1,050 nets leave each channel mouth against about 1,580 derated vertical
+tracks; the longest read-data path (col_a_even to the window select, 274 um) takes about 190 ps of the
+500 ps budget; write setup into the macros keeps over 400 ps; the grid gives each channel five strap
+pairs; and the logic below the row fills 61% of its area against the 62% placement target. The
+faults that held are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - At FF the moments even macro is clocked at 229.0 ps and its address register
+       ``channel_addr[6]`` at 206.8 ps, so the macro lags its own channel register by 22.2 ps. Hold
+       repair puts 37 buffers on 35 macro inputs of the moments and colour B pairs, against the
+       plan's rule of no delay cells there. The clock stage did not warn, because it compares each
+       macro with the mean of all gated registers. Moving colour B 63 um east made its branch 237 um
+       long with three repeaters.
+     - low
+     - None yet. Hold is met at every corner (worst macro input +7.7 ps, +2.7 ps at the plan's
+       55 ps). Open: measure each macro's lead over its own channel registers at FF, and shorten the
+       moments and colour B branches.
+     - Sign-off hold at FF. The hold cells on macro inputs are counted in the run record.
+   * - C2
+     - The row leaves 11.68 um of the core's east end, which the normalizer fills. The ring node
+       (152 um2) is placed at the south edge near (277, 10) um while its pins are on the north edge
+       at x = 357 to 359 um, so ``ring_rx_ready`` is routed over 245 um.
+     - low
+     - None. The ring ports have 5 ns budgets and ``ring_clk`` keeps 4,474 ps of setup slack. The
+       specification's floorplan section states where the ring node sits.
+     - Sign-off timing of the ring ports in both modes.

@@ -326,6 +326,9 @@ keep-out at the south-east corner blocks cells and M1 to M5 for the process and 
 Ingress pins sit on the west edge below the macro row, egress pins on the east edge above the
 keep-out, ring pins on the north edge at the east end of the macro row, and clocks, resets and scan
 on the south edge west of the keep-out. Signals route on M1 to M7; M8 and M9 carry power only.
+The placer puts the ring node (767 cells) at the south edge near (275, 11) um, beside the
+``ring_clk`` pin, and not under its pins, because the row leaves only 11.7 um at the core's east
+end. Its port nets then run up to 245 um, which the 5 ns ring port budgets easily allow.
 
 Timing budget
 =============
