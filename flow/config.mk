@@ -53,7 +53,7 @@ export SLEW_MARGIN = 10
 export PRE_CTS_TCL = $(DNR_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
   -max_skew 40 -sink_clustering_max_diameter 20 -sink_clustering_size 32
-# A macro clock that leads the gated registers by less than this at the slow corner is reported.
+# A macro clock that leads its own channel registers by less than this at the slow corner is reported.
 # The lead is about halved at the fast corner, and the channel registers meet the macros' 50 ps
 # hold without padding from about 30 ps on.
 export SRAM_CLOCK_LEAD_PS = 30

@@ -3,8 +3,8 @@
 # channel registers short of the macros' 50 ps hold at every address, data and enable pin.
 # The macros get a branch of their own instead. It leaves the block gate through a root buffer
 # of its own and runs by repeaters to the end of each channel where the clock pins of both
-# banks are. Each bank's clock gate and its buffer sit beside the pin. A macro that leads the
-# gated registers by less than SRAM_CLOCK_LEAD_PS (slow corner) is reported.
+# banks are. Each bank's clock gate and its buffer sit beside the pin. A macro that leads its
+# own channel registers by less than SRAM_CLOCK_LEAD_PS (slow corner) is reported.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -28,6 +28,31 @@ proc driver_of {net} {
 proc pin_arrival {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   get_property $pin arrival_max_rise
+}
+
+# registers that drive a macro's inputs, through buffers and inverters
+proc channel_registers {macro} {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set driver [driver_of $net]
+    while {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] || [string match DFF* $master]} {
+        dict set registers $inst 1
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        break
+      }
+      set driver [driver_of [[$inst findITerm A] getNet]]
+    }
+  }
+  dict keys $registers
 }
 
 proc microns {value} {
@@ -239,9 +264,17 @@ dict for {buffer members} $pairs {
   foreach member $members {
     set macro [lindex $member 0]
     set arrival [pin_arrival [$macro findITerm clk]]
-    set ahead [expr {$register_arrival - $arrival}]
-    utl::info FLW 943 [format "%s clocked at %.1f ps, %.1f ps ahead of the gated registers" \
-      [$macro getName] $arrival $ahead]
+    set earliest {}
+    set registers [channel_registers $macro]
+    foreach register $registers {
+      lappend earliest [pin_arrival [$register findITerm CLK]]
+    }
+    if {$earliest eq ""} {
+      utl::error FLW 949 "no register found behind the inputs of [$macro getName]"
+    }
+    set ahead [expr {[tcl::mathfunc::min {*}$earliest] - $arrival}]
+    utl::info FLW 943 [format "%s clocked at %.1f ps, %.1f ps ahead of the first of its %d registers, %.1f ps ahead of the gated mean" \
+      [$macro getName] $arrival $ahead [llength $registers] [expr {$register_arrival - $arrival}]]
     if {$ahead < $lead} {
       utl::warn FLW 948 [format "%s leads by less than %.0f ps, so hold repair pads its inputs" \
         [$macro getName] $lead]
