@@ -152,9 +152,10 @@ faults that held are below.
        macro with the mean of all gated registers. Moving colour B 63 um east made its branch 237 um
        long with three repeaters.
      - low
-     - None yet. Hold is met at every corner (worst macro input +7.7 ps, +2.7 ps at the plan's
-       55 ps). Open: measure each macro's lead over its own channel registers at FF, and shorten the
-       moments and colour B branches.
+     - The clock stage now reports each macro's lead over its own channel registers at SS (moments
+       odd 18.1 ps, under the 30 ps that it asks for). Hold is met at every corner (worst macro
+       input +7.7 ps, +2.7 ps at the plan's 55 ps). Open: shorten the moments and colour B
+       branches, and measure the lead at FF too.
      - Sign-off hold at FF. The hold cells on macro inputs are counted in the run record.
    * - C2
      - The row leaves 11.68 um of the core's east end, which the normalizer fills. The ring node
