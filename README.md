@@ -8,34 +8,37 @@ the SS corner, with two filter lanes.
 
 ![layout](doc/layout.png)
 
-The routed block (`runs/006_full_signoff.rst`): macro row along the north edge with a shared channel
-per buffer pair, logic below, the process-monitor keep-out at the south-east corner.
+The routed block: macro row along the north edge with a shared channel per buffer pair, logic
+below, the process-monitor keep-out at the south-east corner.
 
-**The block is not signed off.** The first whole sign-off run (commit 50e7a7f) found misses in
-timing (a timer crash in shift mode), IR drop, crossings and structure, and was stopped before DRC,
-gate-level simulation and mutants ended. Since then the timing, crossing and structure checks pass on
-that layout (`runs/007_timing_signoff.rst`) and the power grid is fixed, but no whole run has passed.
-`signoff/pending` lists the open items.
+**The block is signed off.** `make signoff` from a clean clone of commit 396adc9 rebuilt it to GDS
+and gave `SIGNOFF PASS dnr_tile: 28 passed` in both modes at SS, TT and FF, and the project's own
+checks passed 14 of 14 (`runs/008_whole_signoff.rst`, figures in `runs/signoff.csv`). Later commits
+change documents and flow reports only, and build the same DEF. `signoff/pending` is empty.
 
 ## Targets and results
 
+Figures are from run 008 (commit 396adc9) unless the row names another run.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| function | bit-exact to the model on every tile | 11 bench runs, 13 tiles, all pass; coverage 99.4% lines, 99.2% branches | sign-off bench and coverage, commit 899f764 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (seed 2: 26 of 30, 19 of 20) | sign-off mutants, commit 899f764 |
+| function | bit-exact to the model on every tile | 11 bench runs, 13 tiles, all pass on RTL and on both netlists from every start; coverage 99.4% lines, 99.2% branches | sign-off bench, gatesim, coverage |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | sign-off mutants |
 | throughput | at most 80,000 / lanes + 4,000 cycles a tile | 42,496 cycles at 2 lanes (limit 44,000) | workload run |
 | lanes | 2 to 4, nearest 50,000 placed cells | 2 | `runs/001_first_synthesis.rst` |
-| cells | about 50,000 (an estimate) | 113,952 synthesized, 136,474 placed | `runs/006_full_signoff.rst` |
-| setup at SS, 5% OCV, 28 ps | slack >= 0 | +21.3 ps by sign-off, both modes, all corners | `runs/007_timing_signoff.rst` |
-| hold at SS and FF, 8 ps | slack >= 0 | +4.2 ps by sign-off, both modes, all corners | `runs/007_timing_signoff.rst` |
-| placed timing (trial netlist) | WNS no worse than -47 ps | -15.4 ps, then +2.6 ps with inferred clock gates | `runs/002_placement.rst` |
-| starting utilization | 54% | 54.07% (core -0.13% from the formula) | `runs/006_own_checks.rst` |
-| SLVT share | at most 28% of cells | 14.3% | `runs/006_own_checks.rst` |
-| flops behind clock gates | at least 90% | 99.5% | `runs/006_own_checks.rst` |
-| idle power | at most 15% of full load | 6.2% at TT (15.9% at SS) | `runs/006_own_checks.rst` |
-| quarter-rate power | at most 40% of full load | 28.8% at TT (38.6% at SS) | `runs/006_own_checks.rst` |
-| static IR drop | within 3% per rail | VSS 0.72%; VDD 218% before the grid fix, not yet rerun | `runs/006_full_signoff.rst` |
-| scan | 16 chains, full scan | 16 chains shift through (1,340 to 1,341 flops, ring chain 236) | `runs/006_own_checks.rst` |
+| cells | about 50,000 (an estimate) | 113,952 synthesized, 137,287 placed | sign-off size and placement |
+| setup at SS, 5% OCV, 28 ps | slack >= 0 | +21.3 ps, both modes, all corners | sign-off slack |
+| hold at SS and FF, 8 ps | slack >= 0 | +4.2 ps at FF (+15.7 ps at SS) | sign-off slack |
+| starting utilization | 54% | 54.07% (core -0.13% from the formula) | own check |
+| SLVT share | at most 28% of cells | 9.96% of placed cells | own check |
+| flops behind clock gates | at least 90% | 99.48% | own check |
+| idle power | at most 15% of full load | 5.4% at TT (15.9% at SS in run 006) | own check |
+| quarter-rate power | at most 40% of full load | 28.1% at TT (38.6% at SS in run 006) | own check |
+| static IR drop | within 3% per rail | 0.76% (5.3 mV) on VDD and VSS | sign-off ir |
+| DRC | no class beyond a stock block's | 0 (141 of 703 windows, as the command samples) | sign-off drc |
+| LVS, routing | clean | pass; 0 router violations | sign-off lvs, routing |
+| scan | 16 chains, full scan | 16 chains shift through (236 to 1,341 flops) | own check |
+| power (workload, TT) | summary | 61.9 mW, of which 41.8 mW macros (estimate) | sign-off power |
 
 Power and IR-drop figures rest on the abstract SRAM models (a typical-only view, and 4 mW or 2.5 mW
 per macro), so they are estimates.
@@ -50,14 +53,15 @@ floorplan. Later RTL changes need a reason from a report, a review or a failing 
 
 Closed: the specification and interface, the reference model, the RTL at two lanes, the testbench
 (bit-exact on every tile, coverage and mutants above their bars), constraints for both modes, the
-flow from synthesis through scan, clock tree, routing and GDS, the hand-off views, and the project's
-own checks for gated flops, SLVT, utilization, scan shift, four-state reset, operand isolation and
-power ratios.
+flow from synthesis through scan, clock tree, routing and GDS, the hand-off views, the project's own
+checks, and a whole sign-off run that passes.
 
-Open: a whole sign-off run that passes on the current commit (the shift-mode timing, IR drop and
-crossing fixes are not yet through one), DRC on the current grid, and the cell count,
-which is 2.3 times the requirements' estimate. The idle power ratio meets its limit at the typical
-corner and misses it at SS, where leakage at 100 C dominates idle power.
+Open: the cell count is 2.3 times the requirements' estimate. The idle power ratio meets its limit
+at the typical corner, where sign-off takes power, and misses it at SS, where leakage at 100 C
+dominates idle power. Global routing ends 12 gcell edges one track over the derated capacity, all
+with free tracks, and detailed routing is clean. Hold at FF is the tightest figure (+4.2 ps), at
+the moments macros, whose clock branch lags their channel registers, and hold repair puts 37
+buffers on their inputs (`doc/design_review.rst`, C1).
 
 ## Use
 
@@ -66,6 +70,7 @@ corner and misses it at SS, where leakage at 100 C dominates idle power.
                       # sign-off and the floorplan checks
     make place        # synthesis, floorplan, scan and placement under build/flow/
     make signoff      # a clean build to GDS and the views, the whole sign-off, the own checks
+                      # (RECORD=1 renews runs/signoff.csv, SIGNOFF_JOBS sets the cores)
     make own-checks   # the project's own checks on the last layout
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis,
