@@ -1,0 +1,15 @@
+# timing repair on the routed block
+# Detailed routing moves clock arrivals at the SRAM inputs by several ps from what global route
+# gave, and the sign-off timer reads hold a few ps below the flow's extraction. Ends under the
+# hold margin are repaired once more on extracted parasitics, and only those.
+repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -hold_args {-hold_missed_only} \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Drivers of slews that the routes took near the limit are resized with the flow's margin,
+# and the changed nets are routed again.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_repair.rpt -verbose 1
