@@ -41,7 +41,7 @@ LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/gate_test_enable.tcl flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable_tree.tcl
 CTS_SCRIPTS = flow/pre_cts.tcl flow/sram_clocks.tcl flow/post_cts.tcl
-ROUTE_SCRIPTS = flow/global_route.tcl flow/layer_rc.tcl
+ROUTE_SCRIPTS = flow/global_route.tcl flow/layer_rc.tcl flow/leakage_recovery.tcl
 FINAL_DIR = $(FLOW_DIR)/final
 VIEWS_DIR = build/views
 SIGNOFF_DIR = build/signoff/full
@@ -82,7 +82,7 @@ $(FLOW_DIR)/grt.stamp: $(RESULTS)/4_cts.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/cts.stamp $(ROUTE_SCRIPTS),)
 
 $(FLOW_DIR)/route.stamp: $(RESULTS)/5_1_grt.odb FORCE
-	$(call content_stamp,$(FLOW_DIR)/grt.stamp,)
+	$(call content_stamp,$(FLOW_DIR)/grt.stamp tools/routed_repair.tcl,)
 
 $(FLOW_DIR)/final.stamp: $(RESULTS)/5_route.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/route.stamp,)

@@ -63,6 +63,12 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(DNR_ROOT)/flow/global_route.tcl
+# SLVT cells with this much setup slack after global route take their LVT twins
+export POST_GLOBAL_ROUTE_TCL = $(DNR_ROOT)/flow/leakage_recovery.tcl
+export LEAKAGE_SLACK_MARGIN_PS = 25
+# ends under this hold slack after detailed routing are repaired on extracted parasitics
+export POST_DETAIL_ROUTE_TCL = $(DNR_ROOT)/tools/routed_repair.tcl
+export ROUTED_HOLD_MARGIN_PS = 12
 export SKIP_REPORT_METRICS = 1
 
 # reports

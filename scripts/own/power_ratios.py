@@ -161,9 +161,9 @@ def main():
     parser.add_argument("def_file", metavar="DEF", help="final or placed DEF, simulated and measured")
     parser.add_argument("--spef", default="", help="extracted parasitics; placement estimates without")
     parser.add_argument("--sdc", default="constraints/dnr_tile_func.sdc")
-    parser.add_argument("--corner", default="TT", choices=("SS", "TT", "FF"),
-                        help="library corner; TT, as the sign-off power figure and the power budget take it "
-                             "(SS, at 100 C, has the highest leakage share)")
+    parser.add_argument("--corners", nargs="+", default=["TT", "SS"], choices=("SS", "TT", "FF"),
+                        help="library corners, each held to the limits; TT is the sign-off power figure's, "
+                             "SS at 100 C has the highest leakage share")
     parser.add_argument("--work", default="build/own/power")
     parser.add_argument("--runs", help="file of 'role test seed' rows in place of the bench's runs")
     parser.add_argument("--window-cycles", type=int, default=0, help="cut each window to this many cycles")
@@ -176,7 +176,7 @@ def main():
         for path in (args.def_file, args.spef):
             if path and not os.path.isfile(path):
                 raise CheckError(f"missing file {path}")
-        libraries = corner_libraries(args.corner)
+        libraries = {corner: corner_libraries(corner) for corner in args.corners}
         runs = bench_runs(args.runs)
 
         # The layout may be rebuilt while this runs, so every step reads one copy of it.
@@ -234,7 +234,7 @@ def main():
             windows = list(pool.map(bench, runs))
             activities = list(pool.map(activity, runs, windows))
 
-        power = {}
+        power = {corner: {} for corner in args.corners}
         for (role, test, seed), window, (saif, activity_seconds) in zip(runs, windows, activities):
             window_from, window_to, bench_seconds = window
             cycles = (window_to - window_from) / CLOCK_PERIOD_NS
@@ -244,33 +244,37 @@ def main():
             pin_saif = os.path.join(work, f"{role}_pins.saif")
             pins, missing = write_pin_activity(design, nets, duration, pin_saif)
 
-            # power at the chosen corner
-            log = os.path.join(work, f"{role}_power.log")
-            status, output, power_seconds = run_command(
-                ["bash", LAYOUT_SCRIPT, os.path.join(ROOT, "scripts", "own", "power.tcl")], log, args.timeout,
-                {"LIBS": " ".join(libraries), "LEFS": " ".join(LEFS), "DEF": def_copy, "SDC": args.sdc, "SPEF": spef,
-                 "PLATFORM_DIR": PLATFORM_DIR, "SCOPE": SCOPE, "SAIF": pin_saif})
-            if status != 0:
-                raise CheckError(f"the power run of {role} failed (log {log})")
-            rows, annotated, unannotated = parse_power(output)
-            if annotated < 0.95 * pins:
-                raise CheckError(f"{role}: {annotated} of {pins} pin activities annotated (log {log})")
-            cells = rows["Total"] - rows["Macro"]
-            power[role] = cells
-            print(f"{role:9} {test} seed {seed}: {window_from} to {window_to} ns ({cycles:.0f} cycles), "
-                  f"cells {1000 * cells:.3f} mW, macros {1000 * rows['Macro']:.3f} mW, {annotated} pins annotated, "
-                  f"{missing} pins without activity; bench {bench_seconds:.0f} s, activity {activity_seconds:.0f} s, "
-                  f"power {power_seconds:.0f} s")
+            # power at each corner
+            for corner in args.corners:
+                log = os.path.join(work, f"{role}_{corner}_power.log")
+                status, output, power_seconds = run_command(
+                    ["bash", LAYOUT_SCRIPT, os.path.join(ROOT, "scripts", "own", "power.tcl")], log, args.timeout,
+                    {"LIBS": " ".join(libraries[corner]), "LEFS": " ".join(LEFS), "DEF": def_copy, "SDC": args.sdc,
+                     "SPEF": spef, "PLATFORM_DIR": PLATFORM_DIR, "SCOPE": SCOPE, "SAIF": pin_saif})
+                if status != 0:
+                    raise CheckError(f"the power run of {role} at {corner} failed (log {log})")
+                rows, annotated, unannotated = parse_power(output)
+                if annotated < 0.95 * pins:
+                    raise CheckError(f"{role}: {annotated} of {pins} pin activities annotated (log {log})")
+                cells = rows["Total"] - rows["Macro"]
+                power[corner][role] = cells
+                print(f"{role:9} {test} seed {seed} at {corner}: {window_from} to {window_to} ns ({cycles:.0f} cycles), "
+                      f"cells {1000 * cells:.3f} mW, macros {1000 * rows['Macro']:.3f} mW, {annotated} pins "
+                      f"annotated, {missing} pins without activity; bench {bench_seconds:.0f} s, activity "
+                      f"{activity_seconds:.0f} s, power {power_seconds:.0f} s")
 
-        if power["workload"] <= 0:
-            raise CheckError("no workload power")
-        ratios = {role: 100.0 * power[role] / power["workload"] for role in LIMITS}
-        ok = all(ratios[role] <= LIMITS[role] for role in LIMITS)
+        ok = True
+        parts = []
+        for corner in args.corners:
+            if power[corner]["workload"] <= 0:
+                raise CheckError(f"no workload power at {corner}")
+            ratios = {role: 100.0 * power[corner][role] / power[corner]["workload"] for role in LIMITS}
+            ok = ok and all(ratios[role] <= LIMITS[role] for role in LIMITS)
+            parts.append(f"idle {ratios['idle']:.1f}% (limit {LIMITS['idle']:g}%), quarter {ratios['quarter']:.1f}% "
+                         f"(limit {LIMITS['quarter']:g}%) of {1000 * power[corner]['workload']:.2f} mW "
+                         f"standard-cell workload power at {corner}")
         window = f"windows cut to {args.window_cycles} cycles" if args.window_cycles else "whole bench windows"
-        return verdict(NAME, ok, f"idle {ratios['idle']:.1f}% (limit {LIMITS['idle']:g}%), quarter "
-                                 f"{ratios['quarter']:.1f}% (limit {LIMITS['quarter']:g}%) of "
-                                 f"{1000 * power['workload']:.2f} mW standard-cell workload power at {args.corner}, "
-                                 f"{window}, {parasitics}")
+        return verdict(NAME, ok, "; ".join(parts) + f"; {window}, {parasitics}")
 
     return run_check(NAME, body)
 
