@@ -39,24 +39,24 @@ Power
 =====
 
 The power summary below is sign-off's figure for the routed block on the bench's sustained
-workload at the typical corner (run 008), with the standard-cell ratios of the project's own check
+workload at the typical corner (run 009), with the standard-cell ratios of the project's own check
 on the same layout. The macro figures rest on the abstract SRAM models, so every total is an
 estimate.
 
-==============================  ===========
+==============================  ===========================
 quantity                        value
-==============================  ===========
-total, workload at TT           61.9 mW
+==============================  ===========================
+total, workload at TT           61.8 mW
 macros                          41.8 mW
 clock network                   8.4 mW
-sequential cells                5.8 mW
-combinational cells             5.9 mW
-leakage (all cells)             1.26 mW
-idle, standard cells            5.4% of workload
-quarter tile rate, cells        28.1% of workload
-static drop, VDD and VSS        0.76% (5.3 mV)
-==============================  ===========
+sequential cells                5.7 mW
+combinational cells             5.8 mW
+leakage (all cells)             1.19 mW
+idle, standard cells            5.1% of workload (12.1% at SS)
+quarter tile rate, cells        27.7% of workload (34.5% at SS)
+static drop, VDD and VSS        0.74% (5.2 mV)
+==============================  ===========================
 
-At SS and 100 C the idle share of the standard cells rises to about 16%, because leakage is then
-most of the idle power. The partition's grid feeds the block over its M9 straps, and the drop
-above is the block's own share of the partition's budget.
+At SS and 100 C leakage is most of the idle power, which is why the idle share is higher there.
+The partition's grid feeds the block over its M9 straps, and the drop above is the block's own
+share of the partition's budget.

@@ -11,14 +11,14 @@ the SS corner, with two filter lanes.
 The routed block: macro row along the north edge with a shared channel per buffer pair, logic
 below, the process-monitor keep-out at the south-east corner.
 
-**The block is signed off.** `make signoff` from a clean clone of commit 396adc9 rebuilt it to GDS
+**The block is signed off.** `make signoff` from a clean clone of commit 7f025be rebuilt it to GDS
 and gave `SIGNOFF PASS dnr_tile: 28 passed` in both modes at SS, TT and FF, and the project's own
-checks passed 14 of 14 (`runs/008_whole_signoff.rst`, figures in `runs/signoff.csv`). Later commits
-change documents and flow reports only, and build the same DEF. `signoff/pending` is empty.
+checks passed 14 of 14 (`runs/009_leakage_recovery.rst`, figures in `runs/signoff.csv`). Later
+commits change documents only. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from run 008 (commit 396adc9) unless the row names another run.
+Figures are from run 009 (commit 7f025be) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,19 +26,19 @@ Figures are from run 008 (commit 396adc9) unless the row names another run.
 | mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | sign-off mutants |
 | throughput | at most 80,000 / lanes + 4,000 cycles a tile | 42,496 cycles at 2 lanes (limit 44,000) | workload run |
 | lanes | 2 to 4, nearest 50,000 placed cells | 2 | `runs/001_first_synthesis.rst` |
-| cells | about 50,000 (an estimate) | 113,952 synthesized, 137,287 placed | sign-off size and placement |
-| setup at SS, 5% OCV, 28 ps | slack >= 0 | +21.3 ps, both modes, all corners | sign-off slack |
-| hold at SS and FF, 8 ps | slack >= 0 | +4.2 ps at FF (+15.7 ps at SS) | sign-off slack |
+| cells | about 50,000 (an estimate) | 113,952 synthesized, 137,528 placed | sign-off size and placement |
+| setup at SS, 5% OCV, 28 ps | slack >= 0 | +16.4 ps, both modes, all corners | sign-off slack |
+| hold at SS and FF, 8 ps | slack >= 0 | +6.4 ps at FF (+20.7 ps at SS) | sign-off slack |
 | starting utilization | 54% | 54.07% (core -0.13% from the formula) | own check |
-| SLVT share | at most 28% of cells | 9.96% of placed cells | own check |
+| SLVT share | at most 28% of cells | 3.93% of placed cells | own check |
 | flops behind clock gates | at least 90% | 99.48% | own check |
-| idle power | at most 15% of full load | 5.4% at TT (15.9% at SS in run 006) | own check |
-| quarter-rate power | at most 40% of full load | 28.1% at TT (38.6% at SS in run 006) | own check |
-| static IR drop | within 3% per rail | 0.76% (5.3 mV) on VDD and VSS | sign-off ir |
+| idle power | at most 15% of full load | 5.1% at TT, 12.1% at SS | own check |
+| quarter-rate power | at most 40% of full load | 27.7% at TT, 34.5% at SS | own check |
+| static IR drop | within 3% per rail | 0.74% (5.2 mV) on VDD and VSS | sign-off ir |
 | DRC | no class beyond a stock block's | 0 (141 of 703 windows, as the command samples) | sign-off drc |
 | LVS, routing | clean | pass; 0 router violations | sign-off lvs, routing |
 | scan | 16 chains, full scan | 16 chains shift through (236 to 1,341 flops) | own check |
-| power (workload, TT) | summary | 61.9 mW, of which 41.8 mW macros (estimate) | sign-off power |
+| power (workload, TT) | summary | 61.8 mW, of which 41.8 mW macros (estimate) | sign-off power |
 
 Power and IR-drop figures rest on the abstract SRAM models (a typical-only view, and 4 mW or 2.5 mW
 per macro), so they are estimates.
@@ -56,12 +56,12 @@ Closed: the specification and interface, the reference model, the RTL at two lan
 flow from synthesis through scan, clock tree, routing and GDS, the hand-off views, the project's own
 checks, and a whole sign-off run that passes.
 
-Open: the cell count is 2.3 times the requirements' estimate. The idle power ratio meets its limit
-at the typical corner, where sign-off takes power, and misses it at SS, where leakage at 100 C
-dominates idle power. Global routing ends 12 gcell edges one track over the derated capacity, all
-with free tracks, and detailed routing is clean. Hold at FF is the tightest figure (+4.2 ps), at
-the moments macros, whose clock branch lags their channel registers, and hold repair puts 37
-buffers on their inputs (`doc/design_review.rst`, C1).
+Open: the cell count is 2.3 times the requirements' estimate. Global routing ends 12 gcell edges
+one track over the derated capacity, all with free tracks, and detailed routing is clean. Hold at
+FF is the tightest figure (+6.4 ps), at the moments macros, whose clock branch lags their channel
+registers, so hold repair pads their inputs (`doc/design_review.rst`, C1). SLVT cells with setup
+slack are raised to LVT after global route, which took the idle ratio at SS from 15.9% to 12.1%
+(`runs/009_leakage_recovery.rst`).
 
 ## Use
 
