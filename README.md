@@ -54,14 +54,14 @@ floorplan. Later RTL changes need a reason from a report, a review or a failing 
 Closed: the specification and interface, the reference model, the RTL at two lanes, the testbench
 (bit-exact on every tile, coverage and mutants above their bars), constraints for both modes, the
 flow from synthesis through scan, clock tree, routing and GDS, the hand-off views, the project's own
-checks, and a whole sign-off run that passes.
+checks, and a whole sign-off run that passes. SLVT cells with setup slack are raised to LVT after
+global route, which took the idle ratio at SS from 15.9% to 12.1%
+(`runs/009_leakage_recovery.rst`).
 
 Open: the cell count is 2.3 times the requirements' estimate. Global routing ends 12 gcell edges
 one track over the derated capacity, all with free tracks, and detailed routing is clean. Hold at
 FF is the tightest figure (+6.4 ps), at the moments macros, whose clock branch lags their channel
-registers, so hold repair pads their inputs (`doc/design_review.rst`, C1). SLVT cells with setup
-slack are raised to LVT after global route, which took the idle ratio at SS from 15.9% to 12.1%
-(`runs/009_leakage_recovery.rst`).
+registers, so hold repair pads their inputs (`doc/design_review.rst`, C1).
 
 ## Use
 
