@@ -21,4 +21,7 @@ LAYOUT_TCL = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 # equivalence of the last netlist of the CI flow with the RTL
 EQUIVALENCE = tools/eqcheck.sh
 
+# presence and versions of the tools above
+CHECK_TOOLS = bash tools/check_tools.sh
+
 TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version)
