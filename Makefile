@@ -66,7 +66,10 @@ endef
 $(FLOW_DIR)/synth.stamp: FORCE
 	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TOOL_VERSIONS))
 
-$(FLOW_DIR)/floorplan.stamp: $(NETLIST) FORCE
+$(FLOW_DIR)/outline.stamp: $(NETLIST) FORCE
+	$(call content_stamp,$(UNITS) flow/floorplan.py,)
+
+$(FLOW_DIR)/floorplan.stamp: $(FLOORPLAN_MK) FORCE
 	$(call content_stamp,$(NETLIST) $(FLOORPLAN_MK) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/global_place.stamp: $(RESULTS)/2_floorplan.odb FORCE
@@ -94,7 +97,10 @@ $(NETLIST): $(FLOW_DIR)/synth.stamp
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(PYTHON) flow/netlist_stats.py $@ --lef $(LEFS) --json $(UNITS) | tee $(SYNTH_DIR)/units.txt
-	$(PYTHON) flow/floorplan.py $(UNITS) --out $(FLOORPLAN_MK)
+
+# outline from the synthesized area
+$(FLOORPLAN_MK): $(FLOW_DIR)/outline.stamp
+	$(PYTHON) flow/floorplan.py $(UNITS) --out $@
 
 # floorplan: outline, scan flops, SRAM row, keep-out, taps and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -267,16 +273,20 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py $(1) --settings flow/conf
 check-floorplan: $(CHECKED_DEF)
 	$(call check_floorplan,$(CHECKED_DEF))
 
-# The checker must fail on a wrong top routing layer and on a macro that lost its mirror.
+# The checker must fail on a wrong top routing layer, on a macro that lost its mirror and on the
+# die of the first layouts, which was not 2:1.
 check-floorplan-bad: $(CHECKED_DEF)
 	@mkdir -p $(CHECK_DIR)
 	sed '0,/\(fakeram[^ ]* + FIXED ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' \
 	  $(CHECKED_DEF) > $(CHECK_DIR)/unmirrored.def
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 368820 186570 ) ;/' $(CHECKED_DEF) > $(CHECK_DIR)/old_die.def
 	passed=0; failed=0; \
 	if ! $(call check_floorplan,$(CHECKED_DEF),tests/cases/wrong_routing_layer.mk) > $(CHECK_DIR)/wrong_layer.txt \
 	  && grep "FAIL  routing layers" $(CHECK_DIR)/wrong_layer.txt; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	if ! $(call check_floorplan,$(CHECK_DIR)/unmirrored.def) > $(CHECK_DIR)/unmirrored.txt \
 	  && grep "FAIL  macros" $(CHECK_DIR)/unmirrored.txt; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	if ! $(call check_floorplan,$(CHECK_DIR)/old_die.def,tests/cases/old_die.mk) > $(CHECK_DIR)/old_die.txt \
+	  && grep "FAIL  aspect" $(CHECK_DIR)/old_die.txt; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	echo "check-floorplan-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # sign-off's early checks of constraints and taps on the placed design

@@ -9,8 +9,9 @@ UTILIZATION = 0.54
 ASPECT = 2.0
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
-MARGIN_X = 40 * SITE_WIDTH
+# The die is 2:1 like the core, so the x margins are twice the y margins.
 MARGIN_Y = 8 * ROW_HEIGHT
+MARGIN_X = 2 * MARGIN_Y
 
 
 def snap(value, step):

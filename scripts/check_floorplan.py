@@ -7,6 +7,7 @@ import sys
 
 UTILIZATION = (53.0, 55.0)
 KEEPOUT_UM = 25.0
+SITE_WIDTH_UM = 0.054
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
 TOP_SIGNAL_LAYER = "M7"
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -187,8 +188,11 @@ def main():
     declared_die = [float(value) for value in settings["DIE_AREA"].split()]
     checks.check("outline", all(abs(a - b) < 0.001 for a, b in zip(declared_die, die)),
                  f"die {die_width:.3f} x {die_height:.3f} um as set")
-    checks.check("aspect", abs(core_width / core_height - 2) < 0.01 and abs(die_width / die_height - 2) < 0.03,
-                 f"core {core_width / core_height:.3f}:1, die {die_width / die_height:.3f}:1")
+    # Widths step by a site, so a 2:1 outline is exact to half a site.
+    checks.check("aspect", abs(core_width - 2 * core_height) < SITE_WIDTH_UM / 2
+                 and abs(die_width - 2 * die_height) < SITE_WIDTH_UM / 2,
+                 f"core {core_width:.3f} x {core_height:.3f} um ({core_width / core_height:.4f}:1), "
+                 f"die {die_width:.3f} x {die_height:.3f} um ({die_width / die_height:.4f}:1)")
     macros = {name: item for name, item in components.items() if item["master"].startswith("fakeram")}
     macro_area = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in macros.values())
     cell_area = float(settings["FLOORPLAN_CELL_AREA"])

@@ -114,3 +114,10 @@ min = 0
 figure = "bench_lanes"
 min = 2
 max = 4
+
+# outline, fixed at RTL freeze: a 2:1 die around the core that the frozen netlist fills at 54%
+# (core 364.50 x 182.25 um, 66,430 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 66430
+max = 69700
