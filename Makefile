@@ -46,7 +46,7 @@ FINAL_DIR = $(FLOW_DIR)/final
 VIEWS_DIR = build/views
 SIGNOFF_DIR = build/signoff/full
 
-.PHONY: all ci synth floorplan ci-flow place cts grt route final gds views signoff own-checks eqcheck \
+.PHONY: all ci synth floorplan ci-flow place cts grt route final gds views signoff own-checks equivalence tools \
   check-floorplan check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -55,6 +55,10 @@ all: gds
 # the landing checks
 ci:
 	bash scripts/ci.sh
+
+# the flow tools that tools/tools.mk names, with their versions
+tools:
+	$(CHECK_TOOLS)
 
 # stamps
 define content_stamp
@@ -253,17 +257,17 @@ $(CHECK_DIR)/%.passed: $(RESULTS)/%.odb $(FUNC_SDC) $(SHIFT_SDC) flow/check_plac
 	touch $@
 
 # equivalence of the CI flow's last netlist with the RTL
-eqcheck: $(FLOW_DIR)/eqcheck/passed
+equivalence: $(FLOW_DIR)/equivalence/passed
 
 $(FLOW_DIR)/netlists/%.v: $(RESULTS)/%.odb
 	@mkdir -p $(@D)
 	DB=$< NETLIST=$@ $(LAYOUT_TCL) flow/write_netlist.tcl > $(@D)/$*.log 2>&1
 
-$(FLOW_DIR)/eqcheck/passed: $(FLOW_DIR)/netlists/3_3_place_gp.v $(NETLIST)
+$(FLOW_DIR)/equivalence/passed: $(FLOW_DIR)/netlists/3_3_place_gp.v $(NETLIST)
 	@mkdir -p $(@D)
 	RTL_FILES="$(RTL_FILES)" NETLIST=$< STAGES=$(SYNTH_DIR)/stages LIBS="$(SLOW_LIBS)" WORK=$(@D) THREADS=$(THREADS) \
-	  $(EQUIVALENCE) > $(FLOW_DIR)/eqcheck.log 2>&1 || { tail -5 $(FLOW_DIR)/eqcheck.log; exit 1; }
-	tail -1 $(FLOW_DIR)/eqcheck.log
+	  $(EQUIVALENCE) > $(FLOW_DIR)/equivalence.log 2>&1 || { tail -5 $(FLOW_DIR)/equivalence.log; exit 1; }
+	tail -1 $(FLOW_DIR)/equivalence.log
 	touch $@
 
 # floorplan and scan targets on the placed DEF

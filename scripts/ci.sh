@@ -38,7 +38,7 @@ step model python3 model/test_model.py
 step model-bad-input bash scripts/expect_fail.sh "differs from its generator" python3 model/test_model.py --cases tests/cases/bad_model --names scene0
 step function signoff_step --only "${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage}"
 step flow make ci-flow
-step eqcheck make eqcheck
+step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-bad
