@@ -46,7 +46,7 @@ FINAL_DIR = $(FLOW_DIR)/final
 VIEWS_DIR = build/views
 SIGNOFF_DIR = build/signoff/full
 
-.PHONY: all ci synth floorplan ci-flow place cts grt route final gds views signoff own-checks equivalence tools \
+.PHONY: all ci synth floorplan ci-flow place cts grt route final gds views signoff own-checks equivalence tools worst-paths macro-clocks congestion-map \
   check-floorplan check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -223,6 +223,38 @@ signoff:
 	signoff run signoff/dnr_tile.toml -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# the ten worst setup endpoints at SS and hold endpoints at FF, on sign-off's parasitics
+worst-paths: $(FLOW_DIR)/reports/worst_paths.rst
+
+$(FLOW_DIR)/reports/worst_paths.rst: $(RESULTS)/6_final.odb flow/worst_paths.tcl scripts/worst_paths.py
+	@mkdir -p $(@D)
+	test -s $(SIGNOFF_DIR)/parasitics/SS.spef && test -s $(SIGNOFF_DIR)/parasitics/FF.spef
+	DB=$< SDC=$(FUNC_SDC) LIBS="$(SLOW_LIBS)" SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef CHECK=max COUNT=10 \
+	  OUT=$(@D)/worst_setup_SS.tsv $(LAYOUT_TCL) flow/worst_paths.tcl > $(@D)/worst_setup_SS.log 2>&1
+	DB=$< SDC=$(FUNC_SDC) LIBS="$(FAST_LIBS)" SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef CHECK=min COUNT=10 \
+	  OUT=$(@D)/worst_hold_FF.tsv $(LAYOUT_TCL) flow/worst_paths.tcl > $(@D)/worst_hold_FF.log 2>&1
+	$(PYTHON) scripts/worst_paths.py --setup $(@D)/worst_setup_SS.tsv --hold $(@D)/worst_hold_FF.tsv \
+	  --label "the layout of commit $$(git rev-parse --short HEAD)" --out $@
+
+# each SRAM's clock lead, hold buffers and hold slack at its inputs, at FF on sign-off's parasitics
+macro-clocks: $(FLOW_DIR)/reports/macro_clocks_FF.tsv
+
+$(FLOW_DIR)/reports/macro_clocks_FF.tsv: $(RESULTS)/6_final.odb flow/macro_clocks.tcl
+	@mkdir -p $(@D)
+	test -s $(SIGNOFF_DIR)/parasitics/FF.spef
+	DB=$< SDC=$(FUNC_SDC) LIBS="$(FAST_LIBS)" SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef OUT=$@ \
+	  $(LAYOUT_TCL) flow/macro_clocks.tcl > $(@D)/macro_clocks_FF.log 2>&1
+	column -t $@
+
+# routing demand of the global route, with the edges over capacity marked
+congestion-map: $(FLOW_DIR)/reports/congestion.png
+
+$(FLOW_DIR)/reports/congestion.png: $(DEF_DIR)/5_1_grt.def scripts/congestion_map.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/congestion_map.py $(RESULTS)/route.guide $< \
+	  --congestion $(ORFS_DIR)/reports/asap7/dnr_tile/base/congestion_post_repair_timing.rpt \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --out $@
 
 # the project's own checks of the targets that sign-off does not measure (scripts/own/)
 own-checks:
