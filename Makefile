@@ -47,7 +47,7 @@ VIEWS_DIR = build/views
 SIGNOFF_DIR = build/signoff/full
 
 .PHONY: all ci synth floorplan ci-flow place cts grt route final gds views signoff own-checks eqcheck \
-  check-floorplan check-floorplan-bad early clean FORCE
+  check-floorplan check-floorplan-bad check-pictures-bad early clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -167,10 +167,13 @@ $(FINAL_DIR)/dnr_tile.gds: $(RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(RESULTS)/6_final.gds $@
 
-$(FINAL_DIR)/layout.png: $(FINAL_DIR)/dnr_tile.def
-	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=$(abspath $@) LEFS="$(LEFS)" RESOLUTION=0.6 \
-	  openroad -no_init -no_splash -gui flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
-	test -s $@
+# pictures: floorplan over faded routing, and the placed cells by unit with the data flow
+picture = $(PYTHON) flow/picture.py $(1) $< $@ --lef $(LEFS) --threads $(THREADS) > $(2) 2>&1 \
+  || { grep -v "^Warning: No mapping" $(2) | tail -5; exit 1; }
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/dnr_tile.def flow/picture.py
+	$(call picture,routed,$(FINAL_DIR)/picture.log)
+	tail -1 $(FINAL_DIR)/picture.log
 
 # hand-off views, each corner in a session of its own from constraints without driving cells
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
@@ -229,9 +232,9 @@ $(FLOW_DIR)/reports/%.timing: $(RESULTS)/%.odb $(FUNC_SDC)
 	sed -n '/^worst slack/,$$p' $@.log > $@
 	head -2 $@
 
-$(FLOW_DIR)/placement.png: $(DEF_DIR)/3_place.def
-	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=$(abspath $@) LEFS="$(LEFS)" openroad -no_init -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
-	test -s $@
+$(FLOW_DIR)/placement.png: $(DEF_DIR)/3_place.def flow/picture.py
+	$(call picture,placement,$(FLOW_DIR)/picture.log)
+	tail -1 $(FLOW_DIR)/picture.log
 
 # CI: the flow through global placement, held to its constraints, macros and supplies
 ci-flow: $(CHECK_DIR)/3_3_place_gp.passed
@@ -278,6 +281,22 @@ check-floorplan-bad: $(CHECKED_DEF)
 	if ! $(call check_floorplan,$(CHECK_DIR)/unmirrored.def) > $(CHECK_DIR)/unmirrored.txt \
 	  && grep "FAIL  macros" $(CHECK_DIR)/unmirrored.txt; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	echo "check-floorplan-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The picture script must stop on a DEF that lacks a channel region, a macro or the keep-out.
+PICTURE_BAD = "/^ *- channel_nd /d:no region channel_nd" \
+  "/^ *- u_mem_col_b_odd\.u_macro /d:no macro u_mem_col_b_odd.u_macro" \
+  "/^ *- PLACEMENT RECT /d:no hard placement blockage"
+
+check-pictures-bad: $(CHECKED_DEF)
+	@mkdir -p $(CHECK_DIR)
+	passed=0; failed=0; \
+	for case in $(PICTURE_BAD); do \
+	  sed "$${case%%:*}" $(CHECKED_DEF) > $(CHECK_DIR)/picture_bad.def; \
+	  if ! $(PYTHON) flow/picture.py placement $(CHECK_DIR)/picture_bad.def $(CHECK_DIR)/picture_bad.png \
+	      --lef $(LEFS) --threads $(THREADS) > $(CHECK_DIR)/picture_bad.txt 2>&1 \
+	    && grep -F "$${case#*:}" $(CHECK_DIR)/picture_bad.txt; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	done; \
+	echo "check-pictures-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # sign-off's early checks of constraints and taps on the placed design
 early: $(CHECKED_DEF)
