@@ -47,7 +47,7 @@ VIEWS_DIR = build/views
 SIGNOFF_DIR = build/signoff/full
 
 .PHONY: all ci synth floorplan ci-flow place cts grt route final gds views signoff own-checks eqcheck \
-  check-floorplan check-floorplan-bad early clean FORCE
+  check-floorplan check-floorplan-bad early power-summary power-summary-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -217,6 +217,42 @@ signoff:
 # the project's own checks of the targets that sign-off does not measure (scripts/own/)
 own-checks:
 	THREADS=4 bash scripts/own/run_all.sh
+
+# power summary page from the own power check's activity and a whole sign-off run's drop
+OWN_DIR = build/own
+POWER_DIR = build/power
+POWER_SIGNOFF ?= $(SIGNOFF_DIR)
+LAYOUT_SOURCES = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/routed_repair.tcl flow
+power_summary = env LAYOUT="$(LAYOUT_TCL)" $(PYTHON) scripts/power_summary.py --sources $(LAYOUT_SOURCES) \
+  --def $(FINAL_DIR)/dnr_tile.def --spef $(RESULTS)/6_final.spef --own $(1) --signoff $(2) --work $(POWER_DIR) \
+  --out $(3)
+
+power-summary: THREADS = 4
+power-summary: $(FINAL_DIR)/dnr_tile.def $(OWN_DIR)/power.log
+	$(call power_summary,$(OWN_DIR),$(POWER_SIGNOFF),doc/power.rst)
+
+$(OWN_DIR)/power.log: | $(FINAL_DIR)/dnr_tile.def
+	THREADS=4 bash scripts/own/run_all.sh power
+
+# The summary must fail on a drop report line that it can't read and on a missing run.
+POWER_BAD = $(POWER_DIR)/bad
+
+power-summary-bad: $(OWN_DIR)/power.log
+	rm -rf $(POWER_BAD)
+	mkdir -p $(POWER_BAD)/signoff/ir $(POWER_BAD)/own
+	cp $(POWER_SIGNOFF)/report.json $(POWER_SIGNOFF)/ir/VSS.log $(POWER_BAD)/signoff/
+	mv $(POWER_BAD)/signoff/VSS.log $(POWER_BAD)/signoff/ir/
+	sed 's/^Worstcase IR drop: .*/Worstcase IR drop: 5,17 mV/' $(POWER_SIGNOFF)/ir/VDD.log > $(POWER_BAD)/signoff/ir/VDD.log
+	grep -v '^workload .* at SS:' $(OWN_DIR)/power.log > $(POWER_BAD)/own/power.log
+	ln -s $(abspath $(OWN_DIR)/power) $(POWER_BAD)/own/power
+	passed=0; failed=0; \
+	if bash scripts/expect_fail.sh "line does not parse: Worstcase IR drop" \
+	  $(call power_summary,$(OWN_DIR),$(POWER_BAD)/signoff,$(POWER_BAD)/drop.rst); \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	if bash scripts/expect_fail.sh "has no workload run at SS" \
+	  $(call power_summary,$(POWER_BAD)/own,$(POWER_SIGNOFF),$(POWER_BAD)/run.rst); \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	echo "power-summary-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 $(DEF_DIR)/%.def: $(RESULTS)/%.odb
 	@mkdir -p $(DEF_DIR)

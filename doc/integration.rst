@@ -38,25 +38,8 @@ Physical
 Power
 =====
 
-The power summary below is sign-off's figure for the routed block on the bench's sustained
-workload at the typical corner (run 009), with the standard-cell ratios of the project's own check
-on the same layout. The macro figures rest on the abstract SRAM models, so every total is an
-estimate.
-
-==============================  ===========================
-quantity                        value
-==============================  ===========================
-total, workload at TT           61.8 mW
-macros                          41.8 mW
-clock network                   8.4 mW
-sequential cells                5.7 mW
-combinational cells             5.8 mW
-leakage (all cells)             1.19 mW
-idle, standard cells            5.1% of workload (12.1% at SS)
-quarter tile rate, cells        27.7% of workload (34.5% at SS)
-static drop, VDD and VSS        0.74% (5.2 mV)
-==============================  ===========================
-
-At SS and 100 C leakage is most of the idle power, which is why the idle share is higher there.
-The partition's grid feeds the block over its M9 straps, and the drop above is the block's own
-share of the partition's budget.
+The block's power on the routed netlist, for the idle, quarter-rate and sustained workload runs at
+TT and SS, with the standard-cell ratios, the power of each unit and the static drop on each rail,
+is given in `Power summary <power.rst>`_. Figures that include the SRAMs rest on their abstract
+models and are estimates there. The partition's grid feeds the block over its M9 straps, so the
+block's drop adds to the partition's own and takes a share of its budget.

@@ -72,6 +72,8 @@ registers, so hold repair pads their inputs (`doc/design_review.rst`, C1).
     make signoff      # a clean build to GDS and the views, the whole sign-off, the own checks
                       # (RECORD=1 renews runs/signoff.csv, SIGNOFF_JOBS sets the cores)
     make own-checks   # the project's own checks on the last layout
+    make power-summary  # doc/power.rst from the own power check's activity and the last
+                        # sign-off run on the same layout (POWER_SIGNOFF names another run)
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis,
 place-and-route, simulation and equivalence tools that `tools/README.rst` lists with their versions
