@@ -216,15 +216,18 @@ $(VIEWS_DIR)/dnr_tile_%.lib $(VIEWS_DIR)/dnr_tile_%.spef: $(RESULTS)/6_final.odb
 $(VIEWS_DIR)/dnr_tile.lef: $(VIEWS_DIR)/dnr_tile_slow.lib
 
 # sign-off of the whole block, both modes and every corner, from a clean build
-# RECORD=1 renews runs/signoff.csv from this run's figures.
+# RECORD=1 renews runs/signoff.csv from this run's figures, and RELEASE=1 holds the run to the
+# release bars, with nothing open.
 SIGNOFF_JOBS ?= 6
 RECORD ?= 0
+RELEASE ?= 0
 
 signoff:
 	$(MAKE) clean
 	$(MAKE) final gds views THREADS=$(THREADS)
 	status=0; \
-	signoff run signoff/dnr_tile.toml -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/dnr_tile.toml -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) \
+	  $(if $(filter 1,$(RELEASE)),--release) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
