@@ -201,7 +201,96 @@ $(VIEWS_DIR)/dnr_tile_%.lib $(VIEWS_DIR)/dnr_tile_%.spef: $(RESULTS)/6_final.odb
 
 $(VIEWS_DIR)/dnr_tile.lef: $(VIEWS_DIR)/dnr_tile_slow.lib
 
-# sign-off of the whole block, both modes and every corner, from a clean build
+# read-back of the views as the partition will read them, each corner in a session of its own
+VIEWS_CHECK_DIR = build/views_check
+VIEW_INPUTS = in_valid in_data[0] in_data[335] in_data[664] col_ready hist_ready
+VIEW_OUTPUTS = in_ready col_valid col_data[0] col_data[63] hist_valid hist_data[95]
+VIEW_TOLERANCE_PS = 3
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+MACRO_LEFS = $(filter $(PLATFORM_DIR)/lef/fakeram%,$(LEFS))
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typical,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
+TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
+check_lef = $(PYTHON) scripts/views/check_lef.py $(1) --tech $(TECH_LEF) --def $(FINAL_DIR)/dnr_tile.def \
+  --macro-lef $(MACRO_LEFS) $(2)
+compare_ports = $(PYTHON) scripts/views/compare_ports.py $(VIEWS_CHECK_DIR)/routed_$(1).ports $(2) \
+  --corner $(1) --tolerance $(VIEW_TOLERANCE_PS)
+port_timing = LIBS="$(call corner_libs,$(1))" SDC=$(VIEWS_DIR)/model.sdc INPUTS="$(VIEW_INPUTS)" \
+  OUTPUTS="$(VIEW_OUTPUTS)" $(LAYOUT_TCL) scripts/views/port_timing.tcl
+
+.PHONY: views-check views-check-bad clock-insertion integration-tables
+
+views-check: $(VIEW_FILES) $(FINAL_DIR)/dnr_tile.def $(foreach corner,slow fast,\
+  $(VIEWS_CHECK_DIR)/routed_$(corner).ports $(VIEWS_CHECK_DIR)/view_$(corner).ports $(VIEWS_CHECK_DIR)/netlist_$(corner).txt)
+	status=0; \
+	$(call check_lef,$(VIEWS_DIR)/dnr_tile.lef,--table $(VIEWS_CHECK_DIR)/pins.rst) || status=1; \
+	for corner in slow fast; do \
+	  $(PYTHON) scripts/views/compare_ports.py $(VIEWS_CHECK_DIR)/routed_$$corner.ports \
+	    $(VIEWS_CHECK_DIR)/view_$$corner.ports --corner $$corner --tolerance $(VIEW_TOLERANCE_PS) || status=1; \
+	  $(PYTHON) scripts/views/check_netlist.py $(VIEWS_CHECK_DIR)/netlist_$$corner.txt --corner $$corner \
+	    --lef $(filter-out $(TECH_LEF),$(LEFS)) || status=1; \
+	done; \
+	exit $$status
+
+# The read-back must fail on a LEF with one pin moved off its edge and on the fast Liberty
+# timed at the slow corner.
+views-check-bad: $(VIEW_FILES) $(FINAL_DIR)/dnr_tile.def $(VIEWS_CHECK_DIR)/routed_slow.ports \
+  $(VIEWS_CHECK_DIR)/swapped_slow.ports
+	sed '/^  PIN in_valid$$/,/^  END in_valid$$/s/RECT  0 \([0-9.]*\) 0\.\([0-9]*\) /RECT  2 \1 2.\2 /' \
+	  $(VIEWS_DIR)/dnr_tile.lef > $(VIEWS_CHECK_DIR)/moved_pin.lef
+	passed=0; failed=0; \
+	if bash scripts/expect_fail.sh "FAIL  pin edges: 1 off: in_valid on no edge" \
+	  $(call check_lef,$(VIEWS_CHECK_DIR)/moved_pin.lef); then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	if bash scripts/expect_fail.sh "FAIL view timing slow" \
+	  $(call compare_ports,slow,$(VIEWS_CHECK_DIR)/swapped_slow.ports); then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	echo "views-check-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+$(VIEWS_CHECK_DIR)/routed_%.ports: $(RESULTS)/6_final.odb $(VIEWS_DIR)/dnr_tile_%.spef $(VIEWS_DIR)/model.sdc \
+  scripts/views/port_timing.tcl
+	@mkdir -p $(@D)
+	DB=$< SPEF=$(VIEWS_DIR)/dnr_tile_$*.spef $(call port_timing,$*) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	grep -E '^(PERIOD|INPUT|OUTPUT) ' $@.log > $@
+
+$(VIEWS_CHECK_DIR)/view_%.ports: $(VIEWS_DIR)/dnr_tile_%.lib $(VIEWS_DIR)/model.sdc scripts/views/port_timing.tcl \
+  scripts/views/liberty_top.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/views/liberty_top.py $< -o $(@D)/view_$*_top.v
+	VIEW=$< TOP=$(@D)/view_$*_top.v $(call port_timing,$*) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	grep -E '^(PERIOD|INPUT|OUTPUT) ' $@.log > $@
+
+# the fast view where the slow one belongs
+$(VIEWS_CHECK_DIR)/swapped_slow.ports: $(VIEWS_DIR)/dnr_tile_fast.lib $(VIEWS_DIR)/model.sdc \
+  scripts/views/port_timing.tcl scripts/views/liberty_top.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/views/liberty_top.py $< -o $(@D)/swapped_slow_top.v
+	VIEW=$< TOP=$(@D)/swapped_slow_top.v $(call port_timing,slow) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	grep -E '^(PERIOD|INPUT|OUTPUT) ' $@.log > $@
+
+$(VIEWS_CHECK_DIR)/netlist_%.txt: $(VIEWS_DIR)/dnr_tile.v $(VIEWS_DIR)/dnr_tile_%.spef scripts/views/netlist_check.tcl
+	@mkdir -p $(@D)
+	LEFS="$(LEFS)" LIBS="$(call corner_libs,$*)" NETLIST=$< SPEF=$(VIEWS_DIR)/dnr_tile_$*.spef \
+	  UNANNOTATED=$(@D)/unannotated_$*.txt $(LAYOUT_TCL) scripts/views/netlist_check.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+	mv $@.log $@
+
+# pin and power-strap tables of the integration notes, from the LEF view
+integration-tables: $(VIEW_FILES) $(FINAL_DIR)/dnr_tile.def
+	$(call check_lef,$(VIEWS_DIR)/dnr_tile.lef,--table doc/integration_pins.inc \
+	  --source "the LEF view of commit $$(git rev-parse --short HEAD)")
+
+# insertion delay of both clocks at SS, TT and FF; ASAP7 has one set of extraction rules, so TT
+# takes the slow SPEF
+clock-insertion: $(foreach corner,slow typical fast,$(VIEWS_CHECK_DIR)/insertion_$(corner).txt)
+	cat $^
+
+$(VIEWS_CHECK_DIR)/insertion_%.txt: $(RESULTS)/6_final.odb $(VIEW_FILES) scripts/views/clock_insertion.tcl
+	@mkdir -p $(@D)
+	DB=$< SPEF=$(VIEWS_DIR)/dnr_tile_$(if $(filter fast,$*),fast,slow).spef LIBS="$(call corner_libs,$*)" \
+	  SDC=$(VIEWS_DIR)/model.sdc CORNER=$* $(LAYOUT_TCL) scripts/views/clock_insertion.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+	grep '^INSERTION ' $@.log > $@
+
+# sign-off of the whole block, both modes and every corner, from a clean build, then the own
+# checks and the read-back of the views
 # RECORD=1 renews runs/signoff.csv from this run's figures.
 SIGNOFF_JOBS ?= 6
 RECORD ?= 0
@@ -212,6 +301,7 @@ signoff:
 	status=0; \
 	signoff run signoff/dnr_tile.toml -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) views-check views-check-bad THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # the project's own checks of the targets that sign-off does not measure (scripts/own/)
@@ -284,4 +374,4 @@ early: $(CHECKED_DEF)
 	signoff run signoff/dnr_tile.toml --early $(CHECKED_DEF) --out $(FLOW_DIR)/signoff_early
 
 clean:
-	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
+	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(VIEWS_CHECK_DIR)

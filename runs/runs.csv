@@ -17,3 +17,4 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 007_timing_shift_two_clocks,cdf197e,route,21.3,0,4.2,,,,136474,sign-off timing group passes in both modes at SS TT FF on the 50e7a7f layout
 008_whole_signoff,396adc9,signoff,21.3,0,4.2,12,0,20268,137287,whole sign-off from a clean clone: SIGNOFF PASS; own checks 14 of 14
 009_leakage_recovery,7f025be,signoff,16.4,0,6.4,12,0,20282,137528,SLVT to LVT after global route and routed hold and slew repair: SIGNOFF PASS; idle at SS 12.1%; own checks 14 of 14
+010_views,29f17f0,views,,,,,,,,read-back of the views of the 7f025be layout: LEF sides and obstructions; Liberty within 1.04 ps at SS and 0.58 ps at FF; netlist links and SPEF annotates every loaded driver
