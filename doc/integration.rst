@@ -3,37 +3,159 @@ Integration notes
 =================
 
 ``dnr_tile`` is placed 24 times in a render partition at four lanes (36 at two). Each copy is a hard
-block with its own GDS, LEF, Liberty, netlist and SPEF, built by ``make views`` from this checkout.
+block with its own GDS, LEF, Liberty, netlist and SPEF, built by ``make views`` from this checkout
+and read back by ``make views-check`` the way the partition reads them. These notes give what the
+partition owner needs to place, connect, clock and time the block.
+
+Unless a line says otherwise, every figure here was measured on the layout of run 009 (commit
+7f025be, rebuilt unchanged at commit 29f17f0) and read back in run 010.
+
+Views
+=====
+
+=========================  ============  ===============================================================
+file                       corner        use
+=========================  ============  ===============================================================
+``dnr_tile.gds``           any           layout for the partition's GDS merge, DRC and LVS
+``dnr_tile.lef``           any           abstract for placement and routing of the partition
+``dnr_tile_slow.lib``      SS, 100 C     timing model for setup and hold at the slow corner
+``dnr_tile_fast.lib``      FF            timing model for hold at the fast corner
+``dnr_tile.v``             any           routed netlist for flat timing, gate-level simulation and LVS
+``dnr_tile_slow.spef``     SS            parasitics of the routed netlist at the slow corner
+``dnr_tile_fast.spef``     FF            parasitics of the routed netlist at the fast corner
+``dnr_tile_func.sdc``      SS and FF     the block's functional constraints, from which the views are written
+``dnr_tile_shift.sdc``     SS and FF     the block's scan shift constraints
+=========================  ============  ===============================================================
+
+The Liberty views model functional mode only. Each was written in a session of its own at its corner,
+from the functional constraints without their ``set_driving_cell`` lines, with propagated clocks and
+a zero source latency, so each arc holds the block's own clock tree.
+
+The constraint arcs (setup and hold at the inputs) already hold the block's 5% OCV derate, while the
+delay arcs (clock to output) are nominal. Timed with the partition's own 5% cell derate, which scales
+delay arcs and leaves constraint arcs alone, the views give the routed block's figures. The
+read-back compares a few ingress and egress ports this way, with zero slew at the pins and no
+external load, and the two agree within 1.04 ps at SS and 0.58 ps at FF:
+
+==================  ============================  ============================
+figure              SS (slow view)                FF (fast view)
+==================  ============================  ============================
+input setup         -131.1 to +6.9 ps             -91.8 to -12.2 ps
+input hold          185.5 to 251.0 ps             130.6 to 166.7 ps
+clock to output     486.4 (early) to 721.3 ps     280.3 (early) to 415.5 ps
+==================  ============================  ============================
+
+Setup and hold count from the edge at the ``clk`` pin. The hold figures are large because the inputs
+reach their capture registers in about 160 ps while ``clk`` takes about 360 ps to reach them. The
+partition meets them by clocking the block as the next section says, not by delaying data.
+
+The netlist links with the kit's Liberty and LEF libraries without a missing cell. Of its 313,478
+instances, 175,942 are fill and decap cells that only the LEF describes (the tap cells are left
+out), so a timer that reads no LEF gets them as empty boxes. Each SPEF annotates every driver of
+the netlist except 88 whose nets have no load (16 tie cells and 72 unused SRAM read-data bits).
+ASAP7 has one set of extraction rules, so the slow and fast SPEF hold the same parasitics.
+
+Clocks and insertion delay
+==========================
+
+``clk`` is the partition's 1.06 GHz render clock and ``ring_clk`` the 100 MHz ring clock,
+asynchronous to ``clk``. The block's port budgets count from the mean arrival of each clock at its
+registers, so the partition balances its own registers that talk to the block against that mean,
+not against the clock pin.
+
+The arrival at each register and macro clock pin is nominal (no OCV derate), from a zero source
+latency and zero slew at the clock pin, with the corner's SPEF (TT takes the slow one). Each corner
+was timed in a session of its own (``make clock-insertion``).
+
+============  ======  ===========  =====  ========  ========  ========
+clock         corner  sinks        count  min (ps)  mean      max
+============  ======  ===========  =====  ========  ========  ========
+``clk``       SS      registers    20106  332.2     362.3     457.3
+``clk``       SS      SRAMs        8      271.8     298.0     324.9
+``clk``       TT      registers    20106  248.4     269.4     335.1
+``clk``       TT      SRAMs        8      203.2     225.3     248.1
+``clk``       FF      registers    20106  200.4     217.2     267.2
+``clk``       FF      SRAMs        8      164.5     184.3     204.6
+``ring_clk``  SS      registers    236    125.1     127.6     130.2
+``ring_clk``  TT      registers    236    91.6      93.1      94.4
+``ring_clk``  FF      registers    236    72.2      73.9      76.7
+============  ======  ===========  =====  ========  ========  ========
+
+The SRAMs are clocked on their own branch, about 64 ps ahead of the register mean at SS, so that
+their channel registers meet the macros' hold with few delay cells. The moments macros still lag
+their own channel registers at FF, and hold repair pads some of their inputs (Design review, finding
+C1).
 
 Connections
 ===========
 
-* ``clk`` is the partition's 1.06 GHz render clock. The block's port budgets count from the mean
-  arrival of ``clk`` at its registers, so the partition balances ``clk`` to that point, not to the pin.
-* ``ring_clk`` is the 100 MHz ring clock, asynchronous to ``clk``. The ring is daisy-chained:
-  ``ring_tx_*`` of one tile drives ``ring_rx_*`` of the next, and the host addresses the n-th tile
-  downstream with hop count n - 1 (``doc/interface.rst``).
-* ``rst_n`` and ``ring_rst_n`` may be driven asynchronously; each is synchronized inside the block.
-  Hold each low for the minimum length that ``doc/interface.rst`` gives.
-* The pixel ingress comes from the adjacent fetch unit with 425 ps of input delay. Both egress
-  streams allow 375 ps of output delay.
-* ``scan_en`` is 0 in functional mode. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``;
-  chain 15 holds the ring-clock flops. In scan shift both clock pins take one 100 MHz shift clock,
-  in phase. ASAP7's scan flop has only an inverting output, so a chain may invert its pattern;
-  ``scripts/own/scan_shift.py`` prints each chain's length and polarity.
+The pixel ingress comes from the adjacent fetch unit with 425 ps of input delay, and both egress
+streams allow 375 ps of output delay, each counted from the mean arrival above. The ring ports
+have 5 ns budgets on ``ring_clk``. The ring is daisy-chained, so ``ring_tx_*`` of one tile drives
+``ring_rx_*`` of the next, and the host addresses the n-th tile downstream with hop count n - 1
+(Interface specification, section Register ring).
+
+``rst_n`` and ``ring_rst_n`` are active low and may be driven asynchronously, since each passes a
+two-flop synchronizer in its own domain. Each must be held low for at least the length that the
+Interface specification gives under Resets, Minimum lengths. At the nominal clocks that is 48 ns for
+``rst_n`` and 50 ns for ``ring_rst_n``.
+
+Scan
+====
+
+``scan_en`` is held at 0 in functional mode. In scan shift it is 1, and the tester drives both clock
+pins from one 100 MHz shift clock, in phase, so the chains shift on its rising edges with 5 ns port
+budgets. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the ``clk``
+flops and chain 15 the ``ring_clk`` flops, so no chain crosses the domains. ASAP7's scan flop has
+only an inverting output, so a chain with an odd number of inversions gives out the complement of
+what was shifted in. The chain tracer of the scan shift check gives:
+
+=======  ========  =====  ===========
+chain    clock     flops  output
+=======  ========  =====  ===========
+0        clk       1340   true
+1        clk       1340   true
+2        clk       1341   inverted
+3        clk       1340   true
+4        clk       1341   inverted
+5        clk       1340   true
+6        clk       1340   true
+7        clk       1341   inverted
+8        clk       1340   true
+9        clk       1341   inverted
+10       clk       1340   true
+11       clk       1340   true
+12       clk       1341   inverted
+13       clk       1340   true
+14       clk       1341   inverted
+15       ring_clk  236    true
+=======  ========  =====  ===========
+
+The check's own shift simulation passes every chain of the routed netlist (run 009).
 
 Physical
 ========
 
-* The outline is a 2:1 rectangle; ingress pins are on the west edge, egress pins on the east edge
-  above the south-east keep-out, ring pins on the north edge at its east end, clocks, resets and
-  scan on the south edge.
-* The 25 x 25 um south-east corner is free of cells and of M1 to M5, for the process and voltage
-  monitor that every render partition places there.
-* Signals use M1 to M7. M8 and M9 carry VDD and VSS straps that the partition's grid joins.
-* The macros are the kit's abstract fakeram models: their timing is a typical-only view (derated by
-  10%) and their power for IR analysis is taken as 4 mW per 256x256 and 2.5 mW per 256x128, so the
-  block's drop figures are estimates.
+The outline is a 2:1 rectangle. Ingress pins are on the west edge below the SRAM row, egress pins on
+the east edge above the south-east keep-out, ring pins on the north edge east of the SRAM row, and
+clocks, resets and scan on the south edge west of the keep-out (dnr_tile specification, section
+Floorplan). The read-back holds each pin of the LEF to that side. Signal pins are on M4 and M6 at the
+west and east edges and on M5 at the north and south edges. Signals use M1 to M7, and the LEF
+obstructs M1 to M9 over the whole outline.
+
+.. include:: integration_pins.inc
+
+The strap table gives the first strap's centre from the die's south-west corner, and in brackets
+from the core's, which is where the grid script sets its offsets. Only the M9 straps are pins in
+the LEF, so the partition joins the block on M9, most simply with its own M9 straps laid over the
+block's at the same 16 um pitch and 1.6 um width (VSS and VDD centres 3.2 um apart). The block's M8
+straps lie under its obstruction, so the partition's M8 straps stop at the block's edge.
+
+The 25 x 25 um south-east corner holds no cell of the block and no wire on M1 to M7, for the process
+and voltage monitor that every render partition places there. Only the block's M8 and M9 straps
+cross it. The LEF does not show this, because its outline and obstructions cover the corner too, so
+the partition must cut the corner out of the block's obstruction on M1 to M5, or place the monitor
+with the block's obstruction ignored there.
 
 Power
 =====
@@ -58,5 +180,30 @@ static drop, VDD and VSS        0.74% (5.2 mV)
 ==============================  ===========================
 
 At SS and 100 C leakage is most of the idle power, which is why the idle share is higher there.
-The partition's grid feeds the block over its M9 straps, and the drop above is the block's own
-share of the partition's budget.
+The drop above is the block's own share of the partition's budget, with the block fed over its M9
+straps.
+
+Known limits
+============
+
+* The SRAMs are the kit's abstract fakeram models. Their timing is a typical-only view, derated by
+  10% inside the block, and their power for IR analysis is taken as 4 mW per 256x256 and 2.5 mW per
+  256x128. Every timing figure through a macro, the power figures and the drop are therefore
+  estimates.
+* Sign-off's DRC runs the deck on a sample of the die's windows (141 of 703 in run 009), so the
+  other windows were not checked. It also leaves out 13 rule classes that stock blocks break too
+  (65,316 markers in run 008).
+* The equivalence step of CI proves the netlist after global placement equal to the RTL at all
+  2,114 compare points (run 010). The proof holds ``scan_en`` at 0, leaves glitches on clocks and
+  resets unchecked, takes each clock gate as the enable of its flops and compares the eight SRAMs
+  at their pins. Sign-off proves the final netlist equal to the synthesized one, but its check of
+  the final netlist against the RTL rests 1,407 of 63,092 compare points on 20,000 random cycles
+  where the proof is incomplete (run 008). Those points are tested, not proven.
+* The block has 137,528 placed cells against the requirements' estimate of about 50,000. The first
+  synthesis found the temporal unit three times and each lane 2.5 times the plan's size, because
+  every pipeline stage carries the fields it still needs and the exact tests, reciprocals and
+  multipliers are full width. Two lanes came nearest the estimate (run 001). Scan, the clock tree,
+  hold buffers and repair then took the 113,952 synthesized cells to 137,528 placed.
+* Only functional mode has Liberty views. Scan shift is timed by sign-off on the block, and the
+  partition times it from the shift constraints and the netlist with its SPEF.
+* The LEF covers the monitor's corner, as the section above describes.
