@@ -53,10 +53,11 @@ export SLEW_MARGIN = 10
 export PRE_CTS_TCL = $(DNR_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
   -max_skew 40 -sink_clustering_max_diameter 20 -sink_clustering_size 32
-# A macro clock that leads its own channel registers by less than this at the slow corner is reported.
-# The lead is about halved at the fast corner, and the channel registers meet the macros' 50 ps
-# hold without padding from about 30 ps on.
-export SRAM_CLOCK_LEAD_PS = 30
+# Channel registers clocked less than this after their macro (slow corner, placement parasitics)
+# get a delay buffer, and a macro that still leads by less is reported. In run 009 the macros
+# whose registers followed by 73 ps or more at this estimate needed no hold buffers at their
+# inputs once routed, and those at 18 to 50 ps needed 6 to 29 each.
+export SRAM_CLOCK_LEAD_PS = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DNR_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

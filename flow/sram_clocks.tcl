@@ -2,9 +2,10 @@
 # The tree builder balances each macro's clock pin against the registers, which leaves the
 # channel registers short of the macros' 50 ps hold at every address, data and enable pin.
 # The macros get a branch of their own instead. It leaves the block gate through a root buffer
-# of its own and runs by repeaters to the end of each channel where the clock pins of both
-# banks are. Each bank's clock gate and its buffer sit beside the pin. A macro that leads its
-# own channel registers by less than SRAM_CLOCK_LEAD_PS (slow corner) is reported.
+# of its own and runs by repeaters to the end of each channel, where the clock pins of both
+# banks are. Each bank's clock gate and its buffer sit beside the pin. Channel registers
+# that the tree still clocks ahead of their macro's lead get a delay buffer, and a macro that
+# leads its own channel registers by less than SRAM_CLOCK_LEAD_PS (slow corner) is reported.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -100,8 +101,10 @@ while {[llength $nets]} {
   set nets $next
 }
 
-# the root buffer of the SRAM branch, beside the block gate
-# Nets take names apart from their drivers', since a netlist cannot hold both under one name.
+# the root buffer of the SRAM branches, beside the block gate
+# A root for each pair loaded the block gate with four buffer inputs and delayed the whole
+# gated tree behind it by about 75 ps, so the pairs share one. Nets take names apart from their
+# drivers', since a netlist cannot hold both under one name.
 set root [odb::dbInst_create $block $root_master sram_clock_root]
 set root_net [odb::dbNet_create $block sram_clock_root_out]
 $root_net setSigType CLOCK
@@ -122,8 +125,8 @@ foreach buffer $tree_buffers {
   }
 }
 set register_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-utl::info FLW 941 [format "gated registers clocked at %.1f ps on average, SRAM root at %.1f ps" \
-  $register_arrival [pin_arrival [$root findITerm Y]]]
+utl::info FLW 941 [format "gated registers clocked at %.1f ps on average, block gate at %.1f ps" \
+  $register_arrival [pin_arrival [$source findITerm GCLK]]]
 
 set old_nets {}
 set spacing 100.0
@@ -256,6 +259,50 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
   }
+}
+
+# channel registers ahead of their macro
+# A gate with few registers can get a tree a level shallower than the rest, which clocks its
+# channel registers ahead of the others. Those that the tree clocks less than
+# SRAM_CLOCK_LEAD_PS after their macro get a delay buffer on their clock pins, at their centre,
+# so that they come back to the channel's arrival.
+set delay_master BUFx2_ASAP7_75t_L
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set early {}
+  dict for {buffer members} $pairs {
+    foreach member $members {
+      set macro [lindex $member 0]
+      set arrival [pin_arrival [$macro findITerm clk]]
+      foreach register [channel_registers $macro] {
+        set clock_pin [$register findITerm CLK]
+        if {[pin_arrival $clock_pin] - $arrival < $lead} {
+          dict set early [[$clock_pin getNet] getName] $register 1
+        }
+      }
+    }
+  }
+  if {![dict size $early]} {
+    break
+  }
+  set delayed 0
+  dict for {net registers} $early {
+    set pins {}
+    set x 0
+    set y 0
+    foreach register [dict keys $registers] {
+      lappend pins [get_pins [$register getName]/CLK]
+      lassign [$register getLocation] register_x register_y
+      incr x $register_x
+      incr y $register_y
+    }
+    set count [dict size $registers]
+    insert_buffer -buffer_cell $delay_master -load_pins $pins -buffer_name sram_lead_delay \
+      -net_name sram_lead_delay -location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]]
+    incr delayed $count
+  }
+  utl::info FLW 947 "round $round: [dict size $early] clock nets delayed at $delayed channel registers"
+  detailed_placement
 }
 
 # arrivals after the taps
