@@ -33,6 +33,8 @@ export PRE_FLOORPLAN_TCL = $(DNR_ROOT)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(DNR_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DNR_ROOT)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(DNR_ROOT)/flow/keepout.tcl
+# the global router's gcell on this kit, to which the macros' pin edges are aligned
+export ROUTING_GCELL_UM = 0.57
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(DNR_ROOT)/flow/pdn.tcl

@@ -13,7 +13,6 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 # About 1,050 nets leave each channel at its mouth (both banks' read data, and the write data
 # and address that the channel registers take from the logic below). At 12 um the mouths
 # overflowed in global routing, so the channels are 30 um wide.
-set channel 29.970
 
 set buffers {mom col_a nd col_b}
 set banks {}
@@ -48,6 +47,14 @@ foreach inst [$block getInsts] {
   dict set banks $buffer $bank $inst
 }
 
+# Pin edges and the row's lower edge sit on the global router's gcell grid. Where a macro edge
+# cut a gcell, that gcell kept few tracks for the pins behind it and global routing overflowed
+# there. The placer rounds a position up to the pin grid, so each aim is a little low.
+set gcell [expr {$::env(ROUTING_GCELL_UM)}]
+set channel [expr {53 * $gcell}]
+proc on_gcell {value gcell} {
+  expr {ceil($value / $gcell - 1e-6) * $gcell}
+}
 set x $core_left
 set channels {}
 foreach buffer $buffers {
@@ -59,14 +66,18 @@ foreach buffer $buffers {
     set master [$inst getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
-    # The placer rounds a position up to the pin grid, so aim one pitch low.
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $height - 0.048}]] \
-      -orientation $orientation
+    set bottom [expr {floor(($core_top - $height) / $gcell) * $gcell - 0.001}]
+    if {$bank eq "even"} {
+      set left [expr {[on_gcell [expr {$x + $width + 0.05}] $gcell] - 0.05 - $width}]
+    } else {
+      set left [expr {$x + 0.002}]
+    }
+    place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set x [expr {$x + $width}]
+    set x [expr {[[$inst getBBox] xMax] / double($dbu)}]
     if {$bank eq "even"} {
       set channel_left [[$inst getBBox] xMax]
-      set x [expr {$x + $channel}]
+      set x [expr {[on_gcell $x $gcell] + $channel}]
     }
   }
 
@@ -127,8 +138,9 @@ foreach buffer $buffers {
   utl::info FLW 916 "[dict size $flops] address and write-data flops of $buffer held in its channel"
 
   # The global placer keeps logic out of the area below the mouth, where the channel's nets
-  # fan out. Without it the mouths overflowed in global routing.
-  set mouth [odb::dbBlockage_create $block [expr {round(($left - 10.0) * $dbu)}] \
-    [expr {round(($bottom - 20.0) * $dbu)}] [expr {round(($right + 10.0) * $dbu)}] [expr {round($bottom * $dbu)}]]
+  # fan out, 20 um to each side and 30 um down. Without it the mouths overflowed in global
+  # routing, and at 10 and 20 um the area below them still did.
+  set mouth [odb::dbBlockage_create $block [expr {round(($left - 20.0) * $dbu)}] \
+    [expr {round(($bottom - 30.0) * $dbu)}] [expr {round(($right + 20.0) * $dbu)}] [expr {round($bottom * $dbu)}]]
   $mouth setSoft
 }
