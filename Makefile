@@ -350,7 +350,8 @@ congestion-map: $(FLOW_DIR)/reports/congestion.png
 $(FLOW_DIR)/reports/congestion.png: $(DEF_DIR)/5_1_grt.def scripts/congestion_map.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/congestion_map.py $(RESULTS)/route.guide $< \
-	  --congestion $(ORFS_DIR)/reports/asap7/dnr_tile/base/congestion_post_repair_timing.rpt \
+	  --congestion $(ORFS_DIR)/reports/asap7/dnr_tile/base/congestion_post_recover_power.rpt \
+	  --log $(ORFS_DIR)/logs/asap7/dnr_tile/base/5_1_grt.log \
 	  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --out $@
 
 # the project's own checks of the targets that sign-off does not measure (scripts/own/)

@@ -3,6 +3,7 @@
 horizontal and the vertical layers, macros outlined, overflowed gcell edges marked."""
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -53,7 +54,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("guides", help="route guides of the global route")
     parser.add_argument("def_file", help="DEF of the same stage")
-    parser.add_argument("--congestion", required=True, help="the router's congestion report")
+    parser.add_argument("--congestion", required=True,
+                        help="the router's congestion report of the last route, written only with overflow")
+    parser.add_argument("--log", required=True, help="log of the global route stage")
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs of the macros")
     parser.add_argument("--gcell", type=float, default=0.57, help="gcell in um")
     parser.add_argument("--scale", type=int, default=2, help="pixels a gcell")
@@ -87,12 +90,23 @@ def main():
         ratio[name] = sum(demand[layer] for layer in layers) / capacity
     load = numpy.maximum(ratio["horizontal"], ratio["vertical"])
 
+    # The router writes its report only when edges stay over capacity, and says so in the log.
+    with open(args.log) as log:
+        text = log.read()
+    if "Final congestion report" not in text:
+        sys.exit(f"FAIL congestion map: no final congestion report in {args.log}")
+    last_route = text.rsplit("global_route -end_incremental", 1)[-1]
+    over = re.findall(r"GRT-9010\] (\d+) gcell edges exceed", last_route)
     overflow = []
-    with open(args.congestion) as report:
-        for line in report:
-            match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
-            if match:
-                overflow.append(tuple(float(value) for value in match.groups()))
+    if os.path.exists(args.congestion):
+        with open(args.congestion) as report:
+            for line in report:
+                match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+                if match:
+                    overflow.append(tuple(float(value) for value in match.groups()))
+    if len(overflow) != (int(over[-1]) if over else 0):
+        sys.exit(f"FAIL congestion map: the log gives {over[-1] if over else 0} edges over capacity, "
+                 f"the report {len(overflow)}")
 
     # colours: black to blue to yellow to red as the demand goes from 0 to 100% of the tracks
     stops = numpy.array([[0, 0, 0], [20, 40, 160], [230, 200, 40], [230, 30, 30]], dtype=float)
