@@ -686,11 +686,13 @@ def arrow(canvas, start, end, gap=7):
 
 
 def place_label(canvas, text, point, avoid, what, size=11):
-    # the first of eight spots around a point that clears the other labels and stays inside the die
+    # the first of sixteen spots around a point that clears the other labels and stays inside the die
     width, height = measure(text, BOLD, size)
     area = canvas.plot_area()
     offsets = [(8, -height - 6), (8, 6), (-width - 8, -height - 6), (-width - 8, 6),
                (-width / 2, -height - 12), (-width / 2, 12), (12, -height / 2), (-width - 12, -height / 2)]
+    offsets += [(dx * 3 + (width if dx < 0 else 0) * 2, dy * 3 + (height if dy < 0 else 0) * 2)
+                for dx, dy in offsets]
     taken = [box for name, box in canvas.labels] + avoid
     for dx, dy in offsets:
         box = (point[0] + dx - 3, point[1] + dy - 1, point[0] + dx + width + 3, point[1] + dy + height + 1)
