@@ -152,11 +152,15 @@ faults that held are below.
        macro with the mean of all gated registers. Moving colour B 63 um east made its branch 237 um
        long with three repeaters.
      - low
-     - The clock stage now reports each macro's lead over its own channel registers at SS (moments
-       odd 18.1 ps, under the 30 ps that it asks for). Hold is met at every corner (worst macro
-       input +7.7 ps, +2.7 ps at the plan's 55 ps). Open: shorten the moments and colour B
-       branches, and measure the lead at FF too.
-     - Sign-off hold at FF. The hold cells on macro inputs are counted in the run record.
+     - The clock stage reports each macro's lead over its own channel registers, and gives every
+       channel register clocked less than 80 ps after its macro a delay buffer on its clock pin.
+       The early registers were the moments odd bank's address registers, on a gated tree one
+       level shallower than the rest. In run 012 the leads are 80.0 to 95.9 ps at every bank, and
+       at FF no macro input carries a hold buffer (71 in run 009), but the BUFx2 delay buffers
+       drive their registers with a clock slew of up to 87.9 ps at TT against sign-off's 60 ps
+       (open). The branches keep their length.
+     - Sign-off hold at FF, and ``make macro-clocks`` (lead, hold buffers and hold slack at each
+       macro's inputs) in the run record.
    * - C2
      - The row leaves 11.68 um of the core's east end, which the normalizer fills. The ring node
        (152 um2) is placed at the south edge near (277, 10) um while its pins are on the north edge

@@ -7,8 +7,9 @@ block with its own GDS, LEF, Liberty, netlist and SPEF, built by ``make views`` 
 and read back by ``make views-check`` the way the partition reads them. These notes give what the
 partition owner needs to place, connect, clock and time the block.
 
-Unless a line says otherwise, every figure here was measured on the layout of run 009 (commit
-7f025be, rebuilt unchanged at commit 29f17f0) and read back in run 011.
+Unless a line says otherwise, every figure here was measured on the 2:1 layout of commit 1d22cdf,
+which run 013 signed off, and its views were read back in the same run. Run 011 first read back the
+views of the earlier layout (commit 7f025be).
 
 Views
 =====
@@ -35,7 +36,8 @@ The constraint arcs (setup and hold at the inputs) already hold the block's 5% O
 delay arcs (clock to output) are nominal. Timed with the partition's own 5% cell derate, which scales
 delay arcs and leaves constraint arcs alone, the views give the routed block's figures. The
 read-back compares a few ingress and egress ports this way, with zero slew at the pins and no
-external load, and the two agree within 1.04 ps at SS and 0.58 ps at FF:
+external load, and the two agree within 1.10 ps at SS and 0.59 ps at FF. The ranges below are
+those of run 011, on the earlier layout:
 
 ==================  ============================  ============================
 figure              SS (slow view)                FF (fast view)
@@ -49,8 +51,8 @@ Setup and hold count from the edge at the ``clk`` pin. The hold figures are larg
 reach their capture registers in about 160 ps while ``clk`` takes about 360 ps to reach them. The
 partition meets them by clocking the block as the next section says, not by delaying data.
 
-The netlist links with the kit's Liberty and LEF libraries without a missing cell. Of its 313,478
-instances, 175,942 are fill and decap cells that only the LEF describes (the tap cells are left
+The netlist links with the kit's Liberty and LEF libraries without a missing cell. Of its 309,212
+instances, 21 kinds of fill and decap cells are described by the LEF alone (the tap cells are left
 out), so a timer that reads no LEF gets them as empty boxes. Each SPEF annotates every driver of
 the netlist except 88 whose nets have no load (16 tie cells and 72 unused SRAM read-data bits).
 ASAP7 has one set of extraction rules, so the slow and fast SPEF hold the same parasitics.
@@ -70,21 +72,20 @@ was timed in a session of its own (``make clock-insertion``).
 ============  ======  ===========  =====  ========  ========  ========
 clock         corner  sinks        count  min (ps)  mean      max
 ============  ======  ===========  =====  ========  ========  ========
-``clk``       SS      registers    20106  332.2     362.3     457.3
-``clk``       SS      SRAMs        8      271.8     298.0     324.9
-``clk``       TT      registers    20106  248.4     269.4     335.1
-``clk``       TT      SRAMs        8      203.2     225.3     248.1
-``clk``       FF      registers    20106  200.4     217.2     267.2
-``clk``       FF      SRAMs        8      164.5     184.3     204.6
-``ring_clk``  SS      registers    236    125.1     127.6     130.2
-``ring_clk``  TT      registers    236    91.6      93.1      94.4
-``ring_clk``  FF      registers    236    72.2      73.9      76.7
+``clk``       SS      registers    20106  342.7     367.0     458.0
+``clk``       SS      SRAMs        8      276.0     298.1     317.9
+``clk``       TT      registers    20106  255.0     271.3     333.1
+``clk``       TT      SRAMs        8      205.6     223.7     240.0
+``clk``       FF      registers    20106  204.9     217.8     266.2
+``clk``       FF      SRAMs        8      166.0     181.9     196.2
+``ring_clk``  SS      registers    236    143.3     146.7     149.3
+``ring_clk``  TT      registers    236    105.9     107.5     109.3
+``ring_clk``  FF      registers    236    83.5      85.5      88.2
 ============  ======  ===========  =====  ========  ========  ========
 
-The SRAMs are clocked on their own branch, about 64 ps ahead of the register mean at SS, so that
-their channel registers meet the macros' hold with few delay cells. The moments macros still lag
-their own channel registers at FF, and hold repair pads some of their inputs (Design review, finding
-C1).
+The SRAMs are clocked on their own branch, about 69 ps ahead of the register mean at SS, and
+channel registers that the tree clocks early get a delay buffer, so that no macro input needs a
+hold buffer (Design review, finding C1).
 
 Connections
 ===========
@@ -131,7 +132,7 @@ chain    clock     flops  output
 15       ring_clk  236    true
 =======  ========  =====  ===========
 
-The check's own shift simulation passes every chain of the routed netlist (run 009).
+The check's own shift simulation passes every chain of the routed netlist (run 013).
 
 Physical
 ========

@@ -12,7 +12,7 @@ next frame's history.
 The block is one flat ASAP7 partition closed at 1.06 GHz (0.943 ns) at the SS corner (0.63 V,
 100 C), with eight SRAM macros. The reference model ``model/dnr_model.py`` implements every number of
 this document as integer operations, and the RTL matches it bit for bit. Ports, the register ring and
-the resets are specified in ``doc/interface.rst``.
+the resets are specified in the Interface specification.
 
 .. contents::
    :local:
@@ -297,7 +297,7 @@ the two clocks are timed together and ``scan_en`` reaches both domains without a
 chain crosses the domains, so the functional paths between them carry nothing while shifting. Each reset is synchronized in its own domain by two flops and then acts
 synchronously, so every flop can be a scan flop. The crossings are the settings capture (four-phase,
 started by the core between tiles), the tile-done event (four-phase) and the busy flag (two flops);
-``doc/interface.rst`` gives their rules and the reset lengths.
+The Interface specification gives their rules and the reset lengths.
 
 Clock gates are ICG cells behind ``dnr_clock_gate`` with ``scan_en`` as test enable. A block gate stops
 the core datapath when no tile is in flight; it opens on the registered ``in_valid`` and ``in_ready``
@@ -312,13 +312,16 @@ Floorplan
 
 The outline is a 2:1 rectangle with core area ``(synthesized cell area + 19,567 um2) / 0.54``, fixed at
 RTL freeze. The RTL froze at commit e897002. Its synthesis gives 113,952 cells (20,342 registers)
-in 16,353 um2, so the core is 364.50 x 182.25 um (66,430 um2, 54.07% filled) inside a die of
-368.82 x 186.57 um (68,811 um2). Later RTL changes need a reason from a report, a review or a
-failing test. The macro row runs along the north edge, 84 um deep: moments, colour A, normal-depth and
+in 16,353 um2, so the core is 364.50 x 182.25 um (66,430 um2, 54.07% filled). The die is 2:1 as
+well, 373.14 x 186.57 um (69,617 um2), with margins of 4.32 um to the west and east and 2.16 um to
+the south and north. Later RTL changes need a reason from a report, a review or a failing test. The macro row runs along the north edge, 84 um deep: moments, colour A, normal-depth and
 colour B from west to east, each pair mirrored (MY and R0) so both banks' pins face one shared channel,
 which holds the pair's address and write-data registers. The plan's 12 um channels overflowed global
-routing by 8,709 tracks at their mouths, so each channel is 30 um wide with a soft placement
-blockage below its mouth, and the row ends 353 um into the core. The logic fills the
+routing by 8,709 tracks at their mouths, so each channel is 30.26 um wide (53 gcells of the
+global router) with a soft placement blockage below its mouth, 30 um deep and 20 um wider than
+the channel on each side. The banks' pin edges and the row's lower edge sit on the router's
+0.57 um gcell grid, so no gcell at a pin edge is cut by the macro, and the row ends 354.4 um into
+the core. The logic fills the
 south strip: ingress and temporal at the west below the ingress pins, variance beside moments and A,
 the lanes below normal-depth between A and B, normalize and egress toward the east. A 25 x 25 um
 keep-out at the south-east corner blocks cells and M1 to M5 for the process and voltage monitor.
@@ -327,7 +330,7 @@ Ingress pins sit on the west edge below the macro row, egress pins on the east e
 keep-out, ring pins on the north edge at the east end of the macro row, and clocks, resets and scan
 on the south edge west of the keep-out. Signals route on M1 to M7; M8 and M9 carry power only.
 The placer puts the ring node (767 cells) at the south edge near (275, 11) um, beside the
-``ring_clk`` pin, and not under its pins, because the row leaves only 11.7 um at the core's east
+``ring_clk`` pin, and not under its pins, because the row leaves only 10.1 um at the core's east
 end. Its port nets then run up to 245 um, which the 5 ns ring port budgets easily allow.
 
 Timing budget

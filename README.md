@@ -11,10 +11,12 @@ the SS corner, with two filter lanes.
 The routed block: macro row along the north edge with a shared channel per buffer pair, logic
 below, the process-monitor keep-out at the south-east corner.
 
-**The block is signed off.** `make signoff` from a clean clone of commit 7f025be rebuilt it to GDS
-and gave `SIGNOFF PASS dnr_tile: 28 passed` in both modes at SS, TT and FF, and the project's own
-checks passed 14 of 14 (`runs/009_leakage_recovery.rst`, figures in `runs/signoff.csv`). Later
-commits change documents only. `signoff/pending` is empty.
+**The 2:1 layout is not signed off yet.** Commit 1d22cdf makes the die exactly 2:1
+(373.14 x 186.57 um), gives early channel registers a delay buffer so that no SRAM input needs hold
+padding, and ends global routing with no edge over capacity (`runs/012_closure.rst`). Its whole
+sign-off passed 27 checks and failed `clocks`: the BUFx2 delay buffers give 87.9 ps of clock slew at
+TT at 192 pins against 60 ps, listed in `signoff/pending`. The table below is still that of run 009
+(commit 7f025be, the earlier 1.977:1 die), which signed off with `SIGNOFF PASS dnr_tile: 28 passed`.
 
 ## Targets and results
 
