@@ -90,7 +90,7 @@ $(FLOW_DIR)/grt.stamp: $(RESULTS)/4_cts.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/cts.stamp $(ROUTE_SCRIPTS),)
 
 $(FLOW_DIR)/route.stamp: $(RESULTS)/5_1_grt.odb FORCE
-	$(call content_stamp,$(FLOW_DIR)/grt.stamp tools/routed_repair.tcl,)
+	$(call content_stamp,$(FLOW_DIR)/grt.stamp tools/routed_repair.tcl flow/lead_buffer_eco.tcl,)
 
 $(FLOW_DIR)/final.stamp: $(RESULTS)/5_route.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/route.stamp,)

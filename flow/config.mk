@@ -71,6 +71,9 @@ export POST_GLOBAL_ROUTE_TCL = $(DNR_ROOT)/flow/leakage_recovery.tcl
 export LEAKAGE_SLACK_MARGIN_PS = 25
 # ends under this hold slack after detailed routing are repaired on extracted parasitics
 export POST_DETAIL_ROUTE_TCL = $(DNR_ROOT)/tools/routed_repair.tcl
+# ECO ahead of that repair: the SRAM lead delay buffers take this master (clock slew at 32 pins)
+export LEAD_BUFFER_ECO_TCL = $(DNR_ROOT)/flow/lead_buffer_eco.tcl
+export LEAD_BUFFER_ECO_CELL = BUFx6f_ASAP7_75t_L
 export ROUTED_HOLD_MARGIN_PS = 12
 export SKIP_REPORT_METRICS = 1
 
