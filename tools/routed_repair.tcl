@@ -1,4 +1,12 @@
 # timing repair on the routed block
+# First the ECO of flow/lead_buffer_eco.tcl: the SRAM lead delay buffers take a stronger master,
+# are legalized and routed again, so that the hold repair below sees their final delay.
+global_route -start_incremental
+source $::env(LEAD_BUFFER_ECO_TCL)
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+
 # Detailed routing moves clock arrivals at the SRAM inputs by several ps from what global route
 # gave, and the sign-off timer reads hold a few ps below the flow's extraction. Ends under the
 # hold margin are repaired once more on extracted parasitics, and only those.
