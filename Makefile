@@ -213,7 +213,11 @@ $(VIEWS_DIR)/dnr_tile_%.lib $(VIEWS_DIR)/dnr_tile_%.spef: $(RESULTS)/6_final.odb
 	DB=$< CORNER=$* LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" SDC=$(VIEWS_DIR)/model.sdc \
 	  RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT=$(VIEWS_DIR) $(LAYOUT_TCL) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1
 
-$(VIEWS_DIR)/dnr_tile.lef: $(VIEWS_DIR)/dnr_tile_slow.lib
+$(VIEWS_DIR)/dnr_tile_abstract.lef: $(VIEWS_DIR)/dnr_tile_slow.lib
+
+# the abstract with the monitor's keep-out opened on M1 to M5
+$(VIEWS_DIR)/dnr_tile.lef: $(VIEWS_DIR)/dnr_tile_abstract.lef $(FINAL_DIR)/dnr_tile.def flow/lef_keepout.py
+	$(PYTHON) flow/lef_keepout.py $< $@ --def $(FINAL_DIR)/dnr_tile.def
 
 # read-back of the views as the partition will read them, each corner in a session of its own
 VIEWS_CHECK_DIR = build/views_check
@@ -245,8 +249,8 @@ views-check: $(VIEW_FILES) $(FINAL_DIR)/dnr_tile.def $(foreach corner,slow fast,
 	done; \
 	exit $$status
 
-# The read-back must fail on a LEF with one pin moved off its edge and on the fast Liberty
-# timed at the slow corner.
+# The read-back must fail on a LEF with one pin moved off its edge, on the abstract that still
+# obstructs the keep-out and on the fast Liberty timed at the slow corner.
 views-check-bad: $(VIEW_FILES) $(FINAL_DIR)/dnr_tile.def $(VIEWS_CHECK_DIR)/routed_slow.ports \
   $(VIEWS_CHECK_DIR)/swapped_slow.ports
 	sed '/^  PIN in_valid$$/,/^  END in_valid$$/s/RECT  0 \([0-9.]*\) 0\.\([0-9]*\) /RECT  2 \1 2.\2 /' \
@@ -254,6 +258,8 @@ views-check-bad: $(VIEW_FILES) $(FINAL_DIR)/dnr_tile.def $(VIEWS_CHECK_DIR)/rout
 	passed=0; failed=0; \
 	if bash scripts/expect_fail.sh "FAIL  pin edges: 1 off: in_valid on no edge" \
 	  $(call check_lef,$(VIEWS_CHECK_DIR)/moved_pin.lef); then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	if bash scripts/expect_fail.sh "FAIL  keep-out open: obstructed on M1 M2 M3 M4 M5" \
+	  $(call check_lef,$(VIEWS_DIR)/dnr_tile_abstract.lef); then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	if bash scripts/expect_fail.sh "FAIL view timing slow" \
 	  $(call compare_ports,slow,$(VIEWS_CHECK_DIR)/swapped_slow.ports); then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	echo "views-check-bad: $$passed passed, $$failed failed"; test $$failed -eq 0

@@ -142,7 +142,7 @@ the east edge above the south-east keep-out, ring pins on the north edge east of
 clocks, resets and scan on the south edge west of the keep-out (dnr_tile specification, section
 Floorplan). The read-back holds each pin of the LEF to that side. Signal pins are on M4 and M6 at the
 west and east edges and on M5 at the north and south edges. Signals use M1 to M7, and the LEF
-obstructs M1 to M9 over the whole outline.
+obstructs M1 to M9 over the whole outline, but for M1 to M5 over the keep-out (below).
 
 .. include:: integration_pins.inc
 
@@ -152,11 +152,13 @@ the LEF, so the partition joins the block on M9, most simply with its own M9 str
 block's at the same 16 um pitch and 1.6 um width (VSS and VDD centres 3.2 um apart). The block's M8
 straps lie under its obstruction, so the partition's M8 straps stop at the block's edge.
 
-The 25 x 25 um south-east corner holds no cell of the block and no wire on M1 to M7, for the process
-and voltage monitor that every render partition places there. Only the block's M8 and M9 straps
-cross it. The LEF does not show this, because its outline and obstructions cover the corner too, so
-the partition must cut the corner out of the block's obstruction on M1 to M5, or place the monitor
-with the block's obstruction ignored there.
+The 25 x 25 um south-east corner holds no cell of the block and no shape on M1 to M5, for the
+process and voltage monitor that every render partition places there; only the block's power straps
+on M6 to M9 cross it (a read of the routed GDS over the corner). The LEF leaves the corner free of
+obstruction on M1 to M5 and on the threshold-voltage implant layers, so that the partition can place
+the monitor there without editing the view; M6 to M9 stay obstructed over it. The read-back checks
+that the corner is open on M1 to M5 and that everything else is covered, and fails on the abstract
+as the layout tool writes it, which obstructs the corner too.
 
 Power
 =====

@@ -1,6 +1,7 @@
 # hand-off views of the routed block at one corner
 # Environment: DB, CORNER, LIBS, SDC (functional constraints without set_driving_cell), RULES
-# (extraction rules), OUT. The LEF is written with the slow corner.
+# (extraction rules), OUT. The abstract LEF is written with the slow corner; flow/lef_keepout.py
+# then opens the keep-out in it.
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -20,5 +21,5 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name dnr_tile_$::env(CORNER) $::env(OUT)/dnr_tile_$::env(CORNER).lib
 
 if {$::env(CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(OUT)/dnr_tile.lef
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/dnr_tile_abstract.lef
 }

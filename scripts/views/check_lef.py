@@ -334,12 +334,25 @@ def main():
         names = sorted(name for edge, name in groups if edge == side)
         print(f"{side}: {' '.join(names)}")
 
-    # obstructions
+    # obstructions: the whole outline on M6 and M7; on M1 to M5 all but the keep-out, which the
+    # partition's monitor takes
     outline = (0.0, 0.0, width, height)
-    open_layers = [layer for layer in SIGNAL_LAYERS if not covered(view["obs"].get(layer, []), outline)]
+    corner = (keepout_west, 0.0, width, keepout_top)
+    rest = [(0.0, 0.0, keepout_west, height), (keepout_west, keepout_top, width, height)]
+    open_layers = [layer for layer in SIGNAL_LAYERS
+                   if not all(covered(view["obs"].get(layer, []), area)
+                              for area in (rest if layer in KEEPOUT_LAYERS else [outline]))]
     checks.check("obstructions", not open_layers,
-                 f"{' '.join(SIGNAL_LAYERS)} covered over the whole outline" if not open_layers
-                 else f"not covered: {' '.join(open_layers)}")
+                 f"{' '.join(SIGNAL_LAYERS)} covered over the outline, M1 to M5 outside the keep-out"
+                 if not open_layers else f"not covered: {' '.join(open_layers)}")
+    blocked = [layer for layer in KEEPOUT_LAYERS
+               if any(box[0] < corner[2] - EPSILON and box[2] > corner[0] + EPSILON
+                      and box[1] < corner[3] - EPSILON and box[3] > corner[1] + EPSILON
+                      for box in view["obs"].get(layer, []))]
+    checks.check("keep-out open", not blocked,
+                 f"no obstruction on {' '.join(KEEPOUT_LAYERS)} in ({corner[0]:.3f} {corner[1]:.3f}) to "
+                 f"({corner[2]:.3f} {corner[3]:.3f}) um" if not blocked
+                 else f"obstructed on {' '.join(blocked)}")
 
     # supply pins and the straps behind them
     supplies = {pin["name"]: pin for pin in view["pins"].values() if pin["use"] in ("POWER", "GROUND")}
