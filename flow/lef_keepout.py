@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
 """Open the monitor's keep-out in the block's abstract LEF.
 
-The abstract obstructs the whole outline on every layer that the block uses. The specification's
-south-east keep-out holds the monitor that the partition places there, on M1 to M5, so those
-layers' obstructions must leave the corner free, and so must the threshold-voltage implant layers,
-since no cell stands there. The corner is read from the final DEF's obstructions (flow/keepout.tcl
-makes them); every other layer and the rest of the outline stay obstructed. The script stops if the DEF has no such obstruction on each of the layers, or if the
-LEF has no obstruction on one of them.
+The abstract obstructs the whole outline on every layer that the block uses, so the partition could
+not place its monitor in the south-east corner. The corner is taken from the final DEF's obstructions
+and cut out of M1 to M5 and the implant layers, where the block has no shape.
 """
 
 import argparse

@@ -19,3 +19,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 009_leakage_recovery,7f025be,signoff,16.4,0,6.4,12,0,20282,137528,SLVT to LVT after global route and routed hold and slew repair: SIGNOFF PASS; idle at SS 12.1%; own checks 14 of 14
 010_mutants,29f17f0,function,,,,,,,,bench mutants and coverage: 28 of 30 and 19 of 20 caught; survivors 8 9 and 105 shown equivalent; bench unchanged
 011_views,29f17f0,views,,,,,,,,read-back of the views of the 7f025be layout: LEF sides and obstructions; Liberty within 1.04 ps at SS and 0.58 ps at FF; netlist links and SPEF annotates every loaded driver
+012_closure,1d22cdf,route,8.5,0,8.0,0,0,,,2:1 die; lead delay buffers at early channel registers (leads 80 to 96 ps; no hold buffer at a macro input); M6 straps and gcell-aligned macro edges: zero global-route overflow at 8 threads; flow's final report
+013_clock_slew,1d22cdf,signoff,15.5,0,10.8,0,0,20379,138767,whole sign-off from a clean clone: SIGNOFF FAIL on clocks (87.9 ps clock slew at TT at 192 pins behind the BUFx2 lead delay buffers); 27 checks passed
