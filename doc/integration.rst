@@ -7,8 +7,8 @@ block with its own GDS, LEF, Liberty, netlist and SPEF, built by ``make views`` 
 and read back by ``make views-check`` the way the partition reads them. These notes give what the
 partition owner needs to place, connect, clock and time the block.
 
-Unless a line says otherwise, every figure here was measured on the 2:1 layout of commit 1d22cdf,
-which run 013 signed off, and its views were read back in the same run. Run 011 first read back the
+Unless a line says otherwise, every figure here was measured on the 2:1 layout of commit a100fc3,
+which run 014 signed off, and its views were read back in the same run. Run 011 first read back the
 views of the earlier layout (commit 7f025be).
 
 Views
@@ -37,21 +37,21 @@ delay arcs (clock to output) are nominal. Timed with the partition's own 5% cell
 delay arcs and leaves constraint arcs alone, the views give the routed block's figures. The
 read-back compares a few ingress and egress ports this way, with zero slew at the pins and no
 external load, and the two agree within 1.10 ps at SS and 0.59 ps at FF. The ranges below are
-those of run 011, on the earlier layout:
+those of the ports that it reads, in run 014:
 
 ==================  ============================  ============================
 figure              SS (slow view)                FF (fast view)
 ==================  ============================  ============================
-input setup         -131.1 to +6.9 ps             -91.8 to -12.2 ps
-input hold          185.5 to 251.0 ps             130.6 to 166.7 ps
-clock to output     486.4 (early) to 721.3 ps     280.3 (early) to 415.5 ps
+input setup         -151.8 to -21.6 ps            -118.0 to -30.9 ps
+input hold          209.0 to 285.5 ps             133.2 to 174.9 ps
+clock to output     480.9 (early) to 719.9 ps     278.5 (early) to 413.5 ps
 ==================  ============================  ============================
 
 Setup and hold count from the edge at the ``clk`` pin. The hold figures are large because the inputs
 reach their capture registers in about 160 ps while ``clk`` takes about 360 ps to reach them. The
 partition meets them by clocking the block as the next section says, not by delaying data.
 
-The netlist links with the kit's Liberty and LEF libraries without a missing cell. Of its 309,212
+The netlist links with the kit's Liberty and LEF libraries without a missing cell. Of its 309,190
 instances, 21 kinds of fill and decap cells are described by the LEF alone (the tap cells are left
 out), so a timer that reads no LEF gets them as empty boxes. Each SPEF annotates every driver of
 the netlist except 88 whose nets have no load (16 tie cells and 72 unused SRAM read-data bits).
@@ -72,18 +72,18 @@ was timed in a session of its own (``make clock-insertion``).
 ============  ======  ===========  =====  ========  ========  ========
 clock         corner  sinks        count  min (ps)  mean      max
 ============  ======  ===========  =====  ========  ========  ========
-``clk``       SS      registers    20106  342.7     367.0     458.0
+``clk``       SS      registers    20106  342.7     366.3     458.0
 ``clk``       SS      SRAMs        8      276.0     298.1     317.9
-``clk``       TT      registers    20106  255.0     271.3     333.1
+``clk``       TT      registers    20106  255.0     270.8     333.1
 ``clk``       TT      SRAMs        8      205.6     223.7     240.0
-``clk``       FF      registers    20106  204.9     217.8     266.2
+``clk``       FF      registers    20106  204.9     217.4     266.2
 ``clk``       FF      SRAMs        8      166.0     181.9     196.2
 ``ring_clk``  SS      registers    236    143.3     146.7     149.3
 ``ring_clk``  TT      registers    236    105.9     107.5     109.3
 ``ring_clk``  FF      registers    236    83.5      85.5      88.2
 ============  ======  ===========  =====  ========  ========  ========
 
-The SRAMs are clocked on their own branch, about 69 ps ahead of the register mean at SS, and
+The SRAMs are clocked on their own branch, about 68 ps ahead of the register mean at SS, and
 channel registers that the tree clocks early get a delay buffer, so that no macro input needs a
 hold buffer (Design review, finding C1).
 
@@ -132,7 +132,7 @@ chain    clock     flops  output
 15       ring_clk  236    true
 =======  ========  =====  ===========
 
-The check's own shift simulation passes every chain of the routed netlist (run 013).
+The check's own shift simulation passes every chain of the routed netlist (run 014).
 
 Physical
 ========
@@ -176,20 +176,22 @@ Known limits
   10% inside the block, and their power for IR analysis is taken as 4 mW per 256x256 and 2.5 mW per
   256x128. Every timing figure through a macro, the power figures and the drop are therefore
   estimates.
-* Sign-off's DRC runs the deck on a sample of the die's windows (141 of 703 in run 009), so the
+* Sign-off's DRC runs the deck on a sample of the die's windows (145 of 722 in run 014), so the
   other windows were not checked. It also leaves out 13 rule classes that stock blocks break too
-  (65,316 markers in run 008).
+  (72,709 markers in run 014).
 * The equivalence step of CI proves the netlist after global placement equal to the RTL at all
   2,114 compare points (run 011). The proof holds ``scan_en`` at 0, leaves glitches on clocks and
   resets unchecked, takes each clock gate as the enable of its flops and compares the eight SRAMs
   at their pins. Sign-off proves the final netlist equal to the synthesized one, but its check of
-  the final netlist against the RTL rests 1,407 of 63,092 compare points on 20,000 random cycles
-  where the proof is incomplete (run 008). Those points are tested, not proven.
-* The block has 137,528 placed cells against the requirements' estimate of about 50,000. The first
+  the final netlist against the RTL rests 1,413 of 63,092 compare points on 20,000 random cycles
+  where the proof is incomplete (run 014). Those points are tested, not proven.
+* The block has 138,767 placed cells against the requirements' estimate of about 50,000. The first
   synthesis found the temporal unit three times and each lane 2.5 times the plan's size, because
   every pipeline stage carries the fields it still needs and the exact tests, reciprocals and
   multipliers are full width. Two lanes came nearest the estimate (run 001). Scan, the clock tree,
-  hold buffers and repair then took the 113,952 synthesized cells to 137,528 placed.
+  hold buffers and repair then took the 113,952 synthesized cells to 138,767 placed (run 014).
 * Only functional mode has Liberty views. Scan shift is timed by sign-off on the block, and the
   partition times it from the shift constraints and the netlist with its SPEF.
-* The LEF covers the monitor's corner, as the section above describes.
+* Hold at FF is tightest at the moments odd SRAM's write-data inputs (+9.8 ps in run 014), since
+  the stronger lead delay buffers of the routed ECO clock some channel registers up to 5 ps earlier
+  than before. No macro input has a hold buffer.

@@ -1,5 +1,5 @@
 Whole sign-off of the 2:1 layout: clock slew at the lead delay buffers
-=====================================================================
+======================================================================
 
 Run 013 was the whole sign-off (``make signoff`` with the record option, six jobs) of a clean clone
 of commit 1d22cdf, the 2:1 layout of run 012. It failed one check::
