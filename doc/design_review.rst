@@ -156,9 +156,10 @@ faults that held are below.
        channel register clocked less than 80 ps after its macro a delay buffer on its clock pin.
        The early registers were the moments odd bank's address registers, on a gated tree one
        level shallower than the rest. In run 012 the leads are 80.0 to 95.9 ps at every bank, and
-       at FF no macro input carries a hold buffer (71 in run 009), but the BUFx2 delay buffers
-       drive their registers with a clock slew of up to 87.9 ps at TT against sign-off's 60 ps
-       (open). The branches keep their length.
+       at FF no macro input carries a hold buffer (71 in run 009). The BUFx2 delay buffers gave
+       87.9 ps of clock slew at TT against 60 ps (run 013), so a routed ECO swaps them to BUFx6f;
+       in run 014 the slew is 33.7 ps, still no macro input has a hold buffer, and the tightest
+       macro input holds +9.8 ps at FF. The branches keep their length.
      - Sign-off hold at FF, and ``make macro-clocks`` (lead, hold buffers and hold slack at each
        macro's inputs) in the run record.
    * - C2
