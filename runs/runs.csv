@@ -22,3 +22,4 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 012_closure,1d22cdf,route,8.5,0,8.0,0,0,,,2:1 die; lead delay buffers at early channel registers (leads 80 to 96 ps; no hold buffer at a macro input); M6 straps and gcell-aligned macro edges: zero global-route overflow at 8 threads; flow's final report
 013_clock_slew,1d22cdf,signoff,15.5,0,10.8,0,0,20379,138767,whole sign-off from a clean clone: SIGNOFF FAIL on clocks (87.9 ps clock slew at TT at 192 pins behind the BUFx2 lead delay buffers); 27 checks passed
 014_signoff,a100fc3,signoff,15.5,0,9.8,0,0,20384,138767,whole sign-off from a clean clone with the routed lead buffer ECO: SIGNOFF PASS 28 checks; clock slew 33.7 ps; own checks 14 of 14; views read back
+015_release,5d9fdda,signoff,15.5,0,9.8,0,0,20384,138767,release run from a clean clone (make signoff RELEASE=1): SIGNOFF PASS 29 checks with the record compared; own checks 14 of 14; views read back

@@ -11,13 +11,15 @@ the SS corner, with two filter lanes.
 The routed block, 373.14 x 186.57 um: macro row along the north edge with a shared channel per
 buffer pair, logic below, the process-monitor keep-out at the south-east corner.
 
-The block is signed off. The whole sign-off of a clean clone of commit a100fc3 (run 014) gave
-`SIGNOFF PASS dnr_tile: 28 passed`, and the project's own checks and the read-back of the views
-passed in the same run.
+The block is signed off and released as 1.0. The whole sign-off of a clean clone of commit a100fc3
+(run 014) gave `SIGNOFF PASS dnr_tile: 28 passed`, and the release run of commit 5d9fdda (run 015)
+`SIGNOFF PASS dnr_tile: 29 passed` with nothing open; the project's own checks and the read-back of
+the views passed in both.
 
 ## Targets and results
 
-Figures are from run 014 (commit a100fc3) unless the row names another run.
+Figures are from the release run 015 (commit 5d9fdda), whose figures equal those of run 014 (commit
+a100fc3), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -46,12 +48,16 @@ per macro), so they are estimates, as is every timing figure through a macro.
 
 ## Release 1.0
 
-Release 1.0 is the layout of run 014, handed to chip integration with the views below, which
-`make views` builds and `make views-check` reads back as the partition will read them (run 014:
-the LEF's size, pin sides and obstructions with the monitor's corner left open, the Liberty within
-1.10 ps of the routed block at SS and 0.59 ps at FF, the netlist linked and the SPEF annotating it).
-The release run, `make signoff RELEASE=1` on a clean clone of the release commit, is not yet done;
-until it passes, the release is not made.
+Release 1.0 is commit 5d9fdda, the layout of run 014. The release run, `make signoff RELEASE=1`
+on a clean clone of that commit (run 015, `runs/015_release.rst`), gave
+
+    SIGNOFF PASS dnr_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with nothing pending and its figures equal to run 014's record, and the own checks and the read-back
+of the views passed. Later commits change documents and run records only. The views below are built
+by `make views` and read back by `make views-check` as the partition will read them: the LEF's size,
+pin sides and obstructions with the monitor's corner left open, the Liberty within 1.10 ps of the
+routed block at SS and 0.59 ps at FF, the netlist linked and the SPEF annotating it.
 
 | file | corner | use |
 |---|---|---|
