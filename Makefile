@@ -39,14 +39,15 @@ LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/gate_test_enable.tcl flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable_tree.tcl
-CTS_SCRIPTS = flow/pre_cts.tcl flow/sram_clocks.tcl flow/post_cts.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl flow/scan_enable_tree.tcl
+CTS_SCRIPTS = flow/pre_cts.tcl flow/sram_clocks.tcl flow/post_cts.tcl flow/scan_order.tcl flow/scan_restitch.tcl tools/cts_setup_repair.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl flow/layer_rc.tcl flow/leakage_recovery.tcl
 FINAL_DIR = $(FLOW_DIR)/final
 VIEWS_DIR = build/views
 SIGNOFF_DIR = build/signoff/full
 
 .PHONY: all ci synth floorplan ci-flow place cts grt route final gds views signoff own-checks equivalence tools \
+  layout-figures layout-figures-bad size-report size-report-bad hold-gap hold-gap-bad \
   worst-paths macro-clocks congestion-map check-floorplan check-floorplan-bad check-pictures-bad early \
   power-summary power-summary-bad clean FORCE
 .DELETE_ON_ERROR:
@@ -162,7 +163,7 @@ $(FINAL_DIR)/dnr_tile.v: $(RESULTS)/6_final.odb
 
 $(FLOW_DIR)/reports/6_final.timing: $(RESULTS)/6_final.odb $(FUNC_SDC) flow/report_routed.tcl
 	@mkdir -p $(@D)
-	DB=$< SDC=$(FUNC_SDC) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	DB=$< SDC=$(FUNC_SDC) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$@.spef \
 	  $(LAYOUT_TCL) flow/report_routed.tcl > $@.log 2>&1
 	sed -n '/^setup at the slow corner/,$$p' $@.log > $@
 	head -20 $@
@@ -309,6 +310,103 @@ $(VIEWS_CHECK_DIR)/insertion_%.txt: $(RESULTS)/6_final.odb $(VIEW_FILES) scripts
 	  || { tail -5 $@.log; exit 1; }
 	grep '^INSERTION ' $@.log > $@
 
+# cell, clock, power and timing figures of the build, for the run records
+BUILD_DIR = $(patsubst %/,%,$(dir $(FLOW_DIR)))
+FIGURES_DEF ?= $(FINAL_DIR)/dnr_tile.def
+FIGURES ?= $(FLOW_DIR)/reports/layout_figures.json
+
+layout-figures: $(FIGURES_DEF)
+	$(PYTHON) scripts/layout_figures.py measure --build $(BUILD_DIR) --def $(FIGURES_DEF) --out $(FIGURES)
+
+# The figures must fail on a DEF without its NETS section and on a power log that lost a run.
+FIGURES_BAD ?= $(CHECK_DIR)/figures_bad
+
+layout-figures-bad: $(FINAL_DIR)/dnr_tile.def $(OWN_DIR)/power.log
+	rm -rf $(FIGURES_BAD)
+	mkdir -p $(FIGURES_BAD)/own
+	sed '/^NETS /,/^END NETS/d' $(FINAL_DIR)/dnr_tile.def > $(FIGURES_BAD)/no_nets.def
+	grep -v '^workload .* at SS:' $(OWN_DIR)/power.log > $(FIGURES_BAD)/own/power.log
+	ln -s $(abspath $(OWN_DIR)/power) $(FIGURES_BAD)/own/power
+	passed=0; failed=0; \
+	if bash scripts/expect_fail.sh "has no NETS section" $(PYTHON) scripts/layout_figures.py measure \
+	  --build $(BUILD_DIR) --def $(FIGURES_BAD)/no_nets.def --out $(FIGURES_BAD)/no_nets.json; \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	if bash scripts/expect_fail.sh "has no workload run at SS" $(PYTHON) scripts/layout_figures.py measure \
+	  --build $(BUILD_DIR) --own $(FIGURES_BAD)/own --out $(FIGURES_BAD)/no_run.json; \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	echo "layout-figures-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# size page from the synthesized netlist, its unit figures and the final DEF
+SIZE_DIR = build/size
+size_report = $(PYTHON) scripts/size_report.py --units $(1) --netlist $(NETLIST) --def $(2) --lef $(LEFS) \
+  --sources $(LAYOUT_SOURCES) --out $(3)
+
+size-report: $(NETLIST) $(FINAL_DIR)/dnr_tile.def
+	$(call size_report,$(UNITS),$(FINAL_DIR)/dnr_tile.def,doc/size.rst)
+
+# The page must fail on unit figures without the sequencer and on a DEF that lacks one of its
+# cells.
+size-report-bad: $(NETLIST) $(FINAL_DIR)/dnr_tile.def
+	@mkdir -p $(SIZE_DIR)
+	sed '/"u_sequencer": {/,/}/d' $(UNITS) > $(SIZE_DIR)/missing_unit.json
+	sed '0,/^ *- u_ingress\./{//d}' $(FINAL_DIR)/dnr_tile.def > $(SIZE_DIR)/short.def
+	passed=0; failed=0; \
+	if bash scripts/expect_fail.sh "no synthesis figures for unit sequencer" \
+	  $(call size_report,$(SIZE_DIR)/missing_unit.json,$(FINAL_DIR)/dnr_tile.def,$(SIZE_DIR)/missing_unit.rst); \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	if bash scripts/expect_fail.sh "COMPONENTS header gives" \
+	  $(call size_report,$(UNITS),$(SIZE_DIR)/short.def,$(SIZE_DIR)/short.rst); \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	rm -f $(SIZE_DIR)/short.def; \
+	echo "size-report-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# hold slack of the flow after the tree and after routing against sign-off's, end by end, at FF,
+# from which the flow's hold margins are set (flow/config.mk)
+HOLD_GAP_DIR = $(FLOW_DIR)/hold_gap
+hold_slack = DB=$(RESULTS)/$(1) SDC=$(FUNC_SDC) LIBS="$(FAST_LIBS)" PARASITICS=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+  RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT=$(HOLD_GAP_DIR)/$(3).tsv $(LAYOUT_TCL) flow/hold_slack.tcl \
+  > $(HOLD_GAP_DIR)/$(3).log 2>&1 || { tail -5 $(HOLD_GAP_DIR)/$(3).log; exit 1; }
+
+hold-gap: $(FLOW_DIR)/reports/hold_gap.rst
+
+$(FLOW_DIR)/reports/hold_gap.rst: $(RESULTS)/6_final.odb flow/hold_slack.tcl scripts/hold_gap.py
+	test -s $(SIGNOFF_DIR)/parasitics/FF.spef
+	@mkdir -p $(HOLD_GAP_DIR) $(@D)
+	$(call hold_slack,4_cts.odb,placement,placed)
+	$(call hold_slack,5_route.odb,extracted,routed)
+	$(call hold_slack,6_final.odb,$(SIGNOFF_DIR)/parasitics/FF.spef,signoff)
+	$(PYTHON) scripts/hold_gap.py --signoff $(HOLD_GAP_DIR)/signoff.tsv --placed $(HOLD_GAP_DIR)/placed.tsv \
+	  --routed $(HOLD_GAP_DIR)/routed.tsv --label "the layout of commit $$(git rev-parse --short HEAD)" --out $@
+
+# The gap must fail on a slack table with a line that does not parse.
+hold-gap-bad: $(FLOW_DIR)/reports/hold_gap.rst
+	sed '3s/\t[-0-9.]*$$/\t12,5/' $(HOLD_GAP_DIR)/signoff.tsv > $(HOLD_GAP_DIR)/bad.tsv
+	bash scripts/expect_fail.sh "line does not parse" $(PYTHON) scripts/hold_gap.py --signoff $(HOLD_GAP_DIR)/bad.tsv \
+	  --placed $(HOLD_GAP_DIR)/placed.tsv --routed $(HOLD_GAP_DIR)/routed.tsv --label bad --out $(HOLD_GAP_DIR)/bad.rst
+
+# commit of release 1.0, the start layout of the frozen check
+RELEASE_1_0 = 5d9fdda
+RELEASE_1_0_DIR = build/release_1.0
+RELEASE_1_0_DEF = $(RELEASE_1_0_DIR)/src/build/flow/final/dnr_tile.def
+RELEASE_1_0_STAMP = $(RELEASE_1_0_DIR)/built_$(RELEASE_1_0)_$(THREADS)_threads
+
+.PHONY: release-1.0
+
+release-1.0: $(RELEASE_1_0_STAMP)
+
+# Nothing of the 1.0 build is committed, so its own flow rebuilds it from an export of the commit.
+# That flow repeats bit for bit only at a fixed thread count, which the stamp names.
+$(RELEASE_1_0_STAMP):
+	@git cat-file -e '$(RELEASE_1_0)^{commit}' 2>/dev/null \
+	  || { echo "commit $(RELEASE_1_0) of release 1.0 is not in this clone (a shallow one?)"; exit 1; }
+	rm -rf $(RELEASE_1_0_DIR)
+	mkdir -p $(RELEASE_1_0_DIR)/src
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)/src
+	$(MAKE) -C $(RELEASE_1_0_DIR)/src final THREADS=$(THREADS) \
+	  > $(RELEASE_1_0_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_1_0_DIR)/build.log; exit 1; }
+	test -s $(RELEASE_1_0_DEF)
+	sha256sum $(RELEASE_1_0_DEF) | tee $@
+
 # sign-off of the whole block, both modes and every corner, from a clean build, then the own
 # checks and the read-back of the views
 # RECORD=1 renews runs/signoff.csv from this run's figures, and RELEASE=1 holds the run to the
@@ -319,6 +417,7 @@ RELEASE ?= 0
 
 signoff:
 	$(MAKE) clean
+	$(MAKE) release-1.0 THREADS=8
 	$(MAKE) final gds views THREADS=$(THREADS)
 	status=0; \
 	signoff run signoff/dnr_tile.toml -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) \
@@ -371,7 +470,7 @@ POWER_SIGNOFF ?= $(SIGNOFF_DIR)
 LAYOUT_SOURCES = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/routed_repair.tcl flow
 power_summary = env LAYOUT="$(LAYOUT_TCL)" $(PYTHON) scripts/power_summary.py --sources $(LAYOUT_SOURCES) \
   --def $(FINAL_DIR)/dnr_tile.def --spef $(RESULTS)/6_final.spef --own $(1) --signoff $(2) --work $(POWER_DIR) \
-  --out $(3)
+  --out $(3) --baseline-commit $(RELEASE_1_0)
 
 power-summary: THREADS = 4
 power-summary: $(FINAL_DIR)/dnr_tile.def $(OWN_DIR)/power.log
@@ -380,7 +479,8 @@ power-summary: $(FINAL_DIR)/dnr_tile.def $(OWN_DIR)/power.log
 $(OWN_DIR)/power.log: | $(FINAL_DIR)/dnr_tile.def
 	THREADS=4 bash scripts/own/run_all.sh power
 
-# The summary must fail on a drop report line that it can't read and on a missing run.
+# The summary must fail on a drop report line that it can't read, on a missing run and on a 1.0 page
+# without its TT clock network row.
 POWER_BAD = $(POWER_DIR)/bad
 
 power-summary-bad: $(OWN_DIR)/power.log
@@ -391,12 +491,18 @@ power-summary-bad: $(OWN_DIR)/power.log
 	sed 's/^Worstcase IR drop: .*/Worstcase IR drop: 5,17 mV/' $(POWER_SIGNOFF)/ir/VDD.log > $(POWER_BAD)/signoff/ir/VDD.log
 	grep -v '^workload .* at SS:' $(OWN_DIR)/power.log > $(POWER_BAD)/own/power.log
 	ln -s $(abspath $(OWN_DIR)/power) $(POWER_BAD)/own/power
+	git show $(RELEASE_1_0):doc/power.rst > $(POWER_BAD)/release_1.0.rst
+	sed '0,/^clock network /{//d}' $(POWER_BAD)/release_1.0.rst > $(POWER_BAD)/baseline.rst
 	passed=0; failed=0; \
 	if bash scripts/expect_fail.sh "line does not parse: Worstcase IR drop" \
 	  $(call power_summary,$(OWN_DIR),$(POWER_BAD)/signoff,$(POWER_BAD)/drop.rst); \
 	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	if bash scripts/expect_fail.sh "has no workload run at SS" \
 	  $(call power_summary,$(POWER_BAD)/own,$(POWER_SIGNOFF),$(POWER_BAD)/run.rst); \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	if bash scripts/expect_fail.sh "has no row 'clock network'" \
+	  $(call power_summary,$(OWN_DIR),$(POWER_SIGNOFF),$(POWER_BAD)/baseline_row.rst) \
+	  --baseline-page $(POWER_BAD)/baseline.rst; \
 	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	echo "power-summary-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
 

@@ -52,9 +52,14 @@ export SLEW_MARGIN = 10
 
 # clock tree
 # The port budgets follow the built tree, so the constraints are read again before repair.
+# Leaf buffers are BUFx6f, whose input takes half the capacitance of a BUFx12f or BUFx16f and
+# whose switching takes half the internal energy of a BUFx12, since leaf buffers drew a third of
+# the clock network's power. The tree stays LVT: an RVT tree leaked 0.13 mW less in the idle run
+# at SS, but switched slower, took 0.9 mW more in the workload at TT and needed 2,300 more hold
+# buffers. The scan chains follow the tree (flow/scan_order.tcl).
 export PRE_CTS_TCL = $(DNR_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
-  -max_skew 40 -sink_clustering_max_diameter 20 -sink_clustering_size 32
+  -sink_clustering_buffer BUFx6f_ASAP7_75t_L -max_skew 40 -sink_clustering_max_diameter 20 -sink_clustering_size 32
 # Channel registers clocked less than this after their macro (slow corner, placement parasitics)
 # get a delay buffer, and a macro that still leads by less is reported. In run 009 the macros
 # whose registers followed by 73 ps or more at this estimate needed no hold buffers at their
@@ -62,19 +67,28 @@ export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf B
 export SRAM_CLOCK_LEAD_PS = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DNR_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export CTS_SETUP_REPAIR_TCL = $(DNR_ROOT)/tools/cts_setup_repair.tcl
+# Hold margins from the gap between the flow's hold slack and sign-off's at FF, end by end, for
+# the ends that the flow held within 40 ps (make hold-gap). On the 1.0 layout, sign-off read 4.5
+# ps (scan inputs) and 6.1 ps (data inputs) less than the placement estimate after the tree at
+# 1% of the ends, and at worst 7.4 ps less than the flow's extraction after routing. The repairs
+# before routing keep the 1% figure, and the routed repair the worst one and 1 ps, since it is
+# the last.
+export HOLD_SLACK_MARGIN = 6
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(DNR_ROOT)/flow/global_route.tcl
-# SLVT cells with this much setup slack after global route take their LVT twins
+# SLVT and LVT cells with this much setup slack after global route take the twin one threshold
+# higher, with the slack that the slower twin takes kept as well (flow/leakage_recovery.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(DNR_ROOT)/flow/leakage_recovery.tcl
 export LEAKAGE_SLACK_MARGIN_PS = 25
-# ends under this hold slack after detailed routing are repaired on extracted parasitics
+# ends under this hold slack after detailed routing are repaired on extracted parasitics (see
+# HOLD_SLACK_MARGIN)
 export POST_DETAIL_ROUTE_TCL = $(DNR_ROOT)/tools/routed_repair.tcl
 # ECO ahead of that repair: the SRAM lead delay buffers take this master (clock slew at 32 pins)
 export LEAD_BUFFER_ECO_TCL = $(DNR_ROOT)/flow/lead_buffer_eco.tcl
 export LEAD_BUFFER_ECO_CELL = BUFx6f_ASAP7_75t_L
-export ROUTED_HOLD_MARGIN_PS = 12
+export ROUTED_HOLD_MARGIN_PS = 9
 export SKIP_REPORT_METRICS = 1
 
 # reports

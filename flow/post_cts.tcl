@@ -22,6 +22,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# scan chains along the built tree, ahead of hold repair
+source $::env(DNR_ROOT)/flow/scan_restitch.tcl
+
 # The port budgets count from the mean arrival of the built tree, so the constraints are read
 # again before repair.
 set ::clock_tree_built 1
@@ -29,7 +32,7 @@ source $::env(DNR_SDC)
 estimate_parasitics -placement
 
 set cells_before [llength [$block getInsts]]
-repair_timing_helper -setup
+source $::env(CTS_SETUP_REPAIR_TCL)
 set cells_after_setup [llength [$block getInsts]]
 repair_timing_helper -hold
 set hold_cells [expr {[llength [$block getInsts]] - $cells_after_setup}]

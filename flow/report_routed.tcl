@@ -1,5 +1,5 @@
 # timing of the routed block at both corners, on extracted parasitics
-# Environment: DB, SDC, SLOW_LIBS, FAST_LIBS, RULES
+# Environment: DB, SDC, SLOW_LIBS, FAST_LIBS, RULES, SPEF (written)
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -8,9 +8,13 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(DB)
+extract_parasitics -ext_model_file $::env(RULES)
+write_spef $::env(SPEF)
+read_spef $::env(SPEF)
+
+# The port budgets count from the mean clock arrival, so the constraints follow the parasitics.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-extract_parasitics -for_timing -ext_model_file $::env(RULES)
 
 puts "setup at the slow corner"
 report_checks -path_delay max -scenes slow -format slack_only -digits 1

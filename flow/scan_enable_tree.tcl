@@ -1,12 +1,16 @@
 # scan enable buffer tree
 # Every scan flop and clock gate reads scan_en. The loads are split by location into groups
-# of at most 24, each driven by a buffer at its centre, and the buffers are grouped the same
+# of at most 48, each driven by a buffer at its centre, and the buffers are grouped the same
 # way until one level fits under the port. The buffers are kept from the buffer removal that
 # precedes the next global placement.
+# Halving gives groups of 24 to 48 loads, about 41 here, where a limit of 24 made groups of 21
+# and twice the buffers. The upper levels span wider areas, so their buffers are stronger: with
+# BUFx4 throughout, an upper net reached 321 ps of slew at SS against the kit's 320.
 
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set fanout 24
+set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set upper_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set fanout 48
 
 proc centre {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -57,7 +61,7 @@ while {[llength $loads] > $fanout} {
       incr y $load_y
     }
     set name "scan_en_buffer_${level}_[llength $tree]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block [expr {$level ? $upper_master : $leaf_master}] $name]
     $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "scan_en_net_${level}_[llength $tree]"]

@@ -266,7 +266,21 @@ foreach inst [$block getInsts] {
 # channel registers ahead of the others. Those that the tree clocks less than
 # SRAM_CLOCK_LEAD_PS after their macro get a delay buffer on their clock pins, at their centre,
 # so that they come back to the channel's arrival.
+# Registers on port paths are left out, since sign-off holds them within 5% of the period of the
+# mean arrival; a delayed one reached 100 ps. Hold repair pads the macro inputs that they drive.
 set delay_master BUFx2_ASAP7_75t_L
+estimate_parasitics -placement
+set port_registers {}
+foreach {ends side} [list [find_timing_paths -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1] \
+    endpoint [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 20] startpoint] {
+  foreach path $ends {
+    set pin [get_property $path $side]
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+utl::info FLW 950 "[dict size $port_registers] registers on port paths"
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set early {}
@@ -275,6 +289,9 @@ for {set round 1} {$round <= 3} {incr round} {
       set macro [lindex $member 0]
       set arrival [pin_arrival [$macro findITerm clk]]
       foreach register [channel_registers $macro] {
+        if {[dict exists $port_registers [get_full_name [get_cells [$register getName]]]]} {
+          continue
+        }
         set clock_pin [$register findITerm CLK]
         if {[pin_arrival $clock_pin] - $arrival < $lead} {
           dict set early [[$clock_pin getNet] getName] $register 1
