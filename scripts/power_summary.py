@@ -71,7 +71,8 @@ def read_text(path):
 
 
 def layout_commit(sources):
-    """Last commit that changed the layout's sources, which must match the work tree."""
+    """The checked-out commit, and the last one that changed the layout's sources, which must match
+    the work tree."""
     def git(*words):
         result = subprocess.run(["git", *words], cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 text=True)
@@ -82,10 +83,136 @@ def layout_commit(sources):
     changed = git("status", "--porcelain", "--", *sources)
     if changed:
         fail(f"the layout's sources differ from their last commit: {changed.splitlines()[0]}")
-    commit = git("log", "-1", "--format=%h", "--", *sources)
-    if not commit:
+    changed_in = git("log", "-1", "--format=%h", "--", *sources)
+    if not changed_in:
         fail("no commit holds the layout's sources")
-    return commit
+    head = git("rev-parse", "--short", "HEAD")
+    return head if head == changed_in else f"{head} (layout sources as of {changed_in})"
+
+
+# page of release 1.0
+
+BASELINE_ROWS = (("standard cells", "cells"), ("clock network", "Clock"), ("leakage, standard cells", "leak"))
+TABLE_RULE = re.compile(r"^=+(  +=+)+$")
+FIGURE = re.compile(r"^\d+\.\d+$")
+PERCENT = re.compile(r"^(\d+\.\d+)%$")
+
+
+def baseline_text(commit, page):
+    """The release 1.0 power page and where it came from."""
+    if page:
+        return read_text(page), page
+    result = subprocess.run(["git", "show", f"{commit}:doc/power.rst"], cwd=ROOT, stdout=subprocess.PIPE,
+                            stderr=subprocess.PIPE, text=True)
+    if result.returncode != 0:
+        fail(f"git can't show doc/power.rst of commit {commit}: {result.stderr.strip()}")
+    return result.stdout, f"commit {commit}"
+
+
+def page_section(lines, title, source):
+    """Lines of the section under a heading, up to the next heading."""
+    def heading(index):
+        return (index + 1 < len(lines) and lines[index].strip() and not lines[index].startswith("=")
+                and re.fullmatch(r"=+", lines[index + 1]) and len(lines[index + 1]) >= len(lines[index]))
+
+    starts = [index for index, line in enumerate(lines) if line == title and heading(index)]
+    if len(starts) != 1:
+        fail(f"the 1.0 page of {source} has {len(starts) or 'no'} section '{title}'")
+    end = next((index for index in range(starts[0] + 2, len(lines)) if heading(index)), len(lines))
+    return lines[starts[0] + 2:end]
+
+
+def simple_table(lines, label, source, where):
+    """Header and rows of the first simple table in the lines, or of the one right after a label line."""
+    name = f"the {label[:-1]} table" if label else "the table"
+    start = 0
+    if label:
+        if lines.count(label) != 1:
+            fail(f"the 1.0 page of {source} has {lines.count(label) or 'no'} {label[:-1]} table in {where}")
+        start = lines.index(label) + 1
+        while start < len(lines) and not lines[start].strip():
+            start += 1
+        if start == len(lines) or not TABLE_RULE.match(lines[start]):
+            fail(f"the 1.0 page of {source}: no table follows '{label}' in {where}")
+    rules = [index for index in range(start, len(lines)) if TABLE_RULE.match(lines[index])]
+    if len(rules) < 3 or rules[1] != rules[0] + 2:
+        fail(f"the 1.0 page of {source}: {name} in {where} is incomplete")
+    top, middle, bottom = rules[:3]
+    if lines[middle] != lines[top] or lines[bottom] != lines[top]:
+        fail(f"the 1.0 page of {source}: the rules of {name} in {where} differ")
+    spans = [match.span() for match in re.finditer(r"=+", lines[top])]
+
+    def cells(line):
+        gaps = [line[end:following] for (_, end), (following, _) in zip(spans, spans[1:])]
+        if any(gap.strip() for gap in gaps):
+            fail(f"the 1.0 page of {source}: a line of {name} in {where} does not parse: '{line}'")
+        return [line[begin:end].strip() for begin, end in spans[:-1]] + [line[spans[-1][0]:].strip()]
+
+    header = cells(lines[top + 1])
+    rows = []
+    for line in lines[middle + 1:bottom]:
+        if not line.strip() or not line[:spans[0][1]].strip():
+            fail(f"the 1.0 page of {source}: a line of {name} in {where} does not parse: '{line}'")
+        rows.append(cells(line))
+    return header, rows
+
+
+def table_row(header, rows, expected, key, source, name):
+    if header != expected:
+        fail(f"the 1.0 page of {source}: {name} has the columns {header}, not {expected}")
+    matches = [row for row in rows if row[0] == key]
+    if len(matches) != 1:
+        fail(f"the 1.0 page of {source}: {name} has {len(matches) or 'no'} row '{key}'")
+    return matches[0]
+
+
+def read_baseline(text, source, corners):
+    """Activity windows, standard-cell figures and ratios of the release 1.0 page, every one of them parsed."""
+    lines = text.splitlines()
+    figures = {}
+
+    def value(cell, pattern, what):
+        match = pattern.match(cell)
+        if not match:
+            fail(f"the 1.0 page of {source} gives '{cell}' for {what}, not a figure")
+        number = float(match.group(1) if match.groups() else cell)
+        if number <= 0:
+            fail(f"the 1.0 page of {source} gives {cell} for {what}, so no change can be taken from it")
+        return number
+
+    # activity runs
+    activity = page_section(lines, "Activity runs", source)
+    header, rows = simple_table(activity, None, source, "Activity runs")
+    windows = {}
+    for role in ROLES:
+        row = table_row(header, rows, ["run", "bench test", "seed", "window (ns)", "clock cycles"],
+                        RUN_TITLES[role], source, "the table of Activity runs")
+        windows[role] = row[1:]
+
+    # power by run
+    power = page_section(lines, "Power by run", source)
+    for corner in corners:
+        header, rows = simple_table(power, f"At {corner}:", source, "Power by run")
+        for label, kind in BASELINE_ROWS:
+            row = table_row(header, rows, ["quantity"] + [RUN_TITLES[role] for role in ROLES], label, source,
+                            f"the At {corner} table of Power by run")
+            for role, cell in zip(ROLES, row[1:]):
+                what = f"{label} of the {RUN_NAMES[role]} run at {corner}"
+                figures[(kind, role, corner)] = value(cell, FIGURE, what)
+
+    # standard-cell ratios
+    ratios = page_section(lines, "Standard-cell ratios", source)
+    header, rows = simple_table(ratios, None, source, "Standard-cell ratios")
+    expected = ["corner", "workload (mW)"] + [f"{RUN_TITLES[role]} / workload" for role in LIMITS]
+    for corner in corners:
+        row = table_row(header, rows, expected, corner, source, "the table of Standard-cell ratios")
+        workload = value(row[1], FIGURE, f"the workload at {corner} in Standard-cell ratios")
+        if workload != figures[("cells", "workload", corner)]:
+            fail(f"the 1.0 page of {source} gives {row[1]} mW of workload at {corner} in Standard-cell ratios and "
+                 f"{figures[('cells', 'workload', corner)]:.3f} mW in Power by run")
+        for role, cell in zip(LIMITS, row[2:]):
+            figures[("ratio", role, corner)] = value(cell, PERCENT, f"the {RUN_NAMES[role]} ratio at {corner}")
+    return windows, figures
 
 
 # own power check
@@ -373,7 +500,56 @@ def mw(watts):
     return f"{1000 * watts:.3f}"
 
 
-def write_page(path, commit, def_hash, own_time, own_verdict, runs, signoff, results, corners):
+def release_figures(results, corners):
+    """This layout's figures under the keys of read_baseline, rounded as the page prints them."""
+    figures = {}
+    for corner in corners:
+        cells = {}
+        for role in ROLES:
+            groups = results[(role, corner)]["groups"]
+            cells[role] = groups["Total"]["total"] - groups["Macro"]["total"]
+            figures[("cells", role, corner)] = round(1000 * cells[role], 3)
+            figures[("Clock", role, corner)] = round(1000 * groups["Clock"]["total"], 3)
+            leakage = groups["Total"]["leakage"] - groups["Macro"]["leakage"]
+            figures[("leak", role, corner)] = round(1000 * leakage, 3)
+        for role in LIMITS:
+            figures[("ratio", role, corner)] = round(100 * cells[role] / cells["workload"], 1)
+    return figures
+
+
+def change(old, new):
+    percent = 100 * (new - old) / old
+    return "0.0%" if abs(percent) < 0.05 else f"{percent:+.1f}%"
+
+
+def comparison_section(baseline, figures, origin, corners):
+    text = f"""\
+Release 1.0 against 1.1
+=======================
+
+The 1.0 column is read from this page as it stands in release 1.0 ({origin}). Both releases were
+measured on the same bench runs and windows. Power is in mW, and each change is taken relative to
+the 1.0 figure, for the ratios too.
+"""
+    for corner in corners:
+        rows = []
+        for role in ROLES:
+            for label, kind in BASELINE_ROWS + (("ratio to workload", "ratio"),):
+                if kind == "ratio" and role not in LIMITS:
+                    continue
+                old = baseline[(kind, role, corner)]
+                new = figures[(kind, role, corner)]
+                shown = [f"{value:.1f}%" if kind == "ratio" else f"{value:.3f}" for value in (old, new)]
+                rows.append([RUN_TITLES[role], label] + shown + [change(old, new)])
+        text += f"""
+At {corner}:
+
+{table(["run", "quantity", "1.0", "1.1", "change"], rows)}
+"""
+    return text
+
+
+def write_page(path, commit, def_hash, own_time, own_verdict, runs, signoff, results, corners, baseline, origin):
     first = corners[0]
     run_rows = []
     for role in ROLES:
@@ -396,7 +572,7 @@ Power summary
 The block's power is measured on the routed netlist with extracted parasitics. The switching
 activity comes from three runs of the testbench on that netlist: idle, tiles offered at a quarter
 of the tile rate, and the sustained workload. Every figure on this page belongs to the layout of
-{layout}. The activity comes from the {own_run}, which simulates the netlist without cell
+{layout}, except the 1.0 column of the comparison with release 1.0. The activity comes from the {own_run}, which simulates the netlist without cell
 delays, so glitch power is left out, and the power by run and by unit is computed from it with the
 kit's Liberty at each corner. The static drop comes from the {signoff_run}.
 
@@ -479,6 +655,8 @@ The own check's verdict on the same activity is {own_verdict}. Leakage makes up 
 {table(["corner", "workload (mW)"] + [f"{RUN_TITLES[role]} / workload" for role in LIMITS], ratio_rows)}
 """)
 
+    sections.append(comparison_section(baseline, release_figures(results, corners), origin, corners))
+
     sections.append("""\
 Power by unit
 =============
@@ -556,8 +734,10 @@ Regenerating this page
 ``make power-summary`` rewrites this page from the build after ``make own-checks`` and a whole
 sign-off run (``make signoff``) on the same layout. It reads the own check's activity, so nothing is
 simulated again, and fails when any of its inputs belongs to another layout, when a report section
-is missing or a line does not parse, or when the unit rows do not add up to the total.
-``make power-summary-bad`` shows it failing on a damaged drop report.
+is missing or a line does not parse, or when the unit rows do not add up to the total. It also
+fails when the page of release 1.0 lacks a figure or measured other windows.
+``make power-summary-bad`` shows it failing on a damaged drop report, on a missing run and on a
+1.0 page with a row removed.
 """)
     with open(path, "w") as page:
         page.write(reflow("\n".join(sections)))
@@ -575,9 +755,16 @@ def main():
     parser.add_argument("--out", default="doc/power.rst")
     parser.add_argument("--corners", nargs="+", default=["TT", "SS"])
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--baseline-commit", default="5d9fdda", help="commit of release 1.0")
+    parser.add_argument("--baseline-page", help="page file read in place of that commit's doc/power.rst")
     args = parser.parse_args()
 
     try:
+        # release 1.0 figures
+        baseline_page, source = baseline_text(args.baseline_commit, args.baseline_page)
+        windows, baseline = read_baseline(baseline_page, source, args.corners)
+        origin = f"``{source}``" if args.baseline_page else source
+
         layout = shlex.split(os.environ.get("LAYOUT", ""))
         if not layout:
             fail("LAYOUT names no layout tool command")
@@ -598,6 +785,14 @@ def main():
 
         own_log = os.path.join(paths["own"], "power.log")
         runs, own_verdict = read_own_check(own_log, args.corners)
+        for role in ROLES:
+            run = runs[(role, args.corners[0])]
+            measured = [f"``{run['test']}``", str(run["seed"]), f"{run['from_ns']} to {run['to_ns']}",
+                        str(run["cycles"])]
+            if measured != windows[role]:
+                fail(f"release 1.0 measured the {RUN_NAMES[role]} run as {', '.join(windows[role])} (test, seed, "
+                     f"window in ns, cycles), this layout as {', '.join(measured)}, so the two can't be compared"
+                     .replace("``", ""))
         signoff = read_signoff(os.path.join(ROOT, args.signoff), os.path.relpath(paths["def"], ROOT), def_hash)
         print(f"layout of commit {commit}, DEF {def_hash[:12]}; own power check of {utc_time(own_log)}; "
               f"sign-off run of {signoff['time']}")
@@ -619,7 +814,7 @@ def main():
                       f"{cells_mw:.3f} mW, {result['annotated']} pins annotated")
 
         write_page(os.path.join(ROOT, args.out), commit, def_hash, utc_time(own_log), own_verdict[0], runs, signoff,
-                   results, args.corners)
+                   results, args.corners, baseline, origin)
     except CheckError as error:
         print(f"FAIL power summary: {error}")
         return 1

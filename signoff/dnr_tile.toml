@@ -6,6 +6,11 @@ synth = "build/flow/synth/dnr_tile.v"
 def = "build/flow/final/dnr_tile.def"
 gds = "build/flow/final/dnr_tile.gds"
 
+# The start is the 1.0 layout, which make rebuilds from commit 5d9fdda (make release-1.0).
+[frozen]
+start = "build/release_1.0/src/build/flow/final/dnr_tile.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dnr_tile_func.sdc"]
