@@ -47,7 +47,7 @@ VIEWS_DIR = build/views
 SIGNOFF_DIR = build/signoff/full
 
 .PHONY: all ci synth floorplan ci-flow place cts grt route final gds views signoff own-checks equivalence tools \
-  layout-figures layout-figures-bad size-report size-report-bad hold-gap hold-gap-bad \
+  layout-figures layout-figures-bad size-report size-report-bad hold-gap hold-gap-bad clock-power clock-power-bad \
   worst-paths macro-clocks congestion-map check-floorplan check-floorplan-bad check-pictures-bad early \
   power-summary power-summary-bad clean FORCE
 .DELETE_ON_ERROR:
@@ -359,6 +359,41 @@ size-report-bad: $(NETLIST) $(FINAL_DIR)/dnr_tile.def
 	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	rm -f $(SIZE_DIR)/short.def; \
 	echo "size-report-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# clock network power of the workload at TT, by level, master and role, from the own power check's
+# activity
+CLOCK_POWER_DIR ?= $(OWN_DIR)/clock_power
+
+clock-power: THREADS = 2
+clock-power: $(FINAL_DIR)/dnr_tile.def $(OWN_DIR)/power.log
+	THREADS=$(THREADS) $(PYTHON) scripts/clock_power.py measure --build $(BUILD_DIR) --work $(OWN_DIR)/power \
+	  --out $(CLOCK_POWER_DIR)
+
+# The measurement must fail without the workload's pin activity, and on a layout whose clock tree
+# holds a cell that the trace does not follow, so that the traced cells fall short of the power
+# report's clock group.
+CLOCK_POWER_BAD ?= $(OWN_DIR)/clock_power_bad
+
+clock-power-bad: THREADS = 2
+clock-power-bad: $(FINAL_DIR)/dnr_tile.def $(OWN_DIR)/power.log
+	rm -rf $(CLOCK_POWER_BAD)
+	mkdir -p $(CLOCK_POWER_BAD)/no_activity/inputs $(CLOCK_POWER_BAD)/and_gate/inputs
+	ln -s $(abspath $(OWN_DIR)/power/inputs/dnr_tile.def) $(abspath $(OWN_DIR)/power/inputs/6_final.spef) \
+	  $(CLOCK_POWER_BAD)/no_activity/inputs/
+	sed -E '0,/^( +- clkbuf_leaf_[^ ]+ )BUF[^ ]+/s//\1AND2x2_ASAP7_75t_L/' $(OWN_DIR)/power/inputs/dnr_tile.def \
+	  > $(CLOCK_POWER_BAD)/and_gate/inputs/dnr_tile.def
+	ln -s $(abspath $(OWN_DIR)/power/inputs/6_final.spef) $(CLOCK_POWER_BAD)/and_gate/inputs/
+	ln -s $(abspath $(OWN_DIR)/power/workload_pins.saif) $(CLOCK_POWER_BAD)/and_gate/
+	passed=0; failed=0; \
+	if bash scripts/expect_fail.sh "missing file $(CLOCK_POWER_BAD)/no_activity/workload_pins.saif" \
+	  $(PYTHON) scripts/clock_power.py measure --build $(BUILD_DIR) --work $(CLOCK_POWER_BAD)/no_activity \
+	  --out $(CLOCK_POWER_BAD)/no_activity/out; \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	if THREADS=$(THREADS) bash scripts/expect_fail.sh "the Clock group of report_power" \
+	  $(PYTHON) scripts/clock_power.py measure --def $(CLOCK_POWER_BAD)/and_gate/inputs/dnr_tile.def \
+	  --work $(CLOCK_POWER_BAD)/and_gate --out $(CLOCK_POWER_BAD)/and_gate/out; \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	echo "clock-power-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # hold slack of the flow after the tree and after routing against sign-off's, end by end, at FF,
 # from which the flow's hold margins are set (flow/config.mk)
