@@ -39,34 +39,26 @@ proc on_clock_network {inst} {
 # cells with slack take their twins
 # A path whose cells all take the slower twin loses about a quarter of its delay. Cells go in
 # passes, those with the most slack for their path's delay first, and each pass ends with the
-# cells of every path under a margin going back, so fewer come back in all. A cell goes up one
-# threshold at most: with a step in each pass, cells that went back took both steps back, and
-# 650 more SLVT cells stayed.
+# cells of every path under a margin going back, so fewer come back in all. SLVT cells go first:
+# each saves six times what an LVT cell does, and when both went in the same passes, the LVT
+# cells took the slack and 2,000 fewer SLVT cells stayed up. A cell goes up one threshold at most:
+# with a step in each pass, cells that went back took both steps back, and 650 more SLVT cells
+# stayed.
 set ::swapped {}
 set restored 0
 set period [get_property [get_clocks clk] period]
 
-proc swap_pass {share setup_margin period} {
+proc swap_pass {share setup_margin period pattern suffix} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set count 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[$inst isDoNotTouch] || [on_clock_network $inst]
+    if {![regexp $pattern $name] || [$inst isDoNotTouch] || [on_clock_network $inst]
         || ([dict size $::swapped] && [dict exists $::swapped [get_full_name [get_cells [$inst getName]]]])} {
       continue
     }
-    set twin_name ""
-    foreach {pattern suffix} {_SL$ _L _L$ _R} {
-      if {[regexp $pattern $name]} {
-        set twin_name [regsub $pattern $name $suffix]
-        break
-      }
-    }
-    if {$twin_name eq ""} {
-      continue
-    }
-    set twin [$db findMaster $twin_name]
+    set twin [$db findMaster [regsub $pattern $name $suffix]]
     set slack [cell_slack $inst]
     if {$twin eq "NULL" || $slack < $setup_margin + $share * ($period - $slack)} {
       continue
@@ -79,7 +71,9 @@ proc swap_pass {share setup_margin period} {
 }
 
 # paths under a margin give their cells back
-proc restore_pass {setup_margin hold_margin} {
+# Cells of the pass under way go back first, so that a later pass does not undo an earlier one's
+# cells when its own suffice; the others go back only on paths that have none of them.
+proc restore_pass {setup_margin hold_margin pattern} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set restored 0
@@ -90,8 +84,19 @@ proc restore_pass {setup_margin hold_margin} {
       -endpoint_path_count 4]
     set changed 0
     foreach end $ends {
+      set own {}
+      set other {}
       foreach pin [[$end path] pins] {
         set inst_name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $::swapped $inst_name]} {
+          if {[regexp $pattern [lindex [dict get $::swapped $inst_name] 1]]} {
+            lappend own $inst_name
+          } else {
+            lappend other $inst_name
+          }
+        }
+      }
+      foreach inst_name [expr {[llength $own] ? $own : $other}] {
         if {[dict exists $::swapped $inst_name]} {
           lassign [dict get $::swapped $inst_name] inst name
           $inst swapMaster [$db findMaster $name]
@@ -108,11 +113,13 @@ proc restore_pass {setup_margin hold_margin} {
   utl::error FLW 962 "paths under the margin still gave cells back after 100 rounds"
 }
 
-foreach share {0.25 0.1 0.0} {
-  set count [swap_pass $share $setup_margin $period]
-  set back [restore_pass $setup_margin $hold_margin]
-  incr restored $back
-  utl::info FLW 961 "pass at [expr {int($share * 100)}]% of path delay: $count cells took the twin one threshold higher, $back went back"
+foreach {from pattern suffix} {SLVT _SL$ _L LVT _L$ _R} {
+  foreach share {0.25 0.1 0.0} {
+    set count [swap_pass $share $setup_margin $period $pattern $suffix]
+    set back [restore_pass $setup_margin $hold_margin $pattern]
+    incr restored $back
+    utl::info FLW 961 "$from pass at [expr {int($share * 100)}]% of path delay: $count cells took the twin one threshold higher, $back went back"
+  }
 }
 
 # weaker drivers near the slew limit go back too

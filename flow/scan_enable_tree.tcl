@@ -4,12 +4,12 @@
 # way until one level fits under the port. The buffers are kept from the buffer removal that
 # precedes the next global placement.
 # Halving gives groups of 24 to 48 loads, about 41 here, where a limit of 24 made groups of 21
-# and twice the buffers. The upper levels span wider areas, so their buffers are stronger: with
-# BUFx4 throughout, an upper net reached 321 ps of slew at SS against the kit's 320.
+# and twice the buffers. Every level is BUFx12f: with BUFx4, an upper net reached 321 ps of slew
+# at SS against the kit's 320, and with BUFx6f (RVT) at groups of 41, scan enable pins reached
+# 349 ps. The flow's extraction reads these nets about a quarter lower than sign-off's.
 
 set block [ord::get_db_block]
-set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
-set upper_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set fanout 48
 
 proc centre {iterm} {
@@ -61,7 +61,7 @@ while {[llength $loads] > $fanout} {
       incr y $load_y
     }
     set name "scan_en_buffer_${level}_[llength $tree]"
-    set buffer [odb::dbInst_create $block [expr {$level ? $upper_master : $leaf_master}] $name]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
     $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "scan_en_net_${level}_[llength $tree]"]
