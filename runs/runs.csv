@@ -23,3 +23,18 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 013_clock_slew,1d22cdf,signoff,15.5,0,10.8,0,0,20379,138767,whole sign-off from a clean clone: SIGNOFF FAIL on clocks (87.9 ps clock slew at TT at 192 pins behind the BUFx2 lead delay buffers); 27 checks passed
 014_signoff,a100fc3,signoff,15.5,0,9.8,0,0,20384,138767,whole sign-off from a clean clone with the routed lead buffer ECO: SIGNOFF PASS 28 checks; clock slew 33.7 ps; own checks 14 of 14; views read back
 015_release,5d9fdda,signoff,15.5,0,9.8,0,0,20384,138767,release run from a clean clone (make signoff RELEASE=1): SIGNOFF PASS 29 checks with the record compared; own checks 14 of 14; views read back
+016a_scan_restitch,7212d65,route,8.9,0,12.0,1,0,,132460,trial at 7 threads: scan chains stitched again by leaf after the tree; hold buffers at scan inputs 5624 to 344; flow's final report
+016b_scan_by_gate,7212d65,route,8.1,0,12.1,0,0,,131761,trial at 7 threads: first stitch by clock gate as well; 1407 leaf buffers; clock network 7.47 mW in the workload at TT; sign-off clocks and electrical failed (port register behind a lead delay buffer; scan enable slew)
+017a_lvt_to_rvt,7212d65,route,0.5,,12.0,1,0,,132464,trial at 7 threads: first LVT to RVT recovery on 016a; -17.1 ps after recovery (registers could not go back)
+017b_lvt_to_rvt,7212d65,route,0.7,0,12.1,1,0,,131767,trial at 7 threads: LVT to RVT recovery with registers that could not go back (-18.0 ps after recovery)
+017c_recovery_fixed,7212d65,route,10.7,0,9.8,3,0,,129485,trial at 8 threads: recovery keyed by the timer name in three passes; with the narrower repair and the 48-load scan enable tree
+017d_two_steps,7212d65,route,10.6,0,9.8,3,0,,129488,trial at 8 threads: two threshold steps a cell; 645 more SLVT cells stayed; rejected
+018a_small_buffers,7212d65,route,0.8,0,12.2,1,0,,133272,trial at 6 threads: BUFx4f to BUFx12f and a 75 ps sink slew limit; 2400 leaves; rejected
+018b_bufx6f_leaves,7212d65,route,18.1,0,9.0,3,0,,131904,trial at 7 threads: BUFx6f leaf buffers; tree skew 210 to 74 ps
+018c_rvt_tree,7212d65,route,11.1,0,9.1,2,0,,131025,trial at 8 threads: RVT clock network; +0.88 mW clock power at TT; +2279 hold buffers; rejected
+018d_bufx8_upper,714794e,route,15.2,0,9.1,3,0,,130440,trial at 8 threads: BUFx8 on upper levels; idle ratio at SS 13.1%; rejected
+019a_few_cells,7212d65,route,0.6,0,12.1,2,0,,128784,trial at 7 threads: setup repair after the tree on failing paths only (with the recovery of 017b)
+019b_few_cells,7212d65,route,15.2,0,9.1,5,0,,129398,trial at 7 threads: setup repair after the tree on failing paths only; 2506 fewer cells than 018b
+017e_slvt_first,714794e,route,16.7,0,9.1,3,0,,129431,trial at 8 threads: SLVT passes first on the layout of 020a; 263 more SLVT cells stayed
+020a_candidate,714794e,signoff-part,27.1,0,9.0,3,0,,129431,sign-off slack clocks electrical: electrical failed on scan enable slew (349 ps at SS); workload 17.91 mW at TT; idle ratio at SS 12.1%
+020b_candidate,02a1e98,signoff-part,22.4,0,8.4,2,0,,128000,sign-off slack and electrical pass; workload 18.21 mW at TT; idle ratio at SS 12.6%
