@@ -25,3 +25,6 @@ EQUIVALENCE = tools/eqcheck.sh
 CHECK_TOOLS = bash tools/check_tools.sh
 
 TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version)
+
+# the global router's overflow summary lines in a stage log (tools/router_log.py reads them too)
+ROUTE_SUMMARY = grep -h "GRT-9010\|GRT-9011"
