@@ -140,7 +140,7 @@ grt: $(FLOW_DIR)/reports/5_1_grt.timing
 
 $(RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt.stamp
 	$(LAYOUT_FLOW) do-5_1_grt
-	grep -h "GRT-9010\|GRT-9011" $(ORFS_DIR)/logs/asap7/dnr_tile/base/5_1_grt.log | tail -2 || true
+	$(ROUTE_SUMMARY) $(ORFS_DIR)/logs/asap7/dnr_tile/base/5_1_grt.log | tail -2 || true
 
 route: $(RESULTS)/5_route.odb
 

@@ -109,7 +109,7 @@ M6 straps at 10.8 um (six threads)                                     1
 
 The overflow moves by a few edges with any change, since each one moves the placement; the
 last layout has none at the first routes, after repair and after the leakage recovery, and its
-hottest gcell stays at 120% of what detailed routing can fill (``GRT-9011``):
+hottest gcell stays at 120% of what detailed routing can fill (the router's summary):
 
 .. image:: 012_congestion_2to1.png
 

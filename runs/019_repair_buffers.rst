@@ -17,10 +17,10 @@ buffers. We traced each kind to the repair that made it, in the logs of a clean 
 No fanout or wire length limit made any of them: the kit sets no fanout limit, and the long nets
 are the scan enable tree, which is built by script (1,092 buffers, see below). The setup repair
 after the tree, however, ends by sizing every cell together once the worst paths are met. The
-layout tool says so itself (``RSZ-9969``, most of the changes are on paths that met), and in 1.0
+layout tool's log says so itself (most of the changes are on paths that met), and in 1.0
 that step resized 64,389 cells, 44,273 of them to a faster threshold voltage. Those changes and
 the buffers that came with them answer no limit. Run 019a kept the repair after the tree to the
-cells of failing paths (the layout tool's ``-few_cells``, in ``tools/cts_setup_repair.tcl``), from
+cells of failing paths (an option of the layout tool, in ``tools/cts_setup_repair.tcl``), from
 the placement of run 016b with the recovery of run 017b; run 019b did the same from the placement
 and tree of run 018b.
 

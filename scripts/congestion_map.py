@@ -10,6 +10,9 @@ import sys
 
 import numpy
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tools"))
+import router_log  # noqa: E402
+
 # tracks a gcell offers on each signal layer after the flow's adjustments
 PITCH_UM = {"M2": 0.039, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
 ADJUSTMENT = {"M2": 0.25, "M3": 0.10, "M4": 0.10, "M5": 0.10, "M6": 0.10, "M7": 0.10}
@@ -96,7 +99,7 @@ def main():
     if "Final congestion report" not in text:
         sys.exit(f"FAIL congestion map: no final congestion report in {args.log}")
     last_route = text.rsplit("global_route -end_incremental", 1)[-1]
-    over = re.findall(r"GRT-9010\] (\d+) gcell edges exceed", last_route)
+    over = [match.group(1) for match in router_log.OVER_CAPACITY.finditer(last_route)]
     overflow = []
     if os.path.exists(args.congestion):
         with open(args.congestion) as report:

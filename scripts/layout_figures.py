@@ -13,6 +13,9 @@ from netlist import (CLOCK_GATE, FLOP, INVERTER, PHYSICAL_KINDS, REPEATER, SCAN_
                      read_def, read_lef, run_check, vt_of)
 from power_summary import HEADER_LINE, ROLES, RUN_LINE, VERDICT_LINE  # noqa: E402
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tools"))
+import router_log  # noqa: E402
+
 NAME = "layout figures"
 CORNERS = ("TT", "SS")
 CLOCK_ROOTS = ("clk", "ring_clk")
@@ -574,16 +577,15 @@ def read_global_route(path):
         fail(f"{path} holds no global route")
     figures = {"log": path, "edges_over_capacity": 0, "tracks_over_capacity": 0}
     for index, line in enumerate(lines):
-        if "GRT-9010]" in line:
-            match = re.search(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", line)
+        if router_log.OVER_CAPACITY_TAG in line:
+            match = router_log.OVER_CAPACITY.search(line)
             if not match:
                 fail(f"{path}: line does not parse: {line}")
             if index > starts[-1]:
                 figures["edges_over_capacity"] = int(match.group(1))
                 figures["tracks_over_capacity"] = int(match.group(2))
-        elif "GRT-9011]" in line:
-            match = re.search(rf"GRT-9011\] Tightest area .* um: (\d+)% of what detailed routing can fill; "
-                              rf"({NUMBER})% of the die is above 100%", line)
+        elif router_log.TIGHTEST_TAG in line:
+            match = router_log.TIGHTEST.search(line)
             if not match:
                 fail(f"{path}: line does not parse: {line}")
             figures["tightest_percent"] = int(match.group(1))
