@@ -39,7 +39,7 @@ LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/gate_test_enable.tcl flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl flow/scan_enable_tree.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl flow/pins_release_1.0.tcl flow/scan_enable_tree.tcl
 CTS_SCRIPTS = flow/pre_cts.tcl flow/sram_clocks.tcl flow/post_cts.tcl flow/scan_order.tcl flow/scan_restitch.tcl tools/cts_setup_repair.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl flow/layer_rc.tcl flow/leakage_recovery.tcl
 FINAL_DIR = $(FLOW_DIR)/final
@@ -425,7 +425,7 @@ RELEASE_1_0_DIR = build/release_1.0
 RELEASE_1_0_DEF = $(RELEASE_1_0_DIR)/src/build/flow/final/dnr_tile.def
 RELEASE_1_0_STAMP = $(RELEASE_1_0_DIR)/built_$(RELEASE_1_0)_$(THREADS)_threads
 
-.PHONY: release-1.0
+.PHONY: release-1.0 pins-release-1.0
 
 release-1.0: $(RELEASE_1_0_STAMP)
 
@@ -441,6 +441,11 @@ $(RELEASE_1_0_STAMP):
 	  > $(RELEASE_1_0_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_1_0_DIR)/build.log; exit 1; }
 	test -s $(RELEASE_1_0_DEF)
 	sha256sum $(RELEASE_1_0_DEF) | tee $@
+
+# the 1.0 layout's signal pin positions, which the flow keeps (flow/pins.tcl)
+pins-release-1.0: $(RELEASE_1_0_STAMP)
+	$(PYTHON) flow/pin_positions.py $(RELEASE_1_0_DEF) --label "the layout of release 1.0, commit $(RELEASE_1_0)" \
+	  --out flow/pins_release_1.0.tcl
 
 # sign-off of the whole block, both modes and every corner, from a clean build, then the own
 # checks and the read-back of the views

@@ -48,3 +48,7 @@ set_io_pin_constraint -pin_names [dict get $groups west] -region $west_region
 set_io_pin_constraint -pin_names [dict get $groups east] -region $east_region
 set_io_pin_constraint -pin_names [dict get $groups north] -region $north_region
 set_io_pin_constraint -pin_names [dict get $groups south] -region $south_region
+
+# Release 1.1 keeps every signal pin where release 1.0 placed it, so that the partition takes it
+# unchanged. The positions are generated from the 1.0 layout (make pins-release-1.0).
+source [file join [file dirname [info script]] pins_release_1.0.tcl]
