@@ -23,7 +23,12 @@ foreach inst [$block getInsts] {
 }
 
 # scan chains along the built tree, ahead of hold repair
+# A chain's last flop can now lie far from its scan output, whose place 1.0 fixed, and a flop
+# drives such a net too weakly; the design repair buffers it before timing repair, which mends
+# only a few cells at a time.
 source $::env(DNR_ROOT)/flow/scan_restitch.tcl
+estimate_parasitics -placement
+repair_design_helper
 
 # The port budgets count from the mean arrival of the built tree, so the constraints are read
 # again before repair.

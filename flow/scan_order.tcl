@@ -89,7 +89,8 @@ proc scan_chains {flops first_stages count band} {
     set last [expr {($chain + 1) * $total / $count - 1}]
     lappend chains [lrange $core_flops $first $last]
   }
-  lappend chains $ring_flops
+  set chains [scan_assign_ports $chains $count]
+  lappend chains [lindex [scan_assign_ports [list $ring_flops] 1 $count] 0]
 
   set result {}
   foreach flops_in_chain $chains {
@@ -100,6 +101,58 @@ proc scan_chains {flops first_stages count band} {
       incr end -1
     }
     lappend result $flops_in_chain
+  }
+  return $result
+}
+
+# centre of a placed port, or nothing
+proc scan_port_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+    return {}
+  }
+  set box [$bterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The ports keep the places of release 1.0, so each run of flops goes to the chain whose scan
+# input lies nearest its first flop and whose scan output lies nearest its last, in whichever
+# direction is shorter; the runs are paired with chains from the shortest total up.
+proc scan_assign_ports {runs count {first 0}} {
+  set options {}
+  set index 0
+  foreach run $runs {
+    set head [[lindex $run 0] getBBox]
+    set tail [[lindex $run end] getBBox]
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+      set scan_in [scan_port_centre "scan_in\[$chain\]"]
+      set scan_out [scan_port_centre "scan_out\[$chain\]"]
+      if {$scan_in eq "" || $scan_out eq ""} {
+        return $runs
+      }
+      foreach reversed {0 1} {
+        lassign [expr {$reversed ? [list $tail $head] : [list $head $tail]}] start end
+        set cost [expr {abs([$start xMin] - [lindex $scan_in 0]) + abs([$start yMin] - [lindex $scan_in 1])
+          + abs([$end xMin] - [lindex $scan_out 0]) + abs([$end yMin] - [lindex $scan_out 1])}]
+        lappend options [list $cost $index $chain $reversed]
+      }
+    }
+    incr index
+  }
+  set taken_runs {}
+  set assigned {}
+  foreach option [lsort -real -index 0 $options] {
+    lassign $option cost index chain reversed
+    if {[dict exists $taken_runs $index] || [dict exists $assigned $chain]} {
+      continue
+    }
+    dict set taken_runs $index 1
+    set run [lindex $runs $index]
+    dict set assigned $chain [expr {$reversed ? [lreverse $run] : $run}]
+  }
+  set result {}
+  for {set chain $first} {$chain < $first + $count} {incr chain} {
+    lappend result [dict get $assigned $chain]
   }
   return $result
 }

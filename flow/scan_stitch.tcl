@@ -10,6 +10,9 @@ set asynchronous_inputs {rst_n ring_rst_n}
 
 source [file join [file dirname [info script]] scan_order.tcl]
 
+# The ports are placed now, where release 1.0 has them, so that the chains can end near them.
+source [file join [file dirname [info script]] pins_release_1.0.tcl]
+
 lassign [scan_domains $block $asynchronous_inputs] flops first_stages
 utl::info FLW 922 "[dict size $first_stages] first synchronizer stages"
 set chains [scan_chains $flops $first_stages $core_chains $band]
