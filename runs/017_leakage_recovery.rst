@@ -102,7 +102,7 @@ global route, edges over capacity                  3                  3         
 =================================================  =================  =================  ============
 
 The recovery of release 1.1 kept 4,741 SLVT cells as LVT and 19,153 LVT cells as RVT on the
-release layout (run 020b), with the worst slack after it at 0 against the 25 ps margin and setup
+layout of run 020b, with the worst slack after it at 0 against the 25 ps margin and setup
 at sign-off +22.4 ps. The LVT to RVT step saves about 0.08 mW of leakage in the idle run at SS
 (017b), a tenth of what the specification's idle bar at SS would need; most of the leakage left
 is in the SLVT and LVT cells that setup at SS needs and in the clock network (run 020 gives the

@@ -125,7 +125,9 @@ placed cells fell by 2,983 and 2,506. Setup after routing stayed met at SS in th
 (+15.2 ps in 019b against +18.1 ps in 018b). The repair after global route did more of the work
 (345 in place of 193 buffers in 019a), and more cells stayed SLVT, since the failing paths were
 mended by threshold before size: 7,933 SLVT cells in 019a against 6,648, which costs leakage at
-SS (idle run at SS +0.09 mW in 019a, -0.02 mW in 019b). We keep the narrower repair, since it meets
+SS (idle run at SS +0.09 mW in 019a, -0.02 mW in 019b). In every later run the narrower repair added between 0 and 56 cells and, where a port path it
+could not mend was the worst, stopped at once, so in effect setup is repaired after global route,
+on routing parasitics, rather than after the tree. We keep the narrower repair, since it meets
 the cell target and the workload power target, and the SLVT cells are handled by the recovery
 after global route (see the record of the leakage recovery).
 

@@ -13,8 +13,9 @@ The scan enable tree of that commit drove groups of about 41 loads with RVT BUFx
 flow's extraction read at 256 ps and sign-off at 349 ps. With BUFx12f at every level the flow
 read 192 ps on the same wires. Run 020b is the flow of commit 02a1e98 with that tree and the
 recovery that takes SLVT cells first: sign-off's slack and electrical groups passed (setup +22.4
-ps, hold +8.4 ps), with 128,000 placed cells. Its layout is the one that runs 021 and 022 sign
-off.
+ps, hold +8.4 ps), with 128,000 placed cells. Its record run (run 021) then failed the frozen
+check on the scan ports, which the pin placer had moved; the released layout keeps every pin of
+1.0 and was placed again (run 022).
 
 020b against release 1.0 (the quarter-rate run was not simulated for 020b):
 

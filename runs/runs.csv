@@ -38,3 +38,6 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 017e_slvt_first,714794e,route,16.7,0,9.1,3,0,,129431,trial at 8 threads: SLVT passes first on the layout of 020a; 263 more SLVT cells stayed
 020a_candidate,714794e,signoff-part,27.1,0,9.0,3,0,,129431,sign-off slack clocks electrical: electrical failed on scan enable slew (349 ps at SS); workload 17.91 mW at TT; idle ratio at SS 12.1%
 020b_candidate,02a1e98,signoff-part,22.4,0,8.4,2,0,,128000,sign-off slack and electrical pass; workload 18.21 mW at TT; idle ratio at SS 12.6%
+021a_record_02a1e98,02a1e98,signoff,,,,,,,128000,record run stopped: frozen failed on 32 south pins and 28 pin-order changes (scan ports moved with the chains); 17 checks passed before the stop
+021b_record_dfbde34,dfbde34,route,10.8,0,9.2,,0,,131772,record run stopped after its flow: 1.0 pins kept; chains ended far from their scan outputs (-215 ps after the tree); 9111 rebuffer cells
+021c_port_chains,38d6b2e,route,16.9,0,9.2,7,0,,129965,trial at 8 threads: chains assigned to the nearest 1.0 scan ports and restitched nets repaired for slew
