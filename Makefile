@@ -25,6 +25,7 @@ ORFS_DIR = $(FLOW_DIR)/orfs
 RESULTS = $(ORFS_DIR)/results/asap7/dnr_tile/base
 DEF_DIR = $(FLOW_DIR)/def
 CHECK_DIR = $(FLOW_DIR)/checks
+OWN_DIR = build/own
 
 SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -504,7 +505,6 @@ own-checks:
 	THREADS=4 bash scripts/own/run_all.sh
 
 # power summary page from the own power check's activity and a whole sign-off run's drop
-OWN_DIR = build/own
 POWER_DIR = build/power
 POWER_SIGNOFF ?= $(SIGNOFF_DIR)
 LAYOUT_SOURCES = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/routed_repair.tcl flow

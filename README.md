@@ -8,56 +8,82 @@ the SS corner, with two filter lanes.
 
 ![layout](doc/layout.png)
 
-The routed block, 373.14 x 186.57 um: macro row along the north edge with a shared channel per
+The routed block of release 1.1 (run 022), 373.14 x 186.57 um: macro row along the north edge with a shared channel per
 buffer pair, logic below, the process-monitor keep-out at the south-east corner.
 
-The block is signed off and released as 1.0. The whole sign-off of a clean clone of commit a100fc3
-(run 014) gave `SIGNOFF PASS dnr_tile: 28 passed`, and the release run of commit 5d9fdda (run 015)
-`SIGNOFF PASS dnr_tile: 29 passed` with nothing open; the project's own checks and the read-back of
-the views passed in both.
+Release 1.0 (commit 5d9fdda) is the block's signed-off release. Release 1.1, a drop-in for 1.0
+with the same RTL, outline, pins and function and about 9% less standard-cell power in the
+sustained workload, passed the whole sign-off of a clean clone of commit 38d6b2e (run 022,
+`SIGNOFF PASS dnr_tile: 29 passed`). Its release run (`make signoff RELEASE=1` from a clean clone of
+the commit that records run 022) has not finished yet. Of 1.1's own targets the workload power at
+TT and the idle ratio at SS stay open (`signoff/pending`).
 
 ## Targets and results
 
-Figures are from the release run 015 (commit 5d9fdda), whose figures equal those of run 014 (commit
-a100fc3), unless the row names another run.
+Figures of 1.1 are from run 022 (layout of commit 38d6b2e) unless the row names another run. The
+column for 1.0 gives run 015.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| function | bit-exact to the model on every tile | 11 bench runs, 13 tiles, all pass on RTL and on both netlists from every start; coverage 99.4% lines, 99.2% branches | sign-off bench, gatesim, coverage |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0%; the three survivors are equivalent (`runs/010_mutants.rst`) | sign-off mutants |
-| throughput | at most 80,000 / lanes + 4,000 cycles a tile | 42,496 cycles at 2 lanes (limit 44,000) | sign-off bench |
-| lanes | 2 to 4, nearest 50,000 placed cells | 2 | `runs/001_first_synthesis.rst` |
-| cells | about 50,000 (an estimate) | 113,952 synthesized, 138,767 placed | sign-off size and placement |
-| outline | 2:1 rectangle | die 373.14 x 186.57 um, core 364.50 x 182.25 um | sign-off size, floorplan check |
-| setup at SS, 5% OCV, 28 ps | slack >= 0 | +15.5 ps, both modes, all corners | sign-off slack |
-| hold at SS and FF, 8 ps | slack >= 0 | +9.8 ps at FF (+24.8 ps at SS) | sign-off slack |
-| clock slew | at most 60 ps | 33.7 ps | sign-off clocks |
-| starting utilization | 54% | 54.07% (core -0.13% from the formula) | own check |
-| SLVT share | at most 28% of cells | 3.57% of placed cells | own check |
-| flops behind clock gates | at least 90% | 99.48% | own check |
-| idle power | at most 15% of full load | 6.5% at TT, 13.0% at SS | own check |
-| quarter-rate power | at most 40% of full load | 28.8% at TT, 35.1% at SS | own check |
-| static IR drop | within 3% per rail | 0.81% (5.7 mV), estimate | sign-off ir |
-| DRC | no class beyond a stock block's | 0 (145 of 722 windows, as the command samples) | sign-off drc |
-| LVS, routing | clean | pass; 0 router violations; global route with no edge over capacity | sign-off lvs, routing |
-| scan | 16 chains, full scan | 16 chains shift through (236 to 1,341 flops) | own check |
-| power (workload, TT) | summary | 62.6 mW, of which 41.8 mW macros (estimate) | sign-off power, `doc/power.rst` |
+| target | specification | 1.1 | 1.0 | run |
+|---|---|---|---|---|
+| function | bit-exact to the model on every tile | 11 bench runs, 13 tiles, all pass on RTL and on both netlists from every start; coverage 99.4% lines, 99.2% branches | same | sign-off bench, gatesim, coverage |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0%; the three survivors are equivalent (`runs/010_mutants.rst`) | same | sign-off mutants |
+| throughput | at most 80,000 / lanes + 4,000 cycles a tile | 42,496 cycles at 2 lanes (limit 44,000) | same | sign-off bench |
+| lanes | 2 to 4, nearest 50,000 placed cells | 2 | 2 | `runs/001_first_synthesis.rst` |
+| cells | about 50,000 (an estimate); 1.1: at most 130,000 placed | 113,952 synthesized, 129,965 placed | 138,767 placed | sign-off size and placement, `doc/size.rst` |
+| outline | 2:1 rectangle, 1.1 equal to 1.0 | die 373.14 x 186.57 um, core 364.50 x 182.25 um; ports, pins and pin order equal to 1.0's | same | sign-off size, frozen |
+| setup at SS, 5% OCV, 28 ps | slack >= 0 | +24.2 ps, both modes, all corners | +15.5 ps | sign-off slack |
+| hold at SS and FF, 8 ps | slack >= 0 | +9.0 ps at FF (+23.1 ps at SS) | +9.8 ps | sign-off slack |
+| clock slew | at most 60 ps | 32.8 ps | 33.7 ps | sign-off clocks |
+| starting utilization | 54% | 54.07% (core -0.13% from the formula) | same | own check |
+| SLVT share | at most 28% of cells | 6.28% of placed cells | 3.57% | own check |
+| flops behind clock gates | at least 90% | 99.48% | 99.48% | own check |
+| idle power | at most 15% of full load; 1.1: at most 10% at SS | 5.2% at TT, 11.9% at SS | 6.5%, 13.0% | own check |
+| quarter-rate power | at most 40% of full load | 27.8% at TT, 34.5% at SS | 28.8%, 35.1% | own check |
+| standard-cell workload power at TT | 1.1: at most 18.4 mW | 18.67 mW | 20.44 mW | own check, `doc/power.rst` |
+| static IR drop | within 3% per rail | 0.92% (6.4 mV), estimate | 0.81% (5.7 mV) | sign-off ir |
+| DRC | no class beyond a stock block's | 0 (145 of 722 windows, as the command samples) | 0 (145 of 722) | sign-off drc |
+| LVS, routing | clean | pass; 0 router violations; global route ends with 2 edges one track over the derated capacity, with free tracks | pass; none over | sign-off lvs, routing |
+| scan | 16 chains, full scan | 16 chains shift through (236 to 1,341 flops) | same | own check |
+| power (workload, TT) | summary | 60.7 mW, of which 41.8 mW macros (estimate) | 62.6 mW | sign-off power, `doc/power.rst` |
 
 Power and IR-drop figures rest on the abstract SRAM models (a typical-only view, and 4 mW or 2.5 mW
 per macro), so they are estimates, as is every timing figure through a macro.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 5d9fdda, the layout of run 014. The release run, `make signoff RELEASE=1`
-on a clean clone of that commit (run 015, `runs/015_release.rst`), gave
+Release 1.1 is the layout of commit 38d6b2e. Its whole sign-off, `make signoff RECORD=1` on a clean
+clone (run 022, `runs/022_signoff.rst`), gave
 
-    SIGNOFF PASS dnr_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dnr_tile: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-with nothing pending and its figures equal to run 014's record, and the own checks and the read-back
-of the views passed. Later commits change documents and run records only. The views below are built
-by `make views` and read back by `make views-check` as the partition will read them: the LEF's size,
-pin sides and obstructions with the monitor's corner left open, the Liberty within 1.10 ps of the
-routed block at SS and 0.59 ps at FF, the netlist linked and the SPEF annotating it.
+and renewed `runs/signoff.csv`; the own checks and the read-back of the views passed. The release
+run on a clean clone of the commit that holds that record is still to be run. What changed from
+1.0, with the records that decided each step:
+
+- The scan chains follow the clock network (`flow/scan_order.tcl`): the first stitch groups flops
+  by clock gate, which also pulls each gate's flops together for the tree, and after the tree the
+  chains are stitched again by leaf (`flow/scan_restitch.tcl`). The 16 chains keep their ports,
+  lengths and the `ring_clk` chain. Hold buffers that end at scan inputs fell from 7,164 (and 408 at scan and data inputs) to 399 (and 14)
+  (`runs/016_scan_along_clock.rst`).
+- The clock tree's leaf buffers are BUFx6f, and the tree has a third fewer buffers and wire: the
+  clock network draws 7.58 mW in the workload at TT against 9.12 mW (`runs/018_clock_tree.rst`,
+  `make clock-power`).
+- Leakage recovery after global route turns SLVT cells into LVT twins and then LVT cells into RVT
+  twins where setup keeps 25 ps at SS (`runs/017_leakage_recovery.rst`): 31,219, 90,586 and 8,160 LVT, RVT and SLVT
+  cells against 50,323, 83,491 and 4,953.
+- Setup repair after the tree works on failing paths alone, and the scan enable tree drives about
+  41 loads a buffer: 6,010 `rebuffer*` and 667 `remap*` cells against 9,296 and 1,977, and 528 scan
+  enable buffers against 1,092 (`runs/019_repair_buffers.rst`).
+- Hold margins follow the measured gap between the flow's hold slack and sign-off's
+  (`flow/config.mk`, `make hold-gap`), and the SRAM lead delay buffers skip registers on port
+  paths.
+
+Sign-off's frozen check compares the layout with the 1.0 layout, which `make release-1.0` rebuilds
+from commit 5d9fdda: ports, pins, pin order and outline are unchanged, so the partition takes the
+1.1 views in place of 1.0's. The views are built by `make views` and read back by `make views-check`
+as the partition will read them: the LEF's size, pin sides and obstructions with the monitor's
+corner left open, the Liberty within 1.11 ps of the routed block at SS and 0.63 ps at FF,
+the netlist linked and the SPEF annotating it.
 
 | file | corner | use |
 |---|---|---|
@@ -70,8 +96,15 @@ routed block at SS and 0.59 ps at FF, the netlist linked and the SPEF annotating
 | `dnr_tile_func.sdc`, `dnr_tile_shift.sdc` | SS and FF | functional and scan shift constraints |
 
 `doc/integration.rst` gives pins, straps, insertion delays, resets, scan chains, the keep-out and
-the known limits; `doc/power.rst` the power summary. Figures that rest on the abstract SRAM models
-(timing through a macro, power, drop) are estimates.
+the known limits; `doc/power.rst` the power summary with 1.0 against 1.1; `doc/size.rst` the size
+by unit and the cells that the flow adds. Figures that rest on the abstract SRAM models (timing
+through a macro, power, drop) are estimates.
+
+## Release 1.0
+
+Release 1.0 is commit 5d9fdda, the layout of run 014. Its release run (run 015,
+`runs/015_release.rst`) gave `SIGNOFF PASS dnr_tile: 29 passed` with nothing pending. `make
+release-1.0` rebuilds its layout from that commit, bit for bit at eight threads.
 
 ## RTL freeze
 
@@ -86,32 +119,47 @@ Closed: the specification and interface, the reference model, the RTL at two lan
 (bit-exact on every tile, coverage and mutants above their bars), constraints for both modes, the
 flow from synthesis through scan, clock tree, routing, the routed ECO and GDS, the hand-off views
 and their read-back, the power summary, the integration notes, the project's own checks, and a
-whole sign-off run that passes. Since run 009 the die is exactly 2:1, the SRAM clocks lead their
-channel registers by 80 ps or more so that no macro input needs a hold buffer, global routing ends
-with no edge over capacity, and the lead delay buffers are sized on the routed block for clock slew
-(`runs/012_closure.rst`, `runs/013_clock_slew.rst`).
+whole sign-off run that passes. Of release 1.1's own targets, the placed cells (129,965, at most
+130,000), the drop-in (frozen check against 1.0) and every target of the specification are met,
+with setup at SS +24.2 ps against 1.0's +15.5 ps.
 
-Open: the cell count is 2.8 times the requirements' estimate (138,767 placed against about 50,000),
-because of full scan, the SRAM channel registers and the repair buffers. DRC runs on the windows
-that the command samples, not on the whole die. The SRAMs are abstract models, so figures through
-them are estimates. Global routing runs near capacity at the central channel mouth (120% of what
-detailed routing can fill in its tightest area), so a change ahead of global route can bring back an
-edge or two over capacity.
+Open:
+
+- Release 1.1's release run has not been run: the commit that records run 022 is the candidate,
+  and `make signoff RELEASE=1` on a clean clone of it is the next step.
+- Release 1.1's workload power at TT is 18.67 mW against its target of 18.4 mW (1.0: 20.44 mW).
+  The candidates 020a and 020b met it (17.91 and 18.21 mW) before 1.0's pins were kept; with them
+  the tree came out with 1,924 leaf buffers against 1,497 and 0.52 mW more clock power
+  (`runs/021_frozen_pins.rst`, `runs/022_signoff.rst`). It stands in `signoff/pending`.
+- Release 1.1's idle ratio at SS is 11.9% against its target of 10% (1.0: 13.0%; the
+  specification's bar is 15%). Three attempts missed it (`runs/020_candidates.rst`): at SS the
+  idle run is mostly leakage at 100 C of the SLVT and LVT cells that setup needs and of the
+  registers, and the part of the clock tree that stays clocked for 88 clock gates and 105 registers
+  outside the block gate. It stands in `signoff/pending` under its own key.
+- The cell count is 2.6 times the requirements' estimate (129,965 placed against about 50,000).
+  Synthesis alone gives 113,952 cells, 61,952 above the plan's unit estimates, and the temporal
+  unit is 32,110 above its own, because it handles a pixel a cycle with every operator built for
+  each of four taps and five channels (`doc/size.rst`). Full scan swaps each flop for its scan twin
+  and adds no cell in synthesis. The flow adds 17,597 and takes out 1,584 cells: the clock tree, hold and repair
+  buffers, the scan enable tree and port buffers, counted by kind in `doc/size.rst`. The channel
+  registers are part of the buffer controller's synthesized cells.
+- DRC runs on the windows that the command samples, not on the whole die. The SRAMs are abstract
+  models, so figures through them are estimates.
+- Global routing runs near capacity at the central channel mouth (120% of what detailed routing can
+  fill in its tightest area) and ends with 2 edges one track over the derated capacity, both with
+  free tracks; detailed routing is clean.
+- Sign-off's frozen check compares signal pins, not the supply straps; the power grid scripts are
+  those of 1.0.
 
 ## Margin
 
-The ten worst endpoints of run 014 are in `runs/014_signoff.rst` (`make worst-paths`). Setup at SS
-(+15.5 ps) is limited by register-to-register paths inside lane 0, from the colour registers to the
-next luminance, then by the temporal unit's normalization and the ingress-to-temporal weights. Hold at
-FF (+9.8 ps) is limited at the moments odd SRAM's write-data inputs, whose channel registers the
-routed ECO's stronger delay buffers now clock a few ps earlier; the next endpoints are scan inputs.
-
-For more setup margin we would try, in order: SLVT on the cells of those lane paths (the share is
-3.6% against a limit of 28%); useful skew on the next-luminance registers, with a delay buffer on
-their clock as the SRAM channels already have; and, with a reason for an RTL change, a pipeline
-register inside the luminance sum. For more hold margin at the macros, a weaker ECO master for the
-lead delay buffers (BUFx4f, about 3 ps more delay at an estimated 47 ps of slew) or a larger lead at
-the clock stage (`SRAM_CLOCK_LEAD_PS`).
+Setup at SS (+24.2 ps) is limited by register paths inside the temporal unit and lane 0's
+reciprocal, 21.4 to 25.8 ps on sign-off's parasitics (`make worst-paths`). Hold at FF (+9.0 ps) is
+limited by scan inputs at the routed repair's margin of 9 ps, which `make hold-gap` derives from
+the gap between the flow's hold slack and sign-off's (`runs/022_signoff.rst`). The data-path hold
+buffers (5,664 by where their chains end) are now the largest kind the flow adds, 3,514 of them
+at the ingress capture registers: useful skew there, or an earlier branch of the tree for those
+registers, would take cells and power out next.
 
 ## Use
 
@@ -126,6 +174,8 @@ the clock stage (`SRAM_CLOCK_LEAD_PS`).
     make own-checks   # the project's own checks on the last layout
     make power-summary  # doc/power.rst from the own power check's activity and the last
                         # sign-off run on the same layout (POWER_SIGNOFF names another run)
+    make release-1.0  # the 1.0 layout, rebuilt from commit 5d9fdda, start of the frozen check
+    make layout-figures clock-power size-report hold-gap  # figures of the run records
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis,
 place-and-route, simulation and equivalence tools that `tools/README.rst` lists with their versions
@@ -146,4 +196,4 @@ with the machine. `build/` is made by the first command and never committed.
 | `tools/` | synthesis script and tool commands |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table (`runs.csv`) and records |
-| `scripts/` | CI, the project's own checks and the read-back of the views |
+| `scripts/` | CI, the project's own checks, the read-back of the views and the figures of the records |
