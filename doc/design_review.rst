@@ -159,7 +159,9 @@ faults that held are below.
        at FF no macro input carries a hold buffer (71 in run 009). The BUFx2 delay buffers gave
        87.9 ps of clock slew at TT against 60 ps (run 013), so a routed ECO swaps them to BUFx6f;
        in run 014 the slew is 33.7 ps, still no macro input has a hold buffer, and the tightest
-       macro input holds +9.8 ps at FF. The branches keep their length.
+       macro input holds +9.8 ps at FF. The branches keep their length. In release 1.1 (run 022)
+       registers on port paths get no delay buffer, since sign-off holds them near the mean
+       arrival, and one macro input (``wd_in[76]`` of the moments odd bank) carries a hold buffer.
      - Sign-off hold at FF, and ``make macro-clocks`` (lead, hold buffers and hold slack at each
        macro's inputs) in the run record.
    * - C2

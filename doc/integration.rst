@@ -7,9 +7,14 @@ block with its own GDS, LEF, Liberty, netlist and SPEF, built by ``make views`` 
 and read back by ``make views-check`` the way the partition reads them. These notes give what the
 partition owner needs to place, connect, clock and time the block.
 
-Unless a line says otherwise, every figure here was measured on the 2:1 layout of commit a100fc3,
-which run 014 signed off, and its views were read back in the same run. Run 011 first read back the
-views of the earlier layout (commit 7f025be).
+Release 1.1 is a drop-in for release 1.0 (commit 5d9fdda). Its RTL, outline, pins and pin order
+are those of 1.0, and only the layout inside the outline was redone to save power and cells.
+Sign-off checks this with its frozen check against the 1.0 layout, which make rebuilds from commit
+5d9fdda, and in run 022 it found no change to the ports, pins, pin order or outline.
+
+Unless a line says otherwise, every figure here was measured on the layout of release 1.1 (commit
+38d6b2e), which run 022 signed off, and its views were read back in the same run. Run 011 first
+read back the views of an earlier layout (commit 7f025be).
 
 Views
 =====
@@ -36,25 +41,26 @@ The constraint arcs (setup and hold at the inputs) already hold the block's 5% O
 delay arcs (clock to output) are nominal. Timed with the partition's own 5% cell derate, which scales
 delay arcs and leaves constraint arcs alone, the views give the routed block's figures. The
 read-back compares a few ingress and egress ports this way, with zero slew at the pins and no
-external load, and the two agree within 1.10 ps at SS and 0.59 ps at FF. The ranges below are
-those of the ports that it reads, in run 014:
+external load, and the two agree within 1.11 ps at SS and 0.63 ps at FF. The ranges below are
+those of the ports that it reads, in run 022:
 
 ==================  ============================  ============================
 figure              SS (slow view)                FF (fast view)
 ==================  ============================  ============================
-input setup         -151.8 to -21.6 ps            -118.0 to -30.9 ps
-input hold          209.0 to 285.5 ps             133.2 to 174.9 ps
-clock to output     480.9 (early) to 719.9 ps     278.5 (early) to 413.5 ps
+input setup         -122.1 to -7.7 ps             -105.4 to -48.3 ps
+input hold          172.4 to 256.6 ps             123.6 to 170.4 ps
+clock to output     492.8 (early) to 721.2 ps     285.6 (early) to 398.2 ps
 ==================  ============================  ============================
 
 Setup and hold count from the edge at the ``clk`` pin. The hold figures are large because the inputs
-reach their capture registers in about 160 ps while ``clk`` takes about 360 ps to reach them. The
+reach their capture registers in about 160 ps while ``clk`` takes about 380 ps to reach them. The
 partition meets them by clocking the block as the next section says, not by delaying data.
 
-The netlist links with the kit's Liberty and LEF libraries without a missing cell. Of its 309,190
+The netlist links with the kit's Liberty and LEF libraries without a missing cell. Of its 300,077
 instances, 21 kinds of fill and decap cells are described by the LEF alone (the tap cells are left
 out), so a timer that reads no LEF gets them as empty boxes. Each SPEF annotates every driver of
-the netlist except 88 whose nets have no load (16 tie cells and 72 unused SRAM read-data bits).
+the netlist except 93 whose nets have no load (16 tie cells, 72 unused SRAM read-data bits and
+five inverters left without a load).
 ASAP7 has one set of extraction rules, so the slow and fast SPEF hold the same parasitics.
 
 Clocks and insertion delay
@@ -72,20 +78,23 @@ was timed in a session of its own (``make clock-insertion``).
 ============  ======  ===========  =====  ========  ========  ========
 clock         corner  sinks        count  min (ps)  mean      max
 ============  ======  ===========  =====  ========  ========  ========
-``clk``       SS      registers    20106  342.7     366.3     458.0
-``clk``       SS      SRAMs        8      276.0     298.1     317.9
-``clk``       TT      registers    20106  255.0     270.8     333.1
-``clk``       TT      SRAMs        8      205.6     223.7     240.0
-``clk``       FF      registers    20106  204.9     217.4     266.2
-``clk``       FF      SRAMs        8      166.0     181.9     196.2
-``ring_clk``  SS      registers    236    143.3     146.7     149.3
-``ring_clk``  TT      registers    236    105.9     107.5     109.3
-``ring_clk``  FF      registers    236    83.5      85.5      88.2
+``clk``       SS      registers    20106  352.1     379.6     477.5
+``clk``       SS      SRAMs        8      265.8     289.3     311.4
+``clk``       TT      registers    20106  264.7     283.0     351.7
+``clk``       TT      SRAMs        8      198.3     217.7     236.0
+``clk``       FF      registers    20106  214.8     228.7     281.4
+``clk``       FF      SRAMs        8      160.1     177.3     193.4
+``ring_clk``  SS      registers    236    152.1     157.7     164.9
+``ring_clk``  TT      registers    236    111.1     115.7     120.5
+``ring_clk``  FF      registers    236    88.2      92.5      96.8
 ============  ======  ===========  =====  ========  ========  ========
 
-The SRAMs are clocked on their own branch, about 68 ps ahead of the register mean at SS, and
-channel registers that the tree clocks early get a delay buffer, so that no macro input needs a
-hold buffer (Design review, finding C1).
+The SRAMs are clocked on their own branch, about 90 ps ahead of the register mean at SS, and
+channel registers that the tree clocks early get a delay buffer, so that the macro inputs meet hold
+without hold buffers (Design review, finding C1). Registers on port paths are left out of this,
+since sign-off holds every port register within 5% of the period of the mean arrival. Hold repair
+may then pad a macro input that such a register drives, and in run 022 one macro input has a hold
+buffer (``wd_in[76]`` of the moments odd SRAM).
 
 Connections
 ===========
@@ -114,25 +123,25 @@ what was shifted in. The chain tracer of the scan shift check gives:
 =======  ========  =====  ===========
 chain    clock     flops  output
 =======  ========  =====  ===========
-0        clk       1340   true
+0        clk       1341   inverted
 1        clk       1340   true
-2        clk       1341   inverted
+2        clk       1340   true
 3        clk       1340   true
-4        clk       1341   inverted
+4        clk       1340   true
 5        clk       1340   true
 6        clk       1340   true
 7        clk       1341   inverted
-8        clk       1340   true
-9        clk       1341   inverted
-10       clk       1340   true
-11       clk       1340   true
+8        clk       1341   inverted
+9        clk       1340   true
+10       clk       1341   inverted
+11       clk       1341   inverted
 12       clk       1341   inverted
 13       clk       1340   true
-14       clk       1341   inverted
+14       clk       1340   true
 15       ring_clk  236    true
 =======  ========  =====  ===========
 
-The check's own shift simulation passes every chain of the routed netlist (run 014).
+The check's own shift simulation passes every chain of the routed netlist (run 022).
 
 Physical
 ========
@@ -176,22 +185,23 @@ Known limits
   10% inside the block, and their power for IR analysis is taken as 4 mW per 256x256 and 2.5 mW per
   256x128. Every timing figure through a macro, the power figures and the drop are therefore
   estimates.
-* Sign-off's DRC runs the deck on a sample of the die's windows (145 of 722 in run 014), so the
+* Sign-off's DRC runs the deck on a sample of the die's windows (145 of 722 in run 022), so the
   other windows were not checked. It also leaves out 13 rule classes that stock blocks break too
-  (72,709 markers in run 014).
+  (73,597 markers in run 022).
 * The equivalence step of CI proves the netlist after global placement equal to the RTL at all
   2,114 compare points (run 011). The proof holds ``scan_en`` at 0, leaves glitches on clocks and
   resets unchecked, takes each clock gate as the enable of its flops and compares the eight SRAMs
   at their pins. Sign-off proves the final netlist equal to the synthesized one, but its check of
-  the final netlist against the RTL rests 1,413 of 63,092 compare points on 20,000 random cycles
-  where the proof is incomplete (run 014). Those points are tested, not proven.
-* The block has 138,767 placed cells against the requirements' estimate of about 50,000. The first
+  the final netlist against the RTL rests 1,414 of 63,092 compare points on 20,000 random cycles
+  where the proof is incomplete (run 022). Those points are tested, not proven.
+* The block has 129,965 placed cells against the requirements' estimate of about 50,000. The first
   synthesis found the temporal unit three times and each lane 2.5 times the plan's size, because
   every pipeline stage carries the fields it still needs and the exact tests, reciprocals and
   multipliers are full width. Two lanes came nearest the estimate (run 001). Scan, the clock tree,
-  hold buffers and repair then took the 113,952 synthesized cells to 138,767 placed (run 014).
+  hold buffers and repair then took the 113,952 synthesized cells to 129,965 placed (run 022).
 * Only functional mode has Liberty views. Scan shift is timed by sign-off on the block, and the
   partition times it from the shift constraints and the netlist with its SPEF.
-* Hold at FF is tightest at the moments odd SRAM's write-data inputs (+9.8 ps in run 014), since
-  the stronger lead delay buffers of the routed ECO clock some channel registers up to 5 ps earlier
-  than before. No macro input has a hold buffer.
+* Hold at FF is tightest at scan inputs, where one register of a chain feeds the next (+9.0 ps at
+  ``u_variance.mean_m1[4]`` in run 022, 8 ps of uncertainty included). The routed hold repair
+  pads every end under 9 ps of slack on the flow's own extraction, so the ten worst hold endpoints
+  at FF lie between +9.0 and +9.8 ps, and all ten are scan inputs.
