@@ -104,3 +104,73 @@ more), and the idle ratio at SS is 11.9% against 10% (run 020). The data-path ho
 registers (1.0: 1,457), whose data come from the ports with budgets counted from the mean clock
 arrival. Not yet examined: how far those registers are clocked after the mean in this tree, which
 is where the next cells and power are.
+
+Clock network
+-------------
+
+``make clock-power`` splits the clock network's power in the workload at TT (own check's
+activity, extracted parasitics) by role, master and the clock gates ahead of each cell. Most of
+the saving is the leaf buffers' internal power, from BUFx12 to BUFx6f; the leaf nets' capacitance
+is three quarters register clock pins, which no tree removes. The upper tree, 699 buffers between
+the root, the block gate and the 793 fine-grained gates, now draws most of the network's power.
+The clock insertion delay and skew are in the table above (flow's figures at SS) and in
+``doc/integration.rst`` (sign-off's parasitics at every corner).
+
+=============================================  ================  ================  ====================
+figure                                         1.0               1.1 (run 022)     change
+=============================================  ================  ================  ====================
+DEF (sha256 prefix)                            ``f7e9c409361d``  ``96b932fc6046``
+standard-cell power                            20.438 mW         18.666 mW         -1.772 mW (-8.7%)
+clock network power                            9.117 mW          7.582 mW          -1.535 mW (-16.8%)
+  internal                                     5.302 mW          4.080 mW          -1.222 mW (-23.0%)
+  switching                                    3.790 mW          3.485 mW          -0.305 mW (-8.0%)
+  leakage                                      0.024 mW          0.016 mW          -0.008 mW (-32.2%)
+clock network share of standard-cell power     44.6%             40.6%             -4.0 points
+clock network cells                            4,192             3,646             -546 (-13.0%)
+leaf buffers (drive registers), cells          2,469             2,146             -323 (-13.1%)
+leaf buffers (drive registers), power          3.710 mW          2.509 mW          -1.200 mW (-32.4%)
+upper buffers, cells                           922               699               -223 (-24.2%)
+upper buffers, power                           4.743 mW          4.413 mW          -0.330 mW (-6.9%)
+SRAM clock buffers (drive macros only), cells  8                 8                 0
+SRAM clock buffers (drive macros only), power  0.083 mW          0.083 mW          -0.000 mW (-0.0%)
+clock gates, cells                             793               793               0
+clock gates, power                             0.581 mW          0.576 mW          -0.005 mW (-0.8%)
+behind 0 clock gates, cells                    215               190               -25 (-11.6%)
+behind 0 clock gates, power                    1.095 mW          0.742 mW          -0.353 mW (-32.2%)
+behind 1 clock gate, cells                     1,405             1,276             -129 (-9.2%)
+behind 1 clock gate, power                     4.087 mW          4.060 mW          -0.027 mW (-0.7%)
+behind 2 clock gates, cells                    2,572             2,180             -392 (-15.2%)
+behind 2 clock gates, power                    3.935 mW          2.779 mW          -1.155 mW (-29.4%)
+BUFx12_ASAP7_75t_L, cells                      2,076             154               -1,922 (-92.6%)
+BUFx12_ASAP7_75t_L, power                      3.963 mW          1.278 mW          -2.685 mW (-67.8%)
+BUFx12f_ASAP7_75t_L, cells                     631               233               -398 (-63.1%)
+BUFx12f_ASAP7_75t_L, power                     2.819 mW          2.359 mW          -0.460 mW (-16.3%)
+BUFx16f_ASAP7_75t_L, cells                     559               707               +148 (+26.5%)
+BUFx16f_ASAP7_75t_L, power                     1.699 mW          1.996 mW          +0.296 mW (+17.4%)
+BUFx4f_ASAP7_75t_L, cells                      64                66                +2 (+3.1%)
+BUFx4f_ASAP7_75t_L, power                      0.007 mW          0.007 mW          -0.000 mW (-0.3%)
+BUFx6f_ASAP7_75t_L, cells                      69                1,693             +1,624 (+2353.6%)
+BUFx6f_ASAP7_75t_L, power                      0.048 mW          1.367 mW          +1.319 mW (+2772.9%)
+ICGx1_ASAP7_75t_L, cells                       793               793               0
+ICGx1_ASAP7_75t_L, power                       0.581 mW          0.576 mW          -0.005 mW (-0.8%)
+leaf nets                                      2,469             2,146             -323 (-13.1%)
+registers per leaf net, mean                   8.24              9.48              +1.24 (+15.1%)
+leaf net wire capacitance (pF)                 5.40              3.80              -1.60 (-29.6%)
+leaf net pin capacitance (pF)                  9.74              9.75              +0.01 (+0.1%)
+wire share of leaf net capacitance             35.7%             28.1%             -7.6 points
+leaf net wire capacitance, mean (fF)           2.19              1.77              -0.41 (-19.0%)
+leaf net pin capacitance, mean (fF)            3.94              4.54              +0.60 (+15.1%)
+leaf net capacitance, most (fF)                25.36             24.56             -0.80 (-3.1%)
+leaf buffers' switching power                  1.198 mW          1.101 mW          -0.097 mW (-8.1%)
+  on leaf wire, by capacitance                 0.389 mW          0.292 mW          -0.097 mW (-24.9%)
+  on leaf pins, by capacitance                 0.809 mW          0.809 mW          -0.000 mW (-0.0%)
+clock gates                                    793               793               0
+clock gate to its sinks' centroid, mean        7.3 um            4.3 um            -2.9 um (-40.5%)
+clock gate to its sinks' centroid, median      2.9 um            1.5 um            -1.4 um (-47.4%)
+clock gate to its sinks' centroid, most        84.3 um           63.1 um           -21.2 um (-25.1%)
+clock gates more than 20 um from their sinks   59                38                -21 (-35.6%)
+=============================================  ================  ================  ====================
+
+A leaf net's wire capacitance is its D_NET total in the extraction, ground and coupling, which holds
+no pin part (PIN_CAP NONE). Its pin capacitance is the sum of the TT Liberty capacitance of every
+load pin. Switching power is split between them in that ratio, net by net.
