@@ -149,7 +149,9 @@ Open:
   fill in its tightest area) and ends with 2 edges one track over the derated capacity, both with
   free tracks; detailed routing is clean.
 - Sign-off's frozen check compares signal pins, not the supply straps; the power grid scripts are
-  those of 1.0.
+  those of 1.0, and the LEF read-back finds the same straps.
+- Five inverters of the routed block drive nothing (four ``rebuffer*`` cells left by repair and one
+  synthesized inverter); they were found in the integration read-back and not removed.
 
 ## Margin
 
