@@ -42,3 +42,4 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 021b_record_dfbde34,dfbde34,route,10.8,0,9.2,,0,,131772,record run stopped after its flow: 1.0 pins kept; chains ended far from their scan outputs (-215 ps after the tree); 9111 rebuffer cells
 021c_port_chains,38d6b2e,route,16.9,0,9.2,7,0,,129965,trial at 8 threads: chains assigned to the nearest 1.0 scan ports and restitched nets repaired for slew
 022_signoff,38d6b2e,signoff,24.2,0,9.0,7,0,19585,129965,whole sign-off from a clean clone (make signoff RECORD=1): SIGNOFF PASS 29 checks incl. frozen against 1.0; own checks 14 of 14; views read back; workload 18.67 mW at TT; idle ratio at SS 11.9%
+023_release,e17c03c,signoff,24.2,0,9.0,7,0,19585,129965,release run from a clean clone (make signoff RELEASE=1): SIGNOFF PASS 30 checks with the record compared and the frozen check against 1.0; pending holds two 1.1 targets only

@@ -11,12 +11,11 @@ the SS corner, with two filter lanes.
 The routed block of release 1.1 (run 022), 373.14 x 186.57 um: macro row along the north edge with a shared channel per
 buffer pair, logic below, the process-monitor keep-out at the south-east corner.
 
-Release 1.0 (commit 5d9fdda) is the block's signed-off release. Release 1.1, a drop-in for 1.0
-with the same RTL, outline, pins and function and about 9% less standard-cell power in the
-sustained workload, passed the whole sign-off of a clean clone of commit 38d6b2e (run 022,
-`SIGNOFF PASS dnr_tile: 29 passed`). Its release run (`make signoff RELEASE=1` from a clean clone of
-the commit that records run 022) has not finished yet. Of 1.1's own targets the workload power at
-TT and the idle ratio at SS stay open (`signoff/pending`).
+The block is released as 1.1, commit e17c03c, a drop-in for release 1.0 (commit 5d9fdda) with the
+same RTL, outline, pins and function and about 9% less standard-cell power in the sustained
+workload. Its release run (run 023) gave `SIGNOFF PASS dnr_tile: 30 passed`, with the frozen check
+against the 1.0 layout and the record of run 022 compared. Of 1.1's own targets the workload power
+at TT and the idle ratio at SS stay open (`signoff/pending`).
 
 ## Targets and results
 
@@ -51,14 +50,15 @@ per macro), so they are estimates, as is every timing figure through a macro.
 
 ## Release 1.1
 
-Release 1.1 is the layout of commit 38d6b2e. Its whole sign-off, `make signoff RECORD=1` on a clean
-clone (run 022, `runs/022_signoff.rst`), gave
+Release 1.1 is commit e17c03c, the layout of commit 38d6b2e with the record of run 022
+(`make signoff RECORD=1`, `runs/022_signoff.rst`). The release run, `make signoff RELEASE=1` on a
+clean clone of e17c03c (run 023, `runs/023_release.rst`), gave
 
-    SIGNOFF PASS dnr_tile: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dnr_tile: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-and renewed `runs/signoff.csv`; the own checks and the read-back of the views passed. The release
-run on a clean clone of the commit that holds that record is still to be run. What changed from
-1.0, with the records that decided each step:
+with only the two 1.1 targets below pending. Later commits change documents and run records only.
+Release 1.0 stays commit 5d9fdda, which `make release-1.0` rebuilds. What changed from 1.0, with
+the records that decided each step:
 
 - The scan chains follow the clock network (`flow/scan_order.tcl`): the first stitch groups flops
   by clock gate, which also pulls each gate's flops together for the tree, and after the tree the
@@ -125,8 +125,6 @@ with setup at SS +24.2 ps against 1.0's +15.5 ps.
 
 Open:
 
-- Release 1.1's release run has not been run: the commit that records run 022 is the candidate,
-  and `make signoff RELEASE=1` on a clean clone of it is the next step.
 - Release 1.1's workload power at TT is 18.67 mW against its target of 18.4 mW (1.0: 20.44 mW).
   The candidates 020a and 020b met it (17.91 and 18.21 mW) before 1.0's pins were kept; with them
   the tree came out with 1,924 leaf buffers against 1,497 and 0.52 mW more clock power
