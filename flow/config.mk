@@ -57,9 +57,13 @@ export SLEW_MARGIN = 10
 # the clock network's power. The tree stays LVT: an RVT tree leaked 0.13 mW less in the idle run
 # at SS, but switched slower, took 0.9 mW more in the workload at TT and needed 2,300 more hold
 # buffers. The scan chains follow the tree (flow/scan_order.tcl).
+# Sink clusters may span 60 um. With the 20 um of release 1.0 the tree builder split each clock
+# gate's registers into leaves of five (run 022: 2,080 buffers drove registers, 9.7 each, under
+# 696 buffers that drove only buffers); with 60 um it built 1,014 such buffers under 316, the
+# skew fell, and the clock network drew 5.90 mW in the workload at TT instead of 7.58 (run 024).
 export PRE_CTS_TCL = $(DNR_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_buffer BUFx6f_ASAP7_75t_L -max_skew 40 -sink_clustering_max_diameter 20 -sink_clustering_size 32
+  -sink_clustering_buffer BUFx6f_ASAP7_75t_L -max_skew 40 -sink_clustering_max_diameter 60 -sink_clustering_size 32
 # Channel registers clocked less than this after their macro (slow corner, placement parasitics)
 # get a delay buffer, and a macro that still leads by less is reported. In run 009 the macros
 # whose registers followed by 73 ps or more at this estimate needed no hold buffers at their
