@@ -58,9 +58,9 @@ export SLEW_MARGIN = 10
 # at SS, but switched slower, took 0.9 mW more in the workload at TT and needed 2,300 more hold
 # buffers. The scan chains follow the tree (flow/scan_order.tcl).
 # Sink clusters may span 60 um. With the 20 um of release 1.0 the tree builder split each clock
-# gate's registers into leaves of five (run 022: 2,080 buffers drove registers, 9.7 each, under
-# 696 buffers that drove only buffers); with 60 um it built 1,014 such buffers under 316, the
-# skew fell, and the clock network drew 5.90 mW in the workload at TT instead of 7.58 (run 024).
+# gate's registers into leaves of about five: in run 022, 2,146 buffers clocked registers, 9.5
+# each, of 2,853 clock buffers. With 60 um, 1,087 buffers clock 18.7 registers each, of 1,414, the
+# skew is lower and the clock network draws 5.90 mW in the workload at TT instead of 7.58 (run 024).
 export PRE_CTS_TCL = $(DNR_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_buffer BUFx6f_ASAP7_75t_L -max_skew 40 -sink_clustering_max_diameter 60 -sink_clustering_size 32
@@ -77,7 +77,8 @@ export CTS_SETUP_REPAIR_TCL = $(DNR_ROOT)/tools/cts_setup_repair.tcl
 # ps (scan inputs) and 6.1 ps (data inputs) less than the placement estimate after the tree at
 # 1% of the ends, and at worst 7.4 ps less than the flow's extraction after routing. The repairs
 # before routing keep the 1% figure, and the routed repair the worst one and 1 ps, since it is
-# the last.
+# the last. On the layout of run 024a the 1% gaps were 5.0 and 5.6 ps, and the worst gap after
+# routing 8.6 ps at a macro input (sign-off's hold there +4.1 ps), hence 10 ps.
 export HOLD_SLACK_MARGIN = 6
 
 # routing
@@ -92,7 +93,7 @@ export POST_DETAIL_ROUTE_TCL = $(DNR_ROOT)/tools/routed_repair.tcl
 # ECO ahead of that repair: the SRAM lead delay buffers take this master (clock slew at 32 pins)
 export LEAD_BUFFER_ECO_TCL = $(DNR_ROOT)/flow/lead_buffer_eco.tcl
 export LEAD_BUFFER_ECO_CELL = BUFx6f_ASAP7_75t_L
-export ROUTED_HOLD_MARGIN_PS = 9
+export ROUTED_HOLD_MARGIN_PS = 10
 export SKIP_REPORT_METRICS = 1
 
 # reports

@@ -724,6 +724,8 @@ ROWS = [
     ("registers per leaf buffer", figure("clock_network/leaf_buffers/registers_per_leaf"), "number"),
     ("clock pins on a leaf net, mean", figure("clock_network/leaf_buffers/sinks_mean"), "number"),
     ("clock pins on a leaf net, most", figure("clock_network/leaf_buffers/sinks_max"), "count"),
+    ("buffers that clock registers", figure("clock_network/register_drivers/count"), "count"),
+    ("registers per buffer that clocks registers", figure("clock_network/register_drivers/registers_mean"), "number"),
     ("clk tree depth in buffers and gates", figure("clock_network/roots/clk/depth"), "count"),
     ("clock gates", figure("clock_network/clock_gates/count"), "count"),
     ("registers per clock gate, mean", figure("clock_network/clock_gates/registers_mean"), "number"),
