@@ -43,3 +43,8 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 021c_port_chains,38d6b2e,route,16.9,0,9.2,7,0,,129965,trial at 8 threads: chains assigned to the nearest 1.0 scan ports and restitched nets repaired for slew
 022_signoff,38d6b2e,signoff,24.2,0,9.0,7,0,19585,129965,whole sign-off from a clean clone (make signoff RECORD=1): SIGNOFF PASS 29 checks incl. frozen against 1.0; own checks 14 of 14; views read back; workload 18.67 mW at TT; idle ratio at SS 11.9%
 023_release,e17c03c,signoff,24.2,0,9.0,7,0,19585,129965,release run from a clean clone (make signoff RELEASE=1): SIGNOFF PASS 30 checks with the record compared and the frozen check against 1.0; pending holds two 1.1 targets only
+024a_cluster_span_60,734b6b7,signoff-part,22.2,0,4.1,5,,,128063,sink clusters may span 60 um: clock network 5.90 mW and workload 17.00 mW at TT; idle ratio at SS 12.4%; sign-off slack electrical and clocks pass; hold end at a macro input
+024b_cluster_span_40,734b6b7,route,10.1,0,9.2,4,0,,129971,trial: flow of 734b6b7 with a span of 40 um; workload 17.39 mW at TT; idle ratio at SS 12.0%; flow figures
+024c_routed_margin_10,b4874bb,signoff-part,22.2,0,5.1,5,,,128082,routed hold margin 10 ps from make hold-gap on 024a (worst gap 8.6 ps at a macro input); sign-off slack passes
+025a_record_734b6b7,734b6b7,signoff,22.2,0,4.1,5,0,,128063,record run from a clean clone: SIGNOFF PASS 29 incl. frozen against 1.0; stopped in the own checks when the routed hold margin changed; record not kept
+025_signoff,b4874bb,signoff,22.2,0,5.1,5,0,19306,128074,whole sign-off from a clean clone (make signoff RECORD=1): SIGNOFF PASS 29 incl. frozen against 1.0; own checks 14 of 14; views read back; workload 17.00 mW at TT; idle ratio at SS 12.4%

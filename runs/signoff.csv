@@ -7,17 +7,17 @@ dnr_tile,bench_quarter_to_ns,321456
 dnr_tile,bench_tile_cycles,42496
 dnr_tile,bench_workload_from_ns,2421
 dnr_tile,bench_workload_to_ns,82569
-dnr_tile,cell_area_um2,19585.5
+dnr_tile,cell_area_um2,19306.3
 dnr_tile,core_area_um2,66430.1
 dnr_tile,die_area_um2,69616.7
 dnr_tile,excepted_endpoints,155
 dnr_tile,exceptions,10
-dnr_tile,hold_slack_ns,0.008972
+dnr_tile,hold_slack_ns,0.005101
 dnr_tile,max_delays_ns,0.943
 dnr_tile,period_ns,0.943
-dnr_tile,power_mw,60.7083
-dnr_tile,setup_slack_ns,0.024219
+dnr_tile,power_mw,59.0663
+dnr_tile,setup_slack_ns,0.022214
 dnr_tile,synth_cells,113952
 dnr_tile,tile_cycle_margin,1504
 dnr_tile,timed_endpoints,107967
-dnr_tile,wire_length_um,1.24533e+06
+dnr_tile,wire_length_um,1.23772e+06
