@@ -162,6 +162,12 @@ faults that held are below.
        macro input holds +9.8 ps at FF. The branches keep their length. In release 1.1 (run 022)
        registers on port paths get no delay buffer, since sign-off holds them near the mean
        arrival, and one macro input (``wd_in[76]`` of the moments odd bank) carries a hold buffer.
+       With the 60 um sink clusters of run 024 the channel registers are clocked about 8 ps
+       earlier and the branches are unchanged: in run 025 the leads at FF on sign-off's
+       parasitics are -15.4 to +11.7 ps (run 022: -3.4 to +33.3 ps), three hold buffers end at
+       inputs of the moments odd bank, and its tightest input holds +5.1 ps at FF, the block's
+       worst hold end. The lead scheme plans on placement parasitics at SS, which no longer
+       foretell the routed leads; the finding is open again on that point.
      - Sign-off hold at FF, and ``make macro-clocks`` (lead, hold buffers and hold slack at each
        macro's inputs) in the run record.
    * - C2

@@ -10,10 +10,11 @@ partition owner needs to place, connect, clock and time the block.
 Release 1.1 is a drop-in for release 1.0 (commit 5d9fdda). Its RTL, outline, pins and pin order
 are those of 1.0, and only the layout inside the outline was redone to save power and cells.
 Sign-off checks this with its frozen check against the 1.0 layout, which make rebuilds from commit
-5d9fdda, and in run 022 it found no change to the ports, pins, pin order or outline.
+5d9fdda, and in run 025 it found no change to the ports, pins, pin order or outline.
 
 Unless a line says otherwise, every figure here was measured on the layout of release 1.1 (commit
-38d6b2e), which run 022 signed off, and its views were read back in the same run. Run 011 first
+b4874bb, released as 48025e0), which run 025 signed off, and its views were read back in the same
+run. Run 011 first
 read back the views of an earlier layout (commit 7f025be).
 
 Views
@@ -41,22 +42,22 @@ The constraint arcs (setup and hold at the inputs) already hold the block's 5% O
 delay arcs (clock to output) are nominal. Timed with the partition's own 5% cell derate, which scales
 delay arcs and leaves constraint arcs alone, the views give the routed block's figures. The
 read-back compares a few ingress and egress ports this way, with zero slew at the pins and no
-external load, and the two agree within 1.11 ps at SS and 0.63 ps at FF. The ranges below are
-those of the ports that it reads, in run 022:
+external load, and the two agree within 1.09 ps at SS and 0.62 ps at FF. The ranges below are
+those of the ports that it reads, in run 025:
 
 ==================  ============================  ============================
 figure              SS (slow view)                FF (fast view)
 ==================  ============================  ============================
-input setup         -122.1 to -7.7 ps             -105.4 to -48.3 ps
-input hold          172.4 to 256.6 ps             123.6 to 170.4 ps
-clock to output     492.8 (early) to 721.2 ps     285.6 (early) to 398.2 ps
+input setup         -102.7 to +19.8 ps            -89.4 to -25.4 ps
+input hold          164.2 to 263.5 ps             106.9 to 168.8 ps
+clock to output     471.3 (early) to 697.6 ps     269.3 (early) to 391.0 ps
 ==================  ============================  ============================
 
 Setup and hold count from the edge at the ``clk`` pin. The hold figures are large because the inputs
 reach their capture registers in about 160 ps while ``clk`` takes about 380 ps to reach them. The
 partition meets them by clocking the block as the next section says, not by delaying data.
 
-The netlist links with the kit's Liberty and LEF libraries without a missing cell. Of its 300,077
+The netlist links with the kit's Liberty and LEF libraries without a missing cell. Of its 300,718
 instances, 21 kinds of fill and decap cells are described by the LEF alone (the tap cells are left
 out), so a timer that reads no LEF gets them as empty boxes. Each SPEF annotates every driver of
 the netlist except 93 whose nets have no load (16 tie cells, 72 unused SRAM read-data bits and
@@ -78,23 +79,24 @@ was timed in a session of its own (``make clock-insertion``).
 ============  ======  ===========  =====  ========  ========  ========
 clock         corner  sinks        count  min (ps)  mean      max
 ============  ======  ===========  =====  ========  ========  ========
-``clk``       SS      registers    20106  352.1     379.6     477.5
-``clk``       SS      SRAMs        8      265.8     289.3     311.4
-``clk``       TT      registers    20106  264.7     283.0     351.7
-``clk``       TT      SRAMs        8      198.3     217.7     236.0
-``clk``       FF      registers    20106  214.8     228.7     281.4
-``clk``       FF      SRAMs        8      160.1     177.3     193.4
-``ring_clk``  SS      registers    236    152.1     157.7     164.9
-``ring_clk``  TT      registers    236    111.1     115.7     120.5
-``ring_clk``  FF      registers    236    88.2      92.5      96.8
+``clk``       SS      registers    20106  325.8     359.3     456.8
+``clk``       SS      SRAMs        8      278.3     299.9     319.8
+``clk``       TT      registers    20106  245.3     266.6     335.5
+``clk``       TT      SRAMs        8      207.2     225.0     241.5
+``clk``       FF      registers    20106  199.1     214.6     269.0
+``clk``       FF      SRAMs        8      167.1     182.9     197.4
+``ring_clk``  SS      registers    236    125.9     129.8     132.7
+``ring_clk``  TT      registers    236    93.6      95.0      96.5
+``ring_clk``  FF      registers    236    73.6      75.5      77.9
 ============  ======  ===========  =====  ========  ========  ========
 
-The SRAMs are clocked on their own branch, about 90 ps ahead of the register mean at SS, and
+The SRAMs are clocked on their own branch, about 60 ps ahead of the register mean at SS, and
 channel registers that the tree clocks early get a delay buffer, so that the macro inputs meet hold
-without hold buffers (Design review, finding C1). Registers on port paths are left out of this,
+with few hold buffers (Design review, finding C1). Registers on port paths are left out of this,
 since sign-off holds every port register within 5% of the period of the mean arrival. Hold repair
-may then pad a macro input that such a register drives, and in run 022 one macro input has a hold
-buffer (``wd_in[76]`` of the moments odd SRAM).
+may then pad a macro input that such a register drives. In run 025 the channel registers of the
+moments SRAMs are clocked up to 15 ps before their macro at FF, three hold buffers end at inputs of
+the moments odd SRAM, and sign-off's worst hold at FF (+5.1 ps) is one of its inputs.
 
 Connections
 ===========
@@ -141,7 +143,7 @@ chain    clock     flops  output
 15       ring_clk  236    true
 =======  ========  =====  ===========
 
-The check's own shift simulation passes every chain of the routed netlist (run 022).
+The check's own shift simulation passes every chain of the routed netlist (run 025).
 
 Physical
 ========
@@ -185,23 +187,24 @@ Known limits
   10% inside the block, and their power for IR analysis is taken as 4 mW per 256x256 and 2.5 mW per
   256x128. Every timing figure through a macro, the power figures and the drop are therefore
   estimates.
-* Sign-off's DRC runs the deck on a sample of the die's windows (145 of 722 in run 022), so the
+* Sign-off's DRC runs the deck on a sample of the die's windows (145 of 722 in run 025), so the
   other windows were not checked. It also leaves out 13 rule classes that stock blocks break too
-  (73,597 markers in run 022).
+  (72,448 markers in run 025).
 * The equivalence step of CI proves the netlist after global placement equal to the RTL at all
   2,114 compare points (run 011). The proof holds ``scan_en`` at 0, leaves glitches on clocks and
   resets unchecked, takes each clock gate as the enable of its flops and compares the eight SRAMs
   at their pins. Sign-off proves the final netlist equal to the synthesized one, but its check of
-  the final netlist against the RTL rests 1,414 of 63,092 compare points on 20,000 random cycles
-  where the proof is incomplete (run 022). Those points are tested, not proven.
-* The block has 129,965 placed cells against the requirements' estimate of about 50,000. The first
+  the final netlist against the RTL rests 1,409 of 63,092 compare points on 20,000 random cycles
+  where the proof is incomplete (run 025). Those points are tested, not proven.
+* The block has 128,074 placed cells against the requirements' estimate of about 50,000. The first
   synthesis found the temporal unit three times and each lane 2.5 times the plan's size, because
   every pipeline stage carries the fields it still needs and the exact tests, reciprocals and
   multipliers are full width. Two lanes came nearest the estimate (run 001). Scan, the clock tree,
-  hold buffers and repair then took the 113,952 synthesized cells to 129,965 placed (run 022).
+  hold buffers and repair then took the 113,952 synthesized cells to 128,074 placed (run 025).
 * Only functional mode has Liberty views. Scan shift is timed by sign-off on the block, and the
   partition times it from the shift constraints and the netlist with its SPEF.
-* Hold at FF is tightest at scan inputs, where one register of a chain feeds the next (+9.0 ps at
-  ``u_variance.mean_m1[4]`` in run 022, 8 ps of uncertainty included). The routed hold repair
-  pads every end under 9 ps of slack on the flow's own extraction, so the ten worst hold endpoints
-  at FF lie between +9.0 and +9.8 ps, and all ten are scan inputs.
+* Hold at FF is tightest at the moments odd SRAM's write data inputs (+5.1 ps in run 025, 8 ps of
+  uncertainty included), whose channel registers the tree now clocks before the macro. The routed
+  hold repair pads every end under 10 ps of slack on the flow's own extraction, but sign-off reads
+  up to 8.6 ps less at macro inputs. ``make worst-paths`` on sign-off's parasitics gives +5.7 to
+  +7.3 ps at five inputs of that macro, then +7.6 ps and +10.0 ps and up at scan inputs.

@@ -67,3 +67,50 @@ Of release 1.1's own targets, the workload power at TT (17.00 mW, at most 18.4 m
 cells (128,074, at most 130,000) are met, and setup keeps more than 1.0's margin. The idle ratio
 at SS (12.4%, at most 10%) stays in ``signoff/pending`` after three attempts (run 020); it rose
 from 11.9% because the workload fell by more than the idle run.
+
+Clock network
+-------------
+
+``make clock-power`` on run 025's build, against run 022 (the own check's workload activity at TT,
+extracted parasitics). Most of the saving is in the upper tree and the BUFx6f leaves that the
+larger clusters no longer need:
+
+=============================================  ================  ================  ====================
+figure                                         1.1 (run 022)     run 025           change
+=============================================  ================  ================  ====================
+DEF (sha256 prefix)                            ``96b932fc6046``  ``fe70c88ff3a0``
+standard-cell power                            18.666 mW         17.005 mW         -1.662 mW (-8.9%)
+clock network power                            7.582 mW          5.900 mW          -1.682 mW (-22.2%)
+  internal                                     4.080 mW          2.758 mW          -1.322 mW (-32.4%)
+  switching                                    3.485 mW          3.131 mW          -0.354 mW (-10.2%)
+  leakage                                      0.016 mW          0.011 mW          -0.005 mW (-32.3%)
+clock network share of standard-cell power     40.6%             34.7%             -5.9 points
+clock network cells                            3,646             2,207             -1,439 (-39.5%)
+leaf buffers (drive registers), cells          2,146             1,087             -1,059 (-49.3%)
+leaf buffers (drive registers), power          2.509 mW          2.250 mW          -0.259 mW (-10.3%)
+upper buffers, cells                           699               319               -380 (-54.4%)
+upper buffers, power                           4.413 mW          2.994 mW          -1.419 mW (-32.2%)
+SRAM clock buffers (drive macros only), cells  8                 8                 0
+SRAM clock buffers (drive macros only), power  0.083 mW          0.083 mW          +0.000 mW (+0.0%)
+clock gates, cells                             793               793               0
+clock gates, power                             0.576 mW          0.573 mW          -0.003 mW (-0.5%)
+behind 0 clock gates, cells                    190               166               -24 (-12.6%)
+behind 0 clock gates, power                    0.742 mW          0.726 mW          -0.016 mW (-2.1%)
+behind 1 clock gate, cells                     1,276             994               -282 (-22.1%)
+behind 1 clock gate, power                     4.060 mW          3.099 mW          -0.962 mW (-23.7%)
+behind 2 clock gates, cells                    2,180             1,047             -1,133 (-52.0%)
+behind 2 clock gates, power                    2.779 mW          2.075 mW          -0.704 mW (-25.3%)
+BUFx12_ASAP7_75t_L, cells                      154               76                -78 (-50.6%)
+BUFx12_ASAP7_75t_L, power                      1.278 mW          0.951 mW          -0.327 mW (-25.6%)
+BUFx12f_ASAP7_75t_L, cells                     233               110               -123 (-52.8%)
+BUFx12f_ASAP7_75t_L, power                     2.359 mW          1.719 mW          -0.640 mW (-27.1%)
+BUFx16f_ASAP7_75t_L, cells                     707               726               +19 (+2.7%)
+BUFx16f_ASAP7_75t_L, power                     1.996 mW          2.211 mW          +0.215 mW (+10.8%)
+BUFx4f_ASAP7_75t_L, cells                      66                73                +7 (+10.6%)
+BUFx4f_ASAP7_75t_L, power                      0.007 mW          0.008 mW          +0.001 mW (+18.6%)
+BUFx6f_ASAP7_75t_L, cells                      1,693             429               -1,264 (-74.7%)
+BUFx6f_ASAP7_75t_L, power                      1.367 mW          0.439 mW          -0.927 mW (-67.9%)
+
+The 1,087 leaf nets carry 4.35 pF of wire against 3.80 pF on 2,146, and the same 9.74 pF of
+register clock pins: the larger clusters cost 0.55 pF of leaf wire and save half the leaf
+buffers and more than half the upper buffers.
