@@ -22,15 +22,15 @@ The same placement (release run 023's ``3_place.odb``) was given to the clock tr
 with other spans, four threads, the tree read as above (buffers that drive registers, registers
 each):
 
-==========  ==============  ================  =============  =====================
+==========  ==============  ================  ==============  =====================
 span        clock buffers   drive registers   registers each  latency at SS, flow
-==========  ==============  ================  =============  =====================
+==========  ==============  ================  ==============  =====================
 20 um       2,776           2,080             9.7             388 to 468 ps
 30 um       2,063           1,499             13.4            347 to 431 ps
 40 um       2,024           1,515             13.3            334 to 405 ps
 60 um       1,330           1,014             19.8            363 to 445 ps
 100 um      1,167           903               22.2            372 to 461 ps
-==========  ==============  ================  =============  =====================
+==========  ==============  ================  ==============  =====================
 
 At 20 um this repeated run 022's tree exactly (1,924 leaf buffers). A span of 60 um halves the
 buffers that drive registers; above it little more is gained and the tree builder's skew rose (82

@@ -110,6 +110,7 @@ BUFx4f_ASAP7_75t_L, cells                      66                73             
 BUFx4f_ASAP7_75t_L, power                      0.007 mW          0.008 mW          +0.001 mW (+18.6%)
 BUFx6f_ASAP7_75t_L, cells                      1,693             429               -1,264 (-74.7%)
 BUFx6f_ASAP7_75t_L, power                      1.367 mW          0.439 mW          -0.927 mW (-67.9%)
+=============================================  ================  ================  ====================
 
 The 1,087 leaf nets carry 4.35 pF of wire against 3.80 pF on 2,146, and the same 9.74 pF of
 register clock pins: the larger clusters cost 0.55 pF of leaf wire and save half the leaf

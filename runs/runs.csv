@@ -48,3 +48,4 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 024c_routed_margin_10,b4874bb,signoff-part,22.2,0,5.1,5,,,128082,routed hold margin 10 ps from make hold-gap on 024a (worst gap 8.6 ps at a macro input); sign-off slack passes
 025a_record_734b6b7,734b6b7,signoff,22.2,0,4.1,5,0,,128063,record run from a clean clone: SIGNOFF PASS 29 incl. frozen against 1.0; stopped in the own checks when the routed hold margin changed; record not kept
 025_signoff,b4874bb,signoff,22.2,0,5.1,5,0,19306,128074,whole sign-off from a clean clone (make signoff RECORD=1): SIGNOFF PASS 29 incl. frozen against 1.0; own checks 14 of 14; views read back; workload 17.00 mW at TT; idle ratio at SS 12.4%
+026_release,48025e0,signoff,22.2,0,5.1,5,0,19306,128074,release run from a clean clone (make signoff RELEASE=1): SIGNOFF PASS 30 checks with the record compared and the frozen check against 1.0; pending holds the idle ratio target only

@@ -8,18 +8,18 @@ the SS corner, with two filter lanes.
 
 ![layout](doc/layout.png)
 
-The routed block of release 1.1 (run 022), 373.14 x 186.57 um: macro row along the north edge with a shared channel per
+The routed block of release 1.1 (run 025), 373.14 x 186.57 um: macro row along the north edge with a shared channel per
 buffer pair, logic below, the process-monitor keep-out at the south-east corner.
 
-The block is released as 1.1, commit e17c03c, a drop-in for release 1.0 (commit 5d9fdda) with the
-same RTL, outline, pins and function and about 9% less standard-cell power in the sustained
-workload. Its release run (run 023) gave `SIGNOFF PASS dnr_tile: 30 passed`, with the frozen check
-against the 1.0 layout and the record of run 022 compared. Of 1.1's own targets the workload power
-at TT and the idle ratio at SS stay open (`signoff/pending`).
+The block is released as 1.1, commit 48025e0, a drop-in for release 1.0 (commit 5d9fdda) with the
+same RTL, outline, pins and function and 17% less standard-cell power in the sustained workload.
+Its release run (run 026) gave `SIGNOFF PASS dnr_tile: 30 passed`, with the frozen check
+against the 1.0 layout and the record of run 025 compared. Of 1.1's own targets only the idle
+ratio at SS stays open (`signoff/pending`).
 
 ## Targets and results
 
-Figures of 1.1 are from run 022 (layout of commit 38d6b2e) unless the row names another run. The
+Figures of 1.1 are from run 025 (layout of commit b4874bb) unless the row names another run. The
 column for 1.0 gives run 015.
 
 | target | specification | 1.1 | 1.0 | run |
@@ -28,35 +28,38 @@ column for 1.0 gives run 015.
 | mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0%; the three survivors are equivalent (`runs/010_mutants.rst`) | same | sign-off mutants |
 | throughput | at most 80,000 / lanes + 4,000 cycles a tile | 42,496 cycles at 2 lanes (limit 44,000) | same | sign-off bench |
 | lanes | 2 to 4, nearest 50,000 placed cells | 2 | 2 | `runs/001_first_synthesis.rst` |
-| cells | about 50,000 (an estimate); 1.1: at most 130,000 placed | 113,952 synthesized, 129,965 placed | 138,767 placed | sign-off size and placement, `doc/size.rst` |
+| cells | about 50,000 (an estimate); 1.1: at most 130,000 placed | 113,952 synthesized, 128,074 placed | 138,767 placed | sign-off size and placement, `doc/size.rst` |
 | outline | 2:1 rectangle, 1.1 equal to 1.0 | die 373.14 x 186.57 um, core 364.50 x 182.25 um; ports, pins and pin order equal to 1.0's | same | sign-off size, frozen |
-| setup at SS, 5% OCV, 28 ps | slack >= 0 | +24.2 ps, both modes, all corners | +15.5 ps | sign-off slack |
-| hold at SS and FF, 8 ps | slack >= 0 | +9.0 ps at FF (+23.1 ps at SS) | +9.8 ps | sign-off slack |
-| clock slew | at most 60 ps | 32.8 ps | 33.7 ps | sign-off clocks |
+| setup at SS, 5% OCV, 28 ps | slack >= 0 | +22.2 ps, both modes, all corners | +15.5 ps | sign-off slack |
+| hold at SS and FF, 8 ps | slack >= 0 | +5.1 ps at FF (+25.0 ps at SS) | +9.8 ps | sign-off slack |
+| clock slew | at most 60 ps | 37.9 ps | 33.7 ps | sign-off clocks |
 | starting utilization | 54% | 54.07% (core -0.13% from the formula) | same | own check |
-| SLVT share | at most 28% of cells | 6.28% of placed cells | 3.57% | own check |
+| SLVT share | at most 28% of cells | 6.47% of placed cells | 3.57% | own check |
 | flops behind clock gates | at least 90% | 99.48% | 99.48% | own check |
-| idle power | at most 15% of full load; 1.1: at most 10% at SS | 5.2% at TT, 11.9% at SS | 6.5%, 13.0% | own check |
-| quarter-rate power | at most 40% of full load | 27.8% at TT, 34.5% at SS | 28.8%, 35.1% | own check |
-| standard-cell workload power at TT | 1.1: at most 18.4 mW | 18.67 mW | 20.44 mW | own check, `doc/power.rst` |
-| static IR drop | within 3% per rail | 0.92% (6.4 mV), estimate | 0.81% (5.7 mV) | sign-off ir |
+| idle power | at most 15% of full load; 1.1: at most 10% at SS | 5.6% at TT, 12.4% at SS | 6.5%, 13.0% | own check |
+| quarter-rate power | at most 40% of full load | 28.0% at TT, 35.0% at SS | 28.8%, 35.1% | own check |
+| standard-cell workload power at TT | 1.1: at most 18.4 mW | 17.00 mW | 20.44 mW | own check, `doc/power.rst` |
+| static IR drop | within 3% per rail | 0.81% (5.7 mV), estimate | 0.81% (5.7 mV) | sign-off ir |
 | DRC | no class beyond a stock block's | 0 (145 of 722 windows, as the command samples) | 0 (145 of 722) | sign-off drc |
-| LVS, routing | clean | pass; 0 router violations; global route ends with 2 edges one track over the derated capacity, with free tracks | pass; none over | sign-off lvs, routing |
+| LVS, routing | clean | pass; 0 router violations; global route ends with 5 edges one track over the derated capacity, with free tracks | pass; none over | sign-off lvs, routing |
 | scan | 16 chains, full scan | 16 chains shift through (236 to 1,341 flops) | same | own check |
-| power (workload, TT) | summary | 60.7 mW, of which 41.8 mW macros (estimate) | 62.6 mW | sign-off power, `doc/power.rst` |
+| power (workload, TT) | summary | 59.1 mW, of which 41.8 mW macros (estimate) | 62.6 mW | sign-off power, `doc/power.rst` |
 
 Power and IR-drop figures rest on the abstract SRAM models (a typical-only view, and 4 mW or 2.5 mW
 per macro), so they are estimates, as is every timing figure through a macro.
 
 ## Release 1.1
 
-Release 1.1 is commit e17c03c, the layout of commit 38d6b2e with the record of run 022
-(`make signoff RECORD=1`, `runs/022_signoff.rst`). The release run, `make signoff RELEASE=1` on a
-clean clone of e17c03c (run 023, `runs/023_release.rst`), gave
+Release 1.1 is commit 48025e0, the layout of commit b4874bb with the record of run 025
+(`make signoff RECORD=1`, `runs/025_signoff.rst`). The release run, `make signoff RELEASE=1` on a
+clean clone of 48025e0 (run 026, `runs/026_release.rst`), gave
 
     SIGNOFF PASS dnr_tile: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-with only the two 1.1 targets below pending. Later commits change documents and run records only.
+with only the idle ratio target below pending. Later commits change documents and run records
+only. An earlier release 1.1 candidate, commit e17c03c (runs 022 and 023), also signed off, with
+the same pins, but missed the workload power target (18.67 mW); the partition should take
+48025e0.
 Release 1.0 stays commit 5d9fdda, which `make release-1.0` rebuilds. What changed from 1.0, with
 the records that decided each step:
 
@@ -65,24 +68,27 @@ the records that decided each step:
   chains are stitched again by leaf (`flow/scan_restitch.tcl`). The 16 chains keep their ports,
   lengths and the `ring_clk` chain. Hold buffers that end at scan inputs fell from 7,164 (and 408 at scan and data inputs) to 399 (and 14)
   (`runs/016_scan_along_clock.rst`).
-- The clock tree's leaf buffers are BUFx6f, and the tree has a third fewer buffers and wire: the
-  clock network draws 7.58 mW in the workload at TT against 9.12 mW (`runs/018_clock_tree.rst`,
-  `make clock-power`).
+- The clock tree's leaf buffers are BUFx6f (`runs/018_clock_tree.rst`), and its sink clusters may
+  span 60 um, where 20 um split each clock gate's registers into leaves of about five
+  (`runs/024_clock_clusters.rst`): 1,087 buffers clock 18.7 registers each, against 2,146 and 9.5
+  in run 022, and the clock network draws 5.90 mW in the workload at TT against 9.12 mW in 1.0
+  (`make clock-power`).
 - Leakage recovery after global route turns SLVT cells into LVT twins and then LVT cells into RVT
-  twins where setup keeps 25 ps at SS (`runs/017_leakage_recovery.rst`): 31,219, 90,586 and 8,160 LVT, RVT and SLVT
-  cells against 50,323, 83,491 and 4,953.
+  twins where setup keeps 25 ps at SS (`runs/017_leakage_recovery.rst`): 29,476, 90,317 and 8,281
+  LVT, RVT and SLVT cells against 50,323, 83,491 and 4,953.
 - Setup repair after the tree works on failing paths alone, and the scan enable tree drives about
   41 loads a buffer: 6,010 `rebuffer*` and 667 `remap*` cells against 9,296 and 1,977, and 528 scan
-  enable buffers against 1,092 (`runs/019_repair_buffers.rst`).
+  enable buffers against 1,092 (`runs/019_repair_buffers.rst`); with the tree of run 024 the
+  flow ends with 6,010 and 1,195.
 - Hold margins follow the measured gap between the flow's hold slack and sign-off's
-  (`flow/config.mk`, `make hold-gap`), and the SRAM lead delay buffers skip registers on port
-  paths.
+  (`flow/config.mk`, `make hold-gap`): 6 ps before routing and 10 ps after it on this layout, and
+  the SRAM lead delay buffers skip registers on port paths.
 
 Sign-off's frozen check compares the layout with the 1.0 layout, which `make release-1.0` rebuilds
 from commit 5d9fdda: ports, pins, pin order and outline are unchanged, so the partition takes the
 1.1 views in place of 1.0's. The views are built by `make views` and read back by `make views-check`
 as the partition will read them: the LEF's size, pin sides and obstructions with the monitor's
-corner left open, the Liberty within 1.11 ps of the routed block at SS and 0.63 ps at FF,
+corner left open, the Liberty within 1.09 ps of the routed block at SS and 0.62 ps at FF,
 the netlist linked and the SPEF annotating it.
 
 | file | corner | use |
@@ -119,32 +125,37 @@ Closed: the specification and interface, the reference model, the RTL at two lan
 (bit-exact on every tile, coverage and mutants above their bars), constraints for both modes, the
 flow from synthesis through scan, clock tree, routing, the routed ECO and GDS, the hand-off views
 and their read-back, the power summary, the integration notes, the project's own checks, and a
-whole sign-off run that passes. Of release 1.1's own targets, the placed cells (129,965, at most
-130,000), the drop-in (frozen check against 1.0) and every target of the specification are met,
-with setup at SS +24.2 ps against 1.0's +15.5 ps.
+whole sign-off run that passes. Of release 1.1's own targets, the workload power at TT (17.00 mW,
+at most 18.4 mW), the placed cells (128,074, at most 130,000), the drop-in (frozen check against
+1.0) and every target of the specification are met, with setup at SS +22.2 ps against 1.0's +15.5
+ps.
 
 Open:
 
-- Release 1.1's workload power at TT is 18.67 mW against its target of 18.4 mW (1.0: 20.44 mW).
-  The candidates 020a and 020b met it (17.91 and 18.21 mW) before 1.0's pins were kept; with them
-  the tree came out with 1,924 leaf buffers against 1,497 and 0.52 mW more clock power
-  (`runs/021_frozen_pins.rst`, `runs/022_signoff.rst`). It stands in `signoff/pending`.
-- Release 1.1's idle ratio at SS is 11.9% against its target of 10% (1.0: 13.0%; the
+- Release 1.1's idle ratio at SS is 12.4% against its target of 10% (1.0: 13.0%; the
   specification's bar is 15%). Three attempts missed it (`runs/020_candidates.rst`): at SS the
   idle run is mostly leakage at 100 C of the SLVT and LVT cells that setup needs and of the
   registers, and the part of the clock tree that stays clocked for 88 clock gates and 105 registers
-  outside the block gate. It stands in `signoff/pending` under its own key.
-- The cell count is 2.6 times the requirements' estimate (129,965 placed against about 50,000).
+  outside the block gate. The tree of run 024 raised it from 11.9%, since it took 1.40 mW out of
+  the workload at SS and 0.09 mW out of the idle run. It stands in `signoff/pending` under its own
+  key.
+- Hold at FF is +5.1 ps (1.0: +9.8 ps), at the moments SRAMs' inputs. With the larger clusters the
+  channel registers are clocked about 8 ps earlier while the SRAM branches are unchanged, so the
+  macros lead their first registers by -15.4 to +11.7 ps at FF on sign-off's parasitics (run 022:
+  -3.4 to +33.3 ps), and sign-off reads hold at macro inputs up to 8.6 ps under the flow's
+  extraction (`runs/025_signoff.rst`). The lead scheme plans on placement parasitics at SS, which
+  no longer predict the routed leads; Design review C1 is open again on this point.
+- The cell count is 2.6 times the requirements' estimate (128,074 placed against about 50,000).
   Synthesis alone gives 113,952 cells, 61,952 above the plan's unit estimates, and the temporal
   unit is 32,110 above its own, because it handles a pixel a cycle with every operator built for
   each of four taps and five channels (`doc/size.rst`). Full scan swaps each flop for its scan twin
-  and adds no cell in synthesis. The flow adds 17,597 and takes out 1,584 cells: the clock tree, hold and repair
+  and adds no cell in synthesis. The flow adds 16,213 and takes out 2,091 cells: the clock tree, hold and repair
   buffers, the scan enable tree and port buffers, counted by kind in `doc/size.rst`. The channel
   registers are part of the buffer controller's synthesized cells.
 - DRC runs on the windows that the command samples, not on the whole die. The SRAMs are abstract
   models, so figures through them are estimates.
 - Global routing runs near capacity at the central channel mouth (120% of what detailed routing can
-  fill in its tightest area) and ends with 2 edges one track over the derated capacity, both with
+  fill in its tightest area) and ends with 5 edges one track over the derated capacity, each with
   free tracks; detailed routing is clean.
 - Sign-off's frozen check compares signal pins, not the supply straps; the power grid scripts are
   those of 1.0, and the LEF read-back finds the same straps.
@@ -153,13 +164,14 @@ Open:
 
 ## Margin
 
-Setup at SS (+24.2 ps) is limited by register paths inside the temporal unit and lane 0's
-reciprocal, 21.4 to 25.8 ps on sign-off's parasitics (`make worst-paths`). Hold at FF (+9.0 ps) is
-limited by scan inputs at the routed repair's margin of 9 ps, which `make hold-gap` derives from
-the gap between the flow's hold slack and sign-off's (`runs/022_signoff.rst`). The data-path hold
-buffers (5,664 by where their chains end) are now the largest kind the flow adds, 3,514 of them
-at the ingress capture registers: useful skew there, or an earlier branch of the tree for those
-registers, would take cells and power out next.
+Setup at SS (+22.2 ps) is limited by register paths, 21.7 ps at the worst on sign-off's parasitics
+(`make worst-paths`). Hold at FF (+5.1 ps) is limited by the moments SRAMs' inputs (see Open);
+the routed repair's margin of 10 ps is the worst gap between the flow's hold slack and sign-off's
+plus 1 ps, as `make hold-gap` measures it on this layout (`runs/025_signoff.rst`). The data-path
+hold buffers (5,243 by where their chains end) are the largest kind the flow adds; in run 022,
+3,514 of 5,664 ended at the ingress capture registers, whose data come from the ports with budgets
+counted from the mean clock arrival: useful skew there, or an earlier branch of the tree for those registers, would take
+cells and power out next.
 
 ## Use
 
