@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Equivalence of a layout netlist with the RTL, by eqcheck
-# Environment: RTL_FILES, NETLIST, STAGES, LIBS, WORK, THREADS
+# Environment: RTL_FILES, DEFINES (of the configuration), NETLIST, STAGES, LIBS, WORK, THREADS
 set -euo pipefail
 
 # eqcheck refuses paths through links and inputs in its own folder.
@@ -13,11 +13,15 @@ cp -r "$STAGES" "$work/in/stages"
 # The scan outputs exist only once the chains are stitched: off the reference and the netlist.
 perl -0pe 's/,\s*scan_out(\s*\))/$1/; s/\boutput\s*\[15:0\]\s*scan_out;/wire [15:0] scan_out;/' \
   "$NETLIST" > "$work/in/netlist.v"
+define_args=()
+for define in ${DEFINES:-}; do
+  define_args+=(-D "$define")
+done
 lib_args=()
 for lib in $LIBS; do
   lib_args+=(--lib "$lib")
 done
-gatesyn ref --top dnr_tile "${lib_args[@]}" --remove-port scan_out --threads "$THREADS" \
+gatesyn ref --top dnr_tile "${define_args[@]}" "${lib_args[@]}" --remove-port scan_out --threads "$THREADS" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES
 
 # Undefined values of the RTL may take any value in the netlist.

@@ -1,5 +1,6 @@
 # dnr_tile synthesis at the SS corner
-# Environment: PLATFORM_DIR, SYNTH_RTL (sources, package first), SYNTH_SDC, SYNTH_OUT, SYNTH_THREADS
+# Environment: PLATFORM_DIR, SYNTH_RTL (sources, package first), SYNTH_DEFINES, SYNTH_SDC, SYNTH_OUT,
+# SYNTH_THREADS
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set out_dir $::env(SYNTH_OUT)
@@ -23,8 +24,14 @@ set clock_gate_cell ICGx1_ASAP7_75t_L
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FA* HA* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 unset_dont_use $clock_gate_cell
 
-# design
-read_rtl -top dnr_tile {*}$::env(SYNTH_RTL)
+# design, with the configuration's defines (none for the two-lane block)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top dnr_tile {*}$defines {*}$::env(SYNTH_RTL)
 
 # Units stay apart for the cell count, with logic still optimised across them.
 set_keep_hierarchy -all -across
