@@ -73,7 +73,8 @@ module dnr_normalize
     end
   end
 
-  // operation sequence: lane, then R^2, W^2, R, G, B, variance
+  // operation sequence: lane, then R^2, W^2, R, G, B, variance; the first starts NORM_LEAD cycles
+  // after sum_valid (slot counts from the cycle after it, and op_active takes one more)
   localparam logic [2:0] OP_RECIPROCAL_SQUARE = 3'd0;
   localparam logic [2:0] OP_WEIGHT_SQUARE = 3'd1;
   localparam logic [2:0] OP_VARIANCE = 3'd5;
@@ -87,7 +88,7 @@ module dnr_normalize
       op_active <= 1'b0;
       op_lane <= '0;
       op_kind <= '0;
-    end else if (running & (slot == 6'd2)) begin
+    end else if (running & (slot == 6'(NORM_LEAD - 2))) begin
       op_active <= 1'b1;
       op_lane <= '0;
       op_kind <= '0;

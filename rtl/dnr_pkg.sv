@@ -1,7 +1,12 @@
 package dnr_pkg;
 
-  // filter lanes, set at the first synthesis (2 to 4)
+  // filter lanes: 2 in the released block; the four-lane derivative's design and bench define
+  // DNR_LANES as 4
+`ifdef DNR_LANES
+  localparam int LANES = `DNR_LANES;
+`else
   localparam int LANES = 2;
+`endif
 
   // tile geometry
   localparam int TILE = 44;
@@ -33,6 +38,11 @@ package dnr_pkg;
 
   // filter passes 1 to 3: step 1, 2, 4 over regions 2..41, 6..37, 14..29
   localparam int SLOT_CYCLES = 28;
+
+  // cycles from a group's sum_valid to the normalizer's first operation; each lane then takes six
+  // operations of the shared multiplier, which read the lane's held sums in place, so
+  // NORM_LEAD + 6 x LANES must fit in the slot before the next group's sums load
+  localparam int NORM_LEAD = 4;
   localparam int CENTRE_LO = 14;
   localparam int CENTRE_HI = 29;
 
@@ -61,8 +71,9 @@ package dnr_pkg;
     endcase
   endfunction
 
-  // egress FIFOs
-  localparam int EGRESS_DEPTH = 8;
+  // egress FIFOs: a group reserves LANES entries at its first tap, so four groups hold
+  // reservations at any lane count (8 entries at two lanes, 16 at four)
+  localparam int EGRESS_DEPTH = 4 * LANES;
   localparam int EGRESS_FREE_BITS = $clog2(EGRESS_DEPTH + 1);
 
 endpackage

@@ -86,6 +86,13 @@ module dnr_sequencer
     $error("slot too short for the prefilter lead");
   end
 
+  // The normalizer reads each lane's held sums during the next slot, up to NORM_LEAD + 6 x LANES
+  // cycles after they are valid; the next group's sums load SLOT_CYCLES cycles after these.
+  if (NORM_LEAD + 6 * LANES > SLOT_CYCLES) begin : g_norm_check
+    $error("slot too short for the normalizer: %0d + 6 x %0d lanes > %0d cycles", NORM_LEAD, LANES,
+           SLOT_CYCLES);
+  end
+
   // pass geometry
   logic [5:0]                  first;
   logic [5:0]                  last;

@@ -1,5 +1,5 @@
 include = "signoff/dnr_tile.limits.toml"
-design = "design.json"
+design = "designs/dnr_tile.json"
 
 [files]
 synth = "build/flow/synth/dnr_tile.v"

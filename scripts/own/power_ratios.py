@@ -4,7 +4,6 @@ gate-level activity of the bench's own runs."""
 
 import argparse
 import glob
-import json
 import os
 import re
 import shutil
@@ -13,9 +12,10 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
+import configuration
 from netlist import (CELL_LEFS, PLATFORM_DIR, CheckError, drop_physical_cells, read_def, read_lef, run_check, verdict,
                      write_verilog)
-from simulation import MACRO_MODELS, ROOT, cell_models, write_list
+from simulation import MACRO_MODELS, ROOT, cell_models, environment, write_list
 
 NAME = "power ratios"
 BENCH = "tb/dnr_tile_tb.sv"
@@ -48,8 +48,7 @@ def bench_runs(runs_file):
         rows = [line.split("#")[0].split() for line in open(runs_file)]
         runs = [tuple(row) for row in rows if row]
     else:
-        with open(os.path.join(ROOT, "design.json")) as design_file:
-            plusargs = json.load(design_file)["bench"]["plusargs"]
+        plusargs = configuration.design()["bench"]["plusargs"]
         runs = []
         for role in ("idle", "quarter", "workload"):
             for entry in plusargs:
@@ -61,11 +60,11 @@ def bench_runs(runs_file):
     return runs
 
 
-def run_command(command, log, timeout, environment=None):
+def run_command(command, log, timeout, settings=None):
     start = time.time()
     try:
         result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                errors="replace", timeout=timeout, env={**os.environ, **(environment or {})})
+                                errors="replace", timeout=timeout, env={**os.environ, **(settings or {})})
     except subprocess.TimeoutExpired:
         raise CheckError(f"{os.path.basename(command[1])} ran past {timeout} s (log {log})")
     with open(log, "w") as log_file:
@@ -164,7 +163,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["TT", "SS"], choices=("SS", "TT", "FF"),
                         help="library corners, each held to the limits; TT is the sign-off power figure's, "
                              "SS at 100 C has the highest leakage share")
-    parser.add_argument("--work", default="build/own/power")
+    parser.add_argument("--work", default=configuration.own_dir("power"))
     parser.add_argument("--runs", help="file of 'role test seed' rows in place of the bench's runs")
     parser.add_argument("--window-cycles", type=int, default=0, help="cut each window to this many cycles")
     parser.add_argument("--timeout", type=int, default=3600)
@@ -196,11 +195,12 @@ def main():
         drop_physical_cells(design, masters)
         netlist = os.path.join(work, "dnr_tile.v")
         write_verilog(design, netlist, "dnr_tile", masters)
-        models = cell_models(os.path.join(ROOT, "build", "own", "cells"), PLATFORM_DIR)
+        models = cell_models(os.path.join(ROOT, configuration.own_dir("cells")), PLATFORM_DIR)
         file_list = write_list(os.path.join(work, "files.f"), ["rtl/dnr_pkg.sv"] + models + MACRO_MODELS
                                + [netlist, BENCH])
         parasitics = "extracted parasitics" if args.spef else "placement parasitics"
         print(f"{args.def_file}: {len(design.instances)} cells simulated, power with {parasitics}")
+        lanes = configuration.lanes()
 
         # the bench runs on the netlist give the windows, then the windows give activity, side by side
         def bench(run):
@@ -208,11 +208,15 @@ def main():
             log = os.path.join(work, f"{role}_bench.log")
             status, output, seconds = run_command(["bash", SIMULATE, "gates", file_list, "dnr_tile_tb",
                                                    f"+test={test}", f"+seed={seed}"], log, args.timeout,
-                                                  {"SEED": seed})
+                                                  environment(SEED=seed))
             start = re.search(rf"FIGURE {test}_from_ns (\d+)", output)
             end = re.search(rf"FIGURE {test}_to_ns (\d+)", output)
+            banner = re.search(r"dnr_tile_tb: test .*, (\d+) lanes", output)
             if status != 0 or "BENCH PASS" not in output or not start or not end:
                 raise CheckError(f"the {test} run on the netlist failed or gave no window (log {log})")
+            if not banner or int(banner.group(1)) != lanes:
+                raise CheckError(f"the {test} run's bench counts {banner.group(1) if banner else 'no'} lanes, "
+                                 f"{configuration.CONFIG} has {lanes} (log {log})")
             window_from, window_to = int(start.group(1)), int(end.group(1))
             if args.window_cycles:
                 window_to = min(window_to, window_from + int(args.window_cycles * CLOCK_PERIOD_NS))
@@ -226,8 +230,8 @@ def main():
             log = os.path.join(work, f"{role}_activity.log")
             _, _, seconds = run_command(
                 ["bash", SIMULATE, "gates", file_list, "dnr_tile_tb", f"+test={test}", f"+seed={seed}"], log,
-                args.timeout, {"SEED": seed, "ACTIVITY": saif, "ACTIVITY_SCOPE": "dnr_tile_tb.dut",
-                               "ACTIVITY_FROM_PS": str(window[0] * 1000), "STOP_PS": str(window[1] * 1000)})
+                args.timeout, environment(SEED=seed, ACTIVITY=saif, ACTIVITY_SCOPE="dnr_tile_tb.dut",
+                                          ACTIVITY_FROM_PS=str(window[0] * 1000), STOP_PS=str(window[1] * 1000)))
             return saif, seconds
 
         with ThreadPoolExecutor(max_workers=min(3, int(os.environ.get("THREADS", "4")))) as pool:

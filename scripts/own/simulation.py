@@ -1,12 +1,12 @@
 """File lists and simulator runs shared by the project's own simulation checks."""
 
-import json
 import re
 import os
 import shutil
 import subprocess
 import time
 
+import configuration
 from netlist import CheckError
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
@@ -15,9 +15,7 @@ MACRO_MODELS = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x128.sv"]
 
 
 def rtl_files():
-    with open(os.path.join(ROOT, "design.json")) as design_file:
-        files = json.load(design_file)["files"]
-    return files + ["tb/models/ICGx1_ASAP7_75t_L.sv"] + MACRO_MODELS
+    return configuration.design()["files"] + ["tb/models/ICGx1_ASAP7_75t_L.sv"] + MACRO_MODELS
 
 
 def mutate(files, work, target, sed_script):
@@ -44,6 +42,11 @@ def write_list(path, files):
     return path
 
 
+def environment(**settings):
+    """The simulator's environment: the configuration's defines and the run's own settings."""
+    return {**os.environ, "DEFINES": " ".join(configuration.defines()), **settings}
+
+
 def simulate(kind, file_list, top, log, timeout, plusargs=(), extra=()):
     """Run the simulator and return its exit status and output; a time-out can't pass."""
     if not shutil.which("bash") or not os.path.isfile(SIMULATE):
@@ -52,7 +55,7 @@ def simulate(kind, file_list, top, log, timeout, plusargs=(), extra=()):
     start = time.time()
     try:
         result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=timeout, errors="replace")
+                                timeout=timeout, errors="replace", env=environment())
     except subprocess.TimeoutExpired:
         raise CheckError(f"the simulation ran past {timeout} s")
     with open(log, "w") as log_file:
