@@ -2,7 +2,21 @@
 # Tool commands are in tools/tools.mk. Each stage reruns when the content of its inputs
 # changes: a stage's stamp holds a hash of its inputs and is rewritten only when that changes.
 
-FLOW_DIR ?= build/flow
+# Configurations: dnr_tile, the released two-lane block, builds under build/; dnr_tile4, the
+# four-lane derivative, under build/dnr_tile4/. Each reads its design (designs/CONFIG.json, whose
+# defines set the lane count) and its sign-off configuration (signoff/CONFIG.toml).
+CONFIG ?= dnr_tile
+CONFIGS = dnr_tile dnr_tile4
+ifeq ($(filter $(CONFIG),$(CONFIGS)),)
+$(error CONFIG is one of $(CONFIGS), not $(CONFIG))
+endif
+BUILD_HOME = $(if $(filter dnr_tile,$(CONFIG)),build,build/$(CONFIG))
+DESIGN_JSON = designs/$(CONFIG).json
+SIGNOFF_CONFIG = signoff/$(CONFIG).toml
+DEFINES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' \
+  $(DESIGN_JSON))
+
+FLOW_DIR ?= $(BUILD_HOME)/flow
 RTL_DIR ?= rtl
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
@@ -25,7 +39,7 @@ ORFS_DIR = $(FLOW_DIR)/orfs
 RESULTS = $(ORFS_DIR)/results/asap7/dnr_tile/base
 DEF_DIR = $(FLOW_DIR)/def
 CHECK_DIR = $(FLOW_DIR)/checks
-OWN_DIR = build/own
+OWN_DIR = $(BUILD_HOME)/own
 
 SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -41,19 +55,26 @@ LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/gate_test_enable.tcl flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl flow/pins_release_1.0.tcl flow/scan_enable_tree.tcl
+ifneq ($(wildcard flow/$(CONFIG).mk),)
+FLOORPLAN_SCRIPTS += flow/$(CONFIG).mk
+PLACE_SCRIPTS += flow/unit_guides.tcl flow/unit_guides_remove.tcl
+endif
 CTS_SCRIPTS = flow/pre_cts.tcl flow/sram_clocks.tcl flow/post_cts.tcl flow/scan_order.tcl flow/scan_restitch.tcl tools/cts_setup_repair.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl flow/layer_rc.tcl flow/leakage_recovery.tcl
 FINAL_DIR = $(FLOW_DIR)/final
-VIEWS_DIR = build/views
-SIGNOFF_DIR = build/signoff/full
+VIEWS_DIR = $(BUILD_HOME)/views
+SIGNOFF_DIR = $(BUILD_HOME)/signoff/full
 
 .PHONY: all ci synth floorplan ci-flow place cts grt route final gds views signoff own-checks equivalence tools \
   layout-figures layout-figures-bad size-report size-report-bad hold-gap hold-gap-bad clock-power clock-power-bad \
   worst-paths macro-clocks congestion-map check-floorplan check-floorplan-bad check-pictures-bad early \
-  power-summary power-summary-bad clean FORCE
+  power-summary power-summary-bad norm-budget-bad clean FORCE
 .DELETE_ON_ERROR:
 
-all: gds
+# both configurations to GDS
+all:
+	$(MAKE) gds CONFIG=dnr_tile
+	$(MAKE) gds CONFIG=dnr_tile4
 
 # the landing checks
 ci:
@@ -71,7 +92,7 @@ define content_stamp
 endef
 
 $(FLOW_DIR)/synth.stamp: FORCE
-	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TOOL_VERSIONS)$(if $(DEFINES), $(DEFINES)))
 
 $(FLOW_DIR)/outline.stamp: $(NETLIST) FORCE
 	$(call content_stamp,$(UNITS) flow/floorplan.py,)
@@ -222,7 +243,7 @@ $(VIEWS_DIR)/dnr_tile.lef: $(VIEWS_DIR)/dnr_tile_abstract.lef $(FINAL_DIR)/dnr_t
 	$(PYTHON) flow/lef_keepout.py $< $@ --def $(FINAL_DIR)/dnr_tile.def
 
 # read-back of the views as the partition will read them, each corner in a session of its own
-VIEWS_CHECK_DIR = build/views_check
+VIEWS_CHECK_DIR = $(BUILD_HOME)/views_check
 VIEW_INPUTS = in_valid in_data[0] in_data[335] in_data[664] col_ready hist_ready
 VIEW_OUTPUTS = in_ready col_valid col_data[0] col_data[63] hist_valid hist_data[95]
 VIEW_TOLERANCE_PS = 3
@@ -338,7 +359,7 @@ layout-figures-bad: $(FINAL_DIR)/dnr_tile.def $(OWN_DIR)/power.log
 	echo "layout-figures-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # size page from the synthesized netlist, its unit figures and the final DEF
-SIZE_DIR = build/size
+SIZE_DIR = $(BUILD_HOME)/size
 size_report = $(PYTHON) scripts/size_report.py --units $(1) --netlist $(NETLIST) --def $(2) --lef $(LEFS) \
   --sources $(LAYOUT_SOURCES) --out $(3)
 
@@ -458,10 +479,10 @@ RELEASE ?= 0
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) release-1.0 THREADS=8
+	$(if $(filter dnr_tile,$(CONFIG)),$(MAKE) release-1.0 THREADS=8)
 	$(MAKE) final gds views THREADS=$(THREADS)
 	status=0; \
-	signoff run signoff/dnr_tile.toml -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) \
 	  $(if $(filter 1,$(RELEASE)),--release) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views-check views-check-bad THREADS=$(THREADS) || status=1; \
@@ -502,10 +523,10 @@ $(FLOW_DIR)/reports/congestion.png: $(DEF_DIR)/5_1_grt.def scripts/congestion_ma
 
 # the project's own checks of the targets that sign-off does not measure (scripts/own/)
 own-checks:
-	THREADS=4 bash scripts/own/run_all.sh
+	CONFIG=$(CONFIG) THREADS=4 bash scripts/own/run_all.sh
 
 # power summary page from the own power check's activity and a whole sign-off run's drop
-POWER_DIR = build/power
+POWER_DIR = $(BUILD_HOME)/power
 POWER_SIGNOFF ?= $(SIGNOFF_DIR)
 LAYOUT_SOURCES = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/routed_repair.tcl flow
 power_summary = env LAYOUT="$(LAYOUT_TCL)" $(PYTHON) scripts/power_summary.py --sources $(LAYOUT_SOURCES) \
@@ -517,7 +538,7 @@ power-summary: $(FINAL_DIR)/dnr_tile.def $(OWN_DIR)/power.log
 	$(call power_summary,$(OWN_DIR),$(POWER_SIGNOFF),doc/power.rst)
 
 $(OWN_DIR)/power.log: | $(FINAL_DIR)/dnr_tile.def
-	THREADS=4 bash scripts/own/run_all.sh power
+	CONFIG=$(CONFIG) THREADS=4 bash scripts/own/run_all.sh power
 
 # The summary must fail on a drop report line that it can't read, on a missing run and on a 1.0 page
 # without its TT clock network row.
@@ -583,31 +604,37 @@ $(FLOW_DIR)/netlists/%.v: $(RESULTS)/%.odb
 
 $(FLOW_DIR)/equivalence/passed: $(FLOW_DIR)/netlists/3_3_place_gp.v $(NETLIST)
 	@mkdir -p $(@D)
-	RTL_FILES="$(RTL_FILES)" NETLIST=$< STAGES=$(SYNTH_DIR)/stages LIBS="$(SLOW_LIBS)" WORK=$(@D) THREADS=$(THREADS) \
+	RTL_FILES="$(RTL_FILES)" DEFINES="$(DEFINES)" NETLIST=$< STAGES=$(SYNTH_DIR)/stages LIBS="$(SLOW_LIBS)" WORK=$(@D) THREADS=$(THREADS) \
 	  $(EQUIVALENCE) > $(FLOW_DIR)/equivalence.log 2>&1 || { tail -5 $(FLOW_DIR)/equivalence.log; exit 1; }
 	tail -1 $(FLOW_DIR)/equivalence.log
 	touch $@
 
 # floorplan and scan targets on the placed DEF
 CHECKED_DEF ?= $(DEF_DIR)/3_place.def
-check_floorplan = $(PYTHON) scripts/check_floorplan.py $(1) --settings flow/config.mk $(FLOORPLAN_MK) $(2) --lef $(LEFS)
+check_floorplan = $(PYTHON) scripts/check_floorplan.py $(1) --settings flow/config.mk $(FLOORPLAN_MK) \
+  $(wildcard flow/$(CONFIG).mk) $(2) --lef $(LEFS)
 
 check-floorplan: $(CHECKED_DEF)
 	$(call check_floorplan,$(CHECKED_DEF))
 
-# The checker must fail on a wrong top routing layer, on a macro that lost its mirror and on the
-# die of the first layouts, which was not 2:1.
+# The checker must fail on a wrong top routing layer, on a macro that lost its mirror and on a die
+# drawn as in the first layouts, 2.16 um around the configuration's core on every side, which is
+# not 2:1 (368.82 x 186.57 um around the two-lane core).
 check-floorplan-bad: $(CHECKED_DEF)
 	@mkdir -p $(CHECK_DIR)
 	sed '0,/\(fakeram[^ ]* + FIXED ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' \
 	  $(CHECKED_DEF) > $(CHECK_DIR)/unmirrored.def
-	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 368820 186570 ) ;/' $(CHECKED_DEF) > $(CHECK_DIR)/old_die.def
+	awk '$$2 == "CORE_AREA" { printf "export DIE_AREA = 0.000 0.000 %.3f %.3f\n", $$6 - $$4 + 4.32, $$7 - $$5 + 4.32 }' \
+	  $(FLOORPLAN_MK) > $(CHECK_DIR)/old_die.mk
+	test -s $(CHECK_DIR)/old_die.mk
+	sed "s/^DIEAREA .*/DIEAREA ( 0 0 ) ( $$(awk '{ printf "%.0f %.0f", $$6 * 1000, $$7 * 1000 }' $(CHECK_DIR)/old_die.mk) ) ;/" \
+	  $(CHECKED_DEF) > $(CHECK_DIR)/old_die.def
 	passed=0; failed=0; \
 	if ! $(call check_floorplan,$(CHECKED_DEF),tests/cases/wrong_routing_layer.mk) > $(CHECK_DIR)/wrong_layer.txt \
 	  && grep "FAIL  routing layers" $(CHECK_DIR)/wrong_layer.txt; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	if ! $(call check_floorplan,$(CHECK_DIR)/unmirrored.def) > $(CHECK_DIR)/unmirrored.txt \
 	  && grep "FAIL  macros" $(CHECK_DIR)/unmirrored.txt; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
-	if ! $(call check_floorplan,$(CHECK_DIR)/old_die.def,tests/cases/old_die.mk) > $(CHECK_DIR)/old_die.txt \
+	if ! $(call check_floorplan,$(CHECK_DIR)/old_die.def,$(CHECK_DIR)/old_die.mk) > $(CHECK_DIR)/old_die.txt \
 	  && grep "FAIL  aspect" $(CHECK_DIR)/old_die.txt; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	echo "check-floorplan-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
 
@@ -627,9 +654,14 @@ check-pictures-bad: $(CHECKED_DEF)
 	done; \
 	echo "check-pictures-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
 
+# The normalizer's slot budget check must stop a four-lane elaboration whose lead is one cycle
+# longer, and only that one.
+norm-budget-bad:
+	ELABORATE="$(ELABORATE)" bash scripts/norm_budget_bad.sh build/dnr_tile4/checks/norm_budget
+
 # sign-off's early checks of constraints and taps on the placed design
 early: $(CHECKED_DEF)
-	signoff run signoff/dnr_tile.toml --early $(CHECKED_DEF) --out $(FLOW_DIR)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECKED_DEF) --out $(FLOW_DIR)/signoff_early
 
 clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(VIEWS_CHECK_DIR)

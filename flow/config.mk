@@ -1,5 +1,7 @@
 # dnr_tile on ASAP7, settings by stage of the flow
-# The make call sets DNR_ROOT (the checkout), DNR_NETLIST and DNR_FLOORPLAN (generated outline).
+# The make call sets DNR_ROOT (the checkout), DNR_CONFIG (dnr_tile or dnr_tile4), DNR_NETLIST and
+# DNR_FLOORPLAN (generated outline). A configuration's own settings, where it has any, are in
+# flow/DNR_CONFIG.mk, read at the end.
 
 export DESIGN_NAME = dnr_tile
 export DESIGN_NICKNAME = dnr_tile
@@ -98,3 +100,6 @@ export SKIP_REPORT_METRICS = 1
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(DNR_ROOT)/flow/layer_rc.tcl
+
+# the configuration's own settings
+-include $(DNR_ROOT)/flow/$(DNR_CONFIG).mk

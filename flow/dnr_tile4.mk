@@ -1,0 +1,20 @@
+# settings of the four-lane derivative, read by flow/config.mk after its own
+# Its units are guided in global placement (flow/unit_guides.tcl), and the guides come off before
+# resizing and detailed placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DNR_ROOT)/flow/unit_guides.tcl
+export POST_GLOBAL_PLACE_TCL = $(DNR_ROOT)/flow/unit_guides_remove.tcl
+
+# clock tree budget at SS, routed, nominal delays from a zero source latency, over every sink of clk
+# (register and clock-gate clock pins and the SRAM clock pins), checked by the own check
+# clock-budget. In release 1.1 registers were clocked at 326 to 457 ps and the SRAMs at 278 to
+# 320 ps; the derivative's die is 6% longer and wider.
+export CLOCK_INSERTION_MIN_PS = 220
+export CLOCK_INSERTION_MAX_PS = 540
+export CLOCK_SKEW_MAX_PS = 260
+# SRAM leads at FF once routed: each macro's clock ahead of the earliest of its channel registers.
+# Release 1.1 planned 80 to 89 ps at SS on placement parasitics, and the routed leads at FF came out
+# -15.4 to +11.7 ps, about 60 ps under the planned lead scaled to FF (0.6 of SS). The derivative
+# plans 120 ps, which that gap puts at about +15 ps at FF.
+export SRAM_CLOCK_LEAD_PS = 120
+export CLOCK_SRAM_LEAD_MIN_PS = 0
+export CLOCK_SRAM_LEAD_MAX_PS = 80
