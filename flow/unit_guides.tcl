@@ -57,7 +57,8 @@ foreach inst [$block getInsts] {
   if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.} $name -> lane]} {
     dict lappend members lane_$lane $inst
     dict incr lanes $lane [expr {[$master getWidth] * [$master getHeight]}]
-  } elseif {[string match u_window.* $name] || ![string match *.* $name]} {
+  } elseif {[string match u_window.* $name] || [string match u_ring_node.u_core.* $name]
+            || ![string match *.* $name]} {
     dict lappend members window $inst
   } elseif {[string match u_normalize.* $name]} {
     dict lappend members normalize $inst
@@ -78,7 +79,8 @@ foreach name {window normalize egress ring_node} {
 # The lanes stand in a row under the normal-depth and color B banks, from the normal-depth bank to
 # the east end of the row, in the upper part of the strip that their cells fill at the placement
 # density. The window sits in the middle of the row, just under the banks, with the top level's
-# cells (most of them select the window's pixels for the lanes). The normalizer, which takes the sums of every lane, sits under
+# cells (most of them select the window's pixels for the lanes) and the ring node's core side, whose
+# settings registers feed every lane. The normalizer, which takes the sums of every lane, sits under
 # the middle of the row, as wide as its cells fill there, and egress at the east end above the keep-out. Full-height lane columns
 # spread the far lanes 150 um from the window and squeezed the temporal unit into the west, and
 # both missed the clock by 150 to 270 ps at placement. With the normalizer east of the row, lane
