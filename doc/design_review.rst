@@ -178,3 +178,68 @@ faults that held are below.
      - None. The ring ports have 5 ns budgets and ``ring_clk`` keeps 4,474 ps of setup slack. The
        specification's floorplan section states where the ring node sits.
      - Sign-off timing of the ring ports in both modes.
+
+Four-lane derivative review
+===========================
+
+The derivative's plan was reviewed in the same way before its design work, against the
+requirements, the original plan, the proposed limits and this block's specification, records and
+RTL. The plan was changed for D1 and D2. D3 and D4 were weighed and not taken, for the reasons
+given. The bench runs are those of the locked testbench with ``LANES`` at 4 (``CONFIG=dnr_tile4``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - D1
+     - A group reserves ``LANES`` entries of each egress FIFO at its first tap and issues only when
+       they are free. With the 8-entry FIFOs of 1.1 two four-lane groups hold all of them. In pass 3
+       a group's last result is pushed about 76 cycles after its first tap, while group g + 2 would
+       issue at cycle 56, so it waits about 23 cycles. Pass 3 has 31 such waits and the centre rows
+       of pass 1 another 16, about 1,080 cycles a tile with the sinks always ready. Each cycle added
+       between a group's first tap and its last push costs another 47 cycles a tile.
+     - medium
+     - The egress FIFOs hold ``EGRESS_DEPTH = 4 x LANES`` entries (``rtl/dnr_pkg.sv``), 16 at four
+       lanes and still 8 at two, so four groups hold reservations at either lane count and the
+       two-lane netlist does not change. The buffer controller's side FIFO keeps
+       ``EGRESS_DEPTH / LANES`` entries, 4 at both.
+     - ``workload`` run at four lanes, sinks always ready: ``FIGURE tile_cycles`` 22,360 against
+       24,000 (23,441 with 8-entry FIFOs in run 001). ``backpressure`` run, bit for bit. The
+       two-lane synthesis writes release 1.1's netlist bit for bit (run 027).
+   * - D2
+     - The normalizer's first operation starts ``NORM_LEAD`` = 4 cycles after a group's sums are
+       valid, and each lane then takes six operations of the shared multiplier, which read the
+       lane's held sums in place. At four lanes lane 3's variance operation reads them in cycle 27,
+       the cycle in which the next group's sums load. One more register in front of the first
+       operation, for example a reciprocal stage added for timing, makes lane 3 read the next
+       group's sums, and every fourth pixel of passes 1 and 2 comes out wrong.
+     - low
+     - ``NORM_LEAD + 6 x LANES <= SLOT_CYCLES`` (28), exactly met at four lanes, is checked when
+       the design is elaborated, in the sequencer beside the prefilter lead check. A longer lead
+       stops elaboration with "slot too short for the normalizer". The normalizer starts its
+       sequence from the same ``NORM_LEAD``.
+     - ``make norm-budget-bad``: elaboration with ``NORM_LEAD`` 5 at four lanes fails. The
+       four-lane bench runs, every tile bit for bit.
+   * - D3
+     - The derivative's limits set ``cells = 292000``, and with the size check's factor of 1.5
+       up to 438,000 synthesized cells pass, three times the estimate.
+     - medium, not taken
+     - The ceiling follows the rule of the released block's limits, twice the planned size,
+       because synthesis settings alone move the count by about half. The limits file's comment
+       states the check's factor.
+     - The first four-lane synthesis by unit against the estimate (run 027): 145,966 cells
+       against about 146,000.
+   * - D4
+     - The derivative's limits put no goal on sign-off's clock latency or skew, so any tree that
+       meets slack passes sign-off.
+     - low, not taken
+     - There is no sign-off goal on latency or skew. Sign-off's figures count registers only, not
+       the SRAM clock pins, whose lead over the channel registers sets hold at the macro inputs.
+       The derivative's insertion delay and skew budget is stated in the specification (section
+       Four-lane derivative) and measured over every clock sink, SRAM clock pins included.
+     - The own check ``clock-budget`` in ``make signoff``, which fails outside the budget.

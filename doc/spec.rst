@@ -12,7 +12,8 @@ next frame's history.
 The block is one flat ASAP7 partition closed at 1.06 GHz (0.943 ns) at the SS corner (0.63 V,
 100 C), with eight SRAM macros. The reference model ``model/dnr_model.py`` implements every number of
 this document as integer operations, and the RTL matches it bit for bit. Ports, the register ring and
-the resets are specified in the Interface specification.
+the resets are specified in the Interface specification. The released block has two filter lanes,
+and a four-lane derivative of it is given in "Four-lane derivative".
 
 .. contents::
    :local:
@@ -351,3 +352,151 @@ tiles, with the lanes and the normalizer drained, after its own reset or when th
 A ring write during a tile therefore takes effect from the next tile that the core starts after the
 capture. Leaving ring reset counts as a change, so after a ring reset alone the core captures the
 reset values before its next tile, and the registers that software reads are always the ones in use.
+
+Four-lane derivative
+====================
+
+The four-lane derivative, ``dnr_tile4``, is this block with ``LANES`` at 4: the same RTL, function,
+ports, memories, clocks and modes, laid out on its own 2:1 outline and signed off to the same
+targets. 2560 x 1440 at 60 frames a second is 864,000 tiles a second, which takes 36 two-lane blocks
+or 24 four-lane blocks. The two-lane block stays as released (1.1).
+
+Configuration
+-------------
+
+The package takes ``LANES`` from the define ``DNR_LANES`` and defaults to 2. The derivative's design
+defines ``DNR_LANES=4`` for the RTL and for the testbench. The two-lane design defines nothing, so
+its synthesis still writes release 1.1's netlist. The top module and cell stay ``dnr_tile``, so the
+locked testbench drives both.
+
+=======================  =========================  ==========================================
+item                     two lanes (1.1)            four lanes
+=======================  =========================  ==========================================
+make configuration       ``CONFIG=dnr_tile``        ``CONFIG=dnr_tile4``
+design                   ``designs/dnr_tile.json``  ``designs/dnr_tile4.json``
+sign-off configuration   ``signoff/dnr_tile.toml``  ``signoff/dnr_tile4.toml``, which includes
+                                                    the locked ``signoff/dnr_tile4.limits.toml``
+build folder             ``build/``                 ``build/dnr_tile4/``
+lane define              none                       ``DNR_LANES=4``
+=======================  =========================  ==========================================
+
+What changes with four lanes
+----------------------------
+
+===========================  ==================================  ======================================
+part                         two lanes (1.1)                     four lanes
+===========================  ==================================  ======================================
+group                        2 adjacent centres                  4 adjacent centres
+groups in passes 1, 2, 3     800 + 512 + 128                     400 + 256 + 64
+prefilter window             4 pixels from ``x0 - 1``            6 pixels from ``x0 - 1`` (1 mod 4),
+                                                                 inside two words
+normalizer multiplier        first operation at cycle 4, done    first operation at cycle 4, done at
+                             at 4 + 6 x 2 = 16 of 28             4 + 6 x 4 = 28 of 28, no spare cycle
+egress FIFOs                 8 entries each                      16 entries each
+side FIFO (buffer control)   4 entries of 2 x 40 bits            4 entries of 4 x 40 bits
+tile cycles (limit)          42,496 (44,000)                     22,360 (24,000)
+synthesized cells            113,952 (20,342 registers),         145,966 (25,719 registers),
+                             16,353 um2                          20,974.4 um2
+scan chains                  16                                  16
+die                          373.14 x 186.57 um                  396.36 x 198.18 um, not frozen
+===========================  ==================================  ======================================
+
+Every SRAM access pattern is the same per group. A group covers four centres instead of two, so a
+tile makes about half the filter-pass reads of the two-lane block.
+
+Two rules keep the four-lane schedule at its rate. First, the egress FIFOs hold 4 x ``LANES``
+entries (``EGRESS_DEPTH``). A group reserves ``LANES`` entries of each FIFO at its first tap and
+issues only when they are free, so four groups can hold reservations at any lane count. With 8
+entries at four lanes only two groups could, and pass 3 and the centre rows of pass 1 would wait
+about 1,080 cycles a tile for room with the sinks always ready.
+
+Second, the normalizer's shared multiplier starts ``NORM_LEAD`` = 4 cycles after a group's sums are
+valid and does six operations a lane, reading the lane's held sums in place. All of them must be
+done before the next group's sums load, ``SLOT_CYCLES`` = 28 cycles later::
+
+    NORM_LEAD + 6 x LANES <= SLOT_CYCLES
+
+At four lanes this is exactly met (4 + 24 = 28). The sequencer checks it when the design is
+elaborated, beside the prefilter lead check. A stage added in front of the first operation then
+stops the build with "slot too short for the normalizer", where it would otherwise make lane 3 read
+the next group's sums and spoil every fourth pixel of passes 1 and 2.
+
+Throughput
+----------
+
+The testbench's sustained workload measures 22,360 cycles a tile at four lanes (``FIGURE
+tile_cycles``, with ``FIGURE lanes`` at 4), against the limit of 24,000 in "Tile schedule and
+throughput". At 1.06 GHz one block then filters about 47,400 tiles a second. With every block at
+its limit, 24 four-lane blocks give 22.7% more than the 864,000 tiles a second that the frame
+needs, where 36 two-lane blocks give 0.4%.
+
+Outline and floorplan
+---------------------
+
+The outline follows the rule of "Floorplan": a 2:1 core of ``(synthesized cell area + 19,567 um2) /
+0.54``, fixed at the derivative's freeze, and a 2:1 die around it with 4.32 um margins to the west
+and east and 2.16 um to the south and north. The first four-lane synthesis gives 20,974.4 um2 of
+cells, so the core is 387.72 x 193.86 um (75,163 um2, 53.94% filled) and the die 396.36 x 198.18 um
+(78,550 um2), about 6% longer and wider than 1.1's. These are the first synthesis's figures and are
+not frozen yet.
+
+=================================  ================================================================
+region                             content
+=================================  ================================================================
+north, the 84 um macro row         as in 1.1: moments, colour A, normal-depth and colour B from west
+                                   to east, each pair mirrored about a 30.26 um channel, 354.4 um
+                                   long
+east end of the row, about 33 um   the ring node, below the ring pins
+south strip, about 110 um deep     ingress and temporal at the west, variance below moments and
+                                   colour A, the four lanes in a row below normal-depth and colour
+                                   B (lane 0 to lane 3 from west to east), normalize and egress at
+                                   the east above the keep-out
+south-east corner                  25 x 25 um keep-out, no cells and no M1 to M5
+=================================  ================================================================
+
+The longer core leaves 33.3 um at the east end of the row, where 1.1 had 10.1 um, so the ring node
+can sit under its pins. The normalizer sits between the lanes and egress. Pin sides, pin layers and
+the power grid's layers and pitches are those of 1.1, and pin positions scale with the new edges.
+
+Clock insertion delay and skew
+------------------------------
+
+In 1.1 the tree reaches registers from 264 to 501 ps at SS through up to 14 buffers and gates, and
+the derivative's die is larger. Its insertion delay and skew budget is therefore set here before the
+tree is built. The project's own check ``make clock-budget``, part of ``make signoff``, measures
+both over every clock sink, the SRAM clock pins included, and fails outside the budget.
+
+The budget holds for ``clk`` at SS on the routed layout with its extracted parasitics, in nominal
+delays from a zero source latency at the clock pin (as the integration notes give insertion delay).
+It counts every sink: the clock pins of registers, of clock gates and of the eight SRAMs.
+
+==============================================  ==========
+figure                                          budget
+==============================================  ==========
+earliest arrival at any sink                    >= 220 ps
+latest arrival at any sink                      <= 540 ps
+skew, latest less earliest over every sink      <= 260 ps
+==============================================  ==========
+
+In 1.1 the registers were clocked at 326 to 457 ps at SS and the SRAMs at 278 to 320 ps, a spread
+of 179 ps. The derivative's die is 6% longer and wider and its SRAMs lead their channel registers by
+more (below), so the budget allows about 80 ps more at the top and in the spread. The settings
+live in ``flow/dnr_tile4.mk``.
+
+SRAM clock lead
+---------------
+
+In 1.1 the lead scheme planned each macro's clock lead over its channel registers on placement
+parasitics, and the routed leads came out from -15.4 to +11.7 ps at FF, leaving the moments SRAM
+inputs +5.1 ps of hold.
+
+Each SRAM's lead is the earliest clock arrival among its channel registers (those that drive its
+address, write data and enables) less the arrival at its own clock pin. At FF once routed it must
+lie between 0 and 80 ps for every SRAM, so that the data launched by the channel registers holds
+for the macro's hold time with a few hold buffers at most. In 1.1 the scheme planned at least 80
+ps at SS on placement parasitics (80 to 89 ps were reached), and the routed leads came out
+-15.4 to +11.7 ps at FF, about 60 ps under the planned leads scaled to FF (about 0.6 of SS). The
+derivative therefore plans 120 ps at SS on placement parasitics (``SRAM_CLOCK_LEAD_PS``), which that
+gap puts at about +15 ps at FF, and measures the routed leads at FF in the own check
+``clock-budget``. A lead outside the range is a miss of the first pass that the routed ECO must
+correct, by a slower lead delay buffer on the early channel registers.
