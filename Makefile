@@ -68,7 +68,7 @@ SIGNOFF_DIR = $(BUILD_HOME)/signoff/full
 .PHONY: all ci synth floorplan ci-flow place cts grt route final gds views signoff own-checks equivalence tools \
   layout-figures layout-figures-bad size-report size-report-bad hold-gap hold-gap-bad clock-power clock-power-bad \
   worst-paths macro-clocks congestion-map check-floorplan check-floorplan-bad check-pictures-bad early \
-  power-summary power-summary-bad norm-budget-bad clean FORCE
+  power-summary power-summary-bad norm-budget-bad clock-budget clean FORCE
 .DELETE_ON_ERROR:
 
 # both configurations to GDS
@@ -520,6 +520,10 @@ $(FLOW_DIR)/reports/congestion.png: $(DEF_DIR)/5_1_grt.def scripts/congestion_ma
 	  --congestion $(ORFS_DIR)/reports/asap7/dnr_tile/base/congestion_post_recover_power.rpt \
 	  --log $(ORFS_DIR)/logs/asap7/dnr_tile/base/5_1_grt.log \
 	  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --out $@
+
+# own check of the clock tree's insertion delay, spread and SRAM leads on the routed layout
+clock-budget:
+	CONFIG=$(CONFIG) THREADS=4 bash scripts/own/run_all.sh clock-budget
 
 # the project's own checks of the targets that sign-off does not measure (scripts/own/)
 own-checks:

@@ -468,7 +468,9 @@ both over every clock sink, the SRAM clock pins included, and fails outside the 
 
 The budget holds for ``clk`` at SS on the routed layout with its extracted parasitics, in nominal
 delays from a zero source latency at the clock pin (as the integration notes give insertion delay).
-It counts every sink: the clock pins of registers, of clock gates and of the eight SRAMs.
+It counts every sink of the tree: the clock pins of the registers and of the eight SRAMs. A clock
+gate's clock pin is a node of the tree, not a sink (the block gate sits right after the root), and
+is reported only.
 
 ==============================================  ==========
 figure                                          budget

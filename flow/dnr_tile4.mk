@@ -4,9 +4,9 @@
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DNR_ROOT)/flow/unit_guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(DNR_ROOT)/flow/unit_guides_remove.tcl
 
-# clock tree budget at SS, routed, nominal delays from a zero source latency, over every sink of clk
-# (register and clock-gate clock pins and the SRAM clock pins), checked by the own check
-# clock-budget. In release 1.1 registers were clocked at 326 to 457 ps and the SRAMs at 278 to
+# clock tree budget at SS, routed, nominal delays from a zero source latency, over the sinks of clk,
+# the clock pins of the registers and of the SRAMs (a clock gate's pin is a node of the tree), checked
+# by the own check clock-budget. In release 1.1 registers were clocked at 326 to 457 ps and the SRAMs at 278 to
 # 320 ps; the derivative's die is 6% longer and wider.
 export CLOCK_INSERTION_MIN_PS = 220
 export CLOCK_INSERTION_MAX_PS = 540

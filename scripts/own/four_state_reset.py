@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+import configuration
 from netlist import CheckError, run_check, verdict
 from simulation import ROOT, mutate, rtl_files, simulate, write_list
 
@@ -16,7 +17,7 @@ HARNESS = "tb/own/dnr_four_state_tb.sv"
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--work", default="build/own/four_state")
+    parser.add_argument("--work", default=configuration.own_dir("four_state"))
     parser.add_argument("--cycles", type=int, default=3000)
     parser.add_argument("--tile", default="tests/cases/scene0.in.hex")
     parser.add_argument("--mutate", nargs=2, metavar=("SOURCE", "SED"), help="edit a copy of one RTL file first")

@@ -5,22 +5,26 @@ cd "$(dirname "$0")/../.."
 
 export THREADS=${THREADS:-4}
 export PYTHONDONTWRITEBYTECODE=1
-out=build/own
+
+# the configuration: dnr_tile builds under build/, a derivative under build/CONFIG/
+export CONFIG=${CONFIG:-dnr_tile}
+settings=$(python3 scripts/own/configuration.py --shell) || exit 2
+eval "$settings"
 mkdir -p "$out"
 
 # the design under check: the final views once they exist, else the placed ones
-synth=build/flow/synth/dnr_tile.v
-results=build/flow/orfs/results/asap7/dnr_tile/base
-if [ -f build/flow/final/dnr_tile.def ]; then
+synth=$home/flow/synth/dnr_tile.v
+results=$home/flow/orfs/results/asap7/dnr_tile/base
+if [ -f "$home/flow/final/dnr_tile.def" ]; then
   stage=final
-  layout=build/flow/final/dnr_tile.def
+  layout=$home/flow/final/dnr_tile.def
   parasitics=(--spef "$results/6_final.spef")
 else
   stage=placed
-  layout=build/flow/def/3_place.def
+  layout=$home/flow/def/3_place.def
   parasitics=()
 fi
-echo "own checks on the $stage design: $layout"
+echo "own checks of $CONFIG ($lanes lanes${defines:+, $defines}) on the $stage design: $layout"
 
 passed=0
 failed=0
@@ -66,9 +70,14 @@ step slvt-share-bad bad_input "FAIL SLVT share: 40.00%" \
   python3 scripts/own/slvt_share.py tests/cases/own/slvt_heavy.v
 
 # starting utilization
+# The bad core is about 12% too wide for its configuration's cells, so each has its own.
 step utilization python3 scripts/own/utilization.py "$layout" --synth "$synth"
+case $CONFIG in
+  dnr_tile) wide_core=tests/cases/own/wide_core.def ;;
+  *) wide_core=tests/cases/own/wide_core_$CONFIG.def ;;
+esac
 step utilization-bad bad_input "FAIL starting utilization: core area [+-][0-9.]*% from" \
-  python3 scripts/own/utilization.py tests/cases/own/wide_core.def --synth "$synth"
+  python3 scripts/own/utilization.py "$wide_core" --synth "$synth"
 
 # scan shift through every chain
 step scan-shift python3 scripts/own/scan_shift.py "$layout"
@@ -86,6 +95,16 @@ step isolation python3 scripts/own/operand_isolation.py
 step isolation-bad bad_input "FAIL operand isolation: [1-9]" \
   python3 scripts/own/operand_isolation.py --work $out/isolation_bad \
   --mutate rtl/dnr_lane.sv tests/cases/own/unisolated_lane.sed
+
+# clock insertion delay and spread over the registers and SRAMs, and the SRAM leads, on the routed
+# layout, for a configuration whose specification states a budget in its settings (the derivative's)
+if grep -q '^export CLOCK_INSERTION_MIN_PS' "flow/$CONFIG.mk" 2>/dev/null; then
+  step clock-budget python3 scripts/own/clock_budget.py
+  step clock-budget-bad bad_input "FAIL clock budget: .*u_mem_nd_odd.u_macro leads by" \
+    python3 scripts/own/clock_budget.py --work $out/clock_budget_bad --sram-at-root tests/cases/own/sram_clock_at_root.txt
+elif wanted clock-budget; then
+  echo "not run clock-budget: $CONFIG states no clock budget (release 1.1's specification has none)"
+fi
 
 # power ratios from gate-level activity of the bench's idle, quarter and workload runs
 # POWER_WINDOW_CYCLES cuts each window short; the quarter-rate figure then means little.

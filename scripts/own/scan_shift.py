@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+import configuration
 from netlist import (PLATFORM_DIR, SCAN_FLOP, CheckError, drop_physical_cells, read_design, read_lef, run_check,
                      scan_chain, verdict, write_verilog)
 from simulation import MACRO_MODELS, ROOT, cell_models, simulate, write_list
@@ -31,7 +32,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="stitched netlist (.v) or placed DEF")
     parser.add_argument("--lef", nargs="+", help="cell and macro LEF files (default: the platform's)")
-    parser.add_argument("--work", default="build/own/scan")
+    parser.add_argument("--work", default=configuration.own_dir("scan"))
     parser.add_argument("--cut", metavar="FILE", help="tie low the scan input that FILE names, in a copy")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -62,7 +63,7 @@ def main():
         drop_physical_cells(design, masters)
         netlist = os.path.join(work, "dnr_tile.v")
         write_verilog(design, netlist, "dnr_tile", masters, reconnect)
-        models = cell_models(os.path.join(ROOT, "build", "own", "cells"), PLATFORM_DIR)
+        models = cell_models(os.path.join(ROOT, configuration.own_dir("cells")), PLATFORM_DIR)
         file_list = write_list(os.path.join(work, "files.f"), models + MACRO_MODELS + [netlist, HARNESS])
 
         plusargs = []
