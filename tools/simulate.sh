@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Simulator command of the project's own checks: simulate.sh rtl|gates FILELIST TOP [+PLUSARG...]
+# DEFINES holds the configuration's defines (NAME=VALUE, space-separated).
 # Gate-level runs leave the cells' specify blocks out, so they run without delays and from X.
 # With ACTIVITY set, the switching activity of ACTIVITY_SCOPE from ACTIVITY_FROM_PS on is written
 # to that SAIF file, and STOP_PS ends the run.
@@ -9,6 +10,9 @@ list=$2
 top=$3
 shift 3
 options=(-f "$list" --top "$top" --seed "${SEED:-1}" --threads 1)
+for define in ${DEFINES:-}; do
+  options+=(-D "$define")
+done
 if [ "$kind" = gates ]; then
   options+=(-nospecify)
 fi
