@@ -90,8 +90,19 @@ foreach flops_in_chain $chains {
 
   set attach [lindex $tails $chain]
   if {[$attach getNet] ne $previous} {
+    set left [$attach getNet]
     $attach disconnect
     $attach connect $previous
+
+    # A scan output port that moves itself leaves its old net, which keeps the port's name, with
+    # a driver and no load, and the written netlist then drives the port twice. That driver goes
+    # with the freed buffers.
+    if {$attach eq [$block findBTerm "scan_out\[$chain\]"] && $left ne "NULL" && [loads_of $left] == 0} {
+      set driver [scan_driver $left]
+      if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+        dict set freed [$driver getInst] 1
+      }
+    }
   }
   utl::info FLW 925 "scan chain $chain: [llength $flops_in_chain] flops"
   incr chain
