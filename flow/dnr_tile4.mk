@@ -18,3 +18,8 @@ export CLOCK_SKEW_MAX_PS = 260
 export SRAM_CLOCK_LEAD_PS = 120
 export CLOCK_SRAM_LEAD_MIN_PS = 0
 export CLOCK_SRAM_LEAD_MAX_PS = 80
+
+# scan shift hold at the SE pins of the latest-clocked scan flops (flow/scan_enable_tree.tcl); four
+# buffers give about 60 ps at SS and 30 ps at FF against misses of up to 9 and 5 ps in the first pass
+export SCAN_ENABLE_DELAY_BUFFERS = 4
+export SCAN_ENABLE_DELAY_CELL = BUFx2_ASAP7_75t_L

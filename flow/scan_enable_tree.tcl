@@ -77,6 +77,34 @@ while {[llength $loads] > $fanout} {
   set loads $next
   incr level
 }
+
+# A configuration may delay the whole tree at its root (SCAN_ENABLE_DELAY_BUFFERS of
+# SCAN_ENABLE_DELAY_CELL in series). scan_en is held at 0 in functional mode, so the flow repairs no
+# hold on it, and in scan shift its budget counts from the mean clock arrival: on the four-lane die
+# the latest-clocked scan flops missed hold at their SE pins by up to 9 ps at SS.
+if {[info exists ::env(SCAN_ENABLE_DELAY_BUFFERS)] && $::env(SCAN_ENABLE_DELAY_BUFFERS) > 0} {
+  set delay_master [[ord::get_db] findMaster $::env(SCAN_ENABLE_DELAY_CELL)]
+  if {$delay_master eq "NULL"} {
+    utl::error FLW 935 "no master $::env(SCAN_ENABLE_DELAY_CELL) for the scan enable delay"
+  }
+  set location [[[lindex $loads 0] getInst] getLocation]
+  set driven $root
+  for {set index 0} {$index < $::env(SCAN_ENABLE_DELAY_BUFFERS)} {incr index} {
+    set delay [odb::dbInst_create $block $delay_master "scan_en_delay_$index"]
+    $delay setLocation {*}$location
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $driven
+    set driven [odb::dbNet_create $block "scan_en_delay_net_$index"]
+    [$delay findITerm Y] connect $driven
+    lappend tree $delay
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  utl::info FLW 936 "scan_en tree delayed by $::env(SCAN_ENABLE_DELAY_BUFFERS) $::env(SCAN_ENABLE_DELAY_CELL) at its root"
+}
+
 foreach buffer $tree {
   $buffer setDoNotTouch 1
 }
