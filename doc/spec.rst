@@ -398,7 +398,7 @@ tile cycles (limit)          42,496 (44,000)                     22,360 (24,000)
 synthesized cells            113,952 (20,342 registers),         145,966 (25,719 registers),
                              16,353 um2                          20,974.4 um2
 scan chains                  16                                  16
-die                          373.14 x 186.57 um                  396.36 x 198.18 um, not frozen
+die                          373.14 x 186.57 um                  396.36 x 198.18 um, frozen
 ===========================  ==================================  ======================================
 
 Every SRAM access pattern is the same per group. A group covers four centres instead of two, so a
@@ -437,8 +437,11 @@ The outline follows the rule of "Floorplan": a 2:1 core of ``(synthesized cell a
 0.54``, fixed at the derivative's freeze, and a 2:1 die around it with 4.32 um margins to the west
 and east and 2.16 um to the south and north. The first four-lane synthesis gives 20,974.4 um2 of
 cells, so the core is 387.72 x 193.86 um (75,163 um2, 53.94% filled) and the die 396.36 x 198.18 um
-(78,550 um2), about 6% longer and wider than 1.1's. These are the first synthesis's figures and are
-not frozen yet.
+(78,550 um2), about 6% longer and wider than 1.1's.
+
+The derivative's RTL froze at commit 64668db, since its first full pass (run 029) called for no
+RTL change, and the outline above is fixed with it: core 387.72 x 193.86 um (75,163 um2), die
+396.36 x 198.18 um (78,550 um2).
 
 =================================  ================================================================
 region                             content

@@ -49,3 +49,9 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 025a_record_734b6b7,734b6b7,signoff,22.2,0,4.1,5,0,,128063,record run from a clean clone: SIGNOFF PASS 29 incl. frozen against 1.0; stopped in the own checks when the routed hold margin changed; record not kept
 025_signoff,b4874bb,signoff,22.2,0,5.1,5,0,19306,128074,whole sign-off from a clean clone (make signoff RECORD=1): SIGNOFF PASS 29 incl. frozen against 1.0; own checks 14 of 14; views read back; workload 17.00 mW at TT; idle ratio at SS 12.4%
 026_release,48025e0,signoff,22.2,0,5.1,5,0,19306,128074,release run from a clean clone (make signoff RELEASE=1): SIGNOFF PASS 30 checks with the record compared and the frozen check against 1.0; pending holds the idle ratio target only
+027_four_lane_synthesis,64668db,synth,-224.0,-91512.0,,,,20974,145966,four-lane synthesis (LANES 4; 16-entry egress FIFOs): 25719 registers against about 25400; slacks by ideal clocks and fan-out wires before repair; two-lane synthesis writes the 1.1 netlist (b34a2dd17c11)
+028_unguided,64668db,place,-43.3,-182.6,,,,,,four-lane placement with no unit guides: lanes scattered around the window; ideal clocks at SS before repair
+028_guides_10,43c274d,place,-165.3,-13678.7,,,,,,four-lane floorplan of the plan (lanes in a row under normal-depth and B); settings broadcast to lane 3 through weak inverters; ideal clocks at SS before repair
+028_guides_10_grt,43c274d,grt,-14.1,-22.8,,21,,,,same layout after the tree and global route with repair; scan_out[0] port budget
+029a_first_pass,43c274d,signoff,,,,,,,,four-lane whole sign-off stopped at 20 min: scan_out[5] driven twice in the written netlist (structure, equiv, electrical, workload on the final netlist) and shift-mode hold at SE pins -9.1 ps
+029_first_pass,7180129,signoff,19.8,0,8.7,15,0,24829,164144,four-lane whole sign-off (signoff run -j 8): SIGNOFF FAIL 27 passed; clocks (port skew 66.6 ps at one port register) and record (no dnr_tile4 row) fail; own checks 14 of 14; clock-budget fails on six SRAM leads at FF; workload 29.45 mW at TT
