@@ -67,7 +67,7 @@ repair buffers (``rebuffer*``)                     6,010          7,553
 setup at SS, sign-off                              +22.2 ps       +19.8 ps
 hold at FF, sign-off                               +5.1 ps        +8.7 ps
 clock spread, registers and SRAMs, SS              178.5 ps       192.4 ps
-SRAM leads at FF (routed)                          -15.4 to +11.7 -17.2 to +18.1 ps
+SRAM leads at FF (routed, ps)                      -15.4, +11.7   -17.2, +18.1
 SLVT share of placed cells                         6.47%          7.81%
 workload standard-cell power, TT                   17.00 mW       29.45 mW
 idle / quarter-rate ratio, TT                      5.6% / 28.0%   4.4% / 26.8%

@@ -55,3 +55,4 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 028_guides_10_grt,43c274d,grt,-14.1,-22.8,,21,,,,same layout after the tree and global route with repair; scan_out[0] port budget
 029a_first_pass,43c274d,signoff,,,,,,,,four-lane whole sign-off stopped at 20 min: scan_out[5] driven twice in the written netlist (structure, equiv, electrical, workload on the final netlist) and shift-mode hold at SE pins -9.1 ps
 029_first_pass,7180129,signoff,19.8,0,8.7,15,0,24829,164144,four-lane whole sign-off (signoff run -j 8): SIGNOFF FAIL 27 passed; clocks (port skew 66.6 ps at one port register) and record (no dnr_tile4 row) fail; own checks 14 of 14; clock-budget fails on six SRAM leads at FF; workload 29.45 mW at TT
+030_two_lane_unchanged,7180129,final,,,,,,,128074,two-lane make final THREADS=8 after the derivative's changes: synthesis b34a2dd17c11 and final DEF fe70c88ff3a0 equal release 1.1's (run 026)

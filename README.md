@@ -17,6 +17,17 @@ Its release run (run 026) gave `SIGNOFF PASS dnr_tile: 30 passed`, with the froz
 against the 1.0 layout and the record of run 025 compared. Of 1.1's own targets only the idle
 ratio at SS stays open (`signoff/pending`).
 
+A four-lane derivative, `dnr_tile4`, has had its first full pass and its freeze. It is the same RTL with `LANES` at 4 on its own
+2:1 outline, built under `build/dnr_tile4/` by `make ... CONFIG=dnr_tile4`; it is not signed off
+(see "Four-lane derivative" below). The two-lane build on main still gives release 1.1's
+layout: its final DEF at eight threads is `fe70c88ff3a0`, the one that commit 48025e0 builds
+(`runs/030_two_lane_unchanged.rst`).
+
+| configuration | stage | closed | open |
+|---|---|---|---|
+| `dnr_tile`, two lanes | released (1.1, commit 48025e0) | every target of the specification; sign-off passes (run 026) | 1.1's idle ratio at SS (12.4% against 10%) |
+| `dnr_tile4`, four lanes | first full pass (run 029, commit 7180129), RTL and outline frozen | locked testbench bit-exact at 4 lanes in 22,360 cycles; 27 sign-off checks; own checks 14 of 14 | port skew at one register, the record row, SRAM leads at FF (clock budget), placed timing before the tree |
+
 ## Targets and results
 
 Figures of 1.1 are from run 025 (layout of commit b4874bb) unless the row names another run. The
@@ -106,6 +117,47 @@ the known limits; `doc/power.rst` the power summary with 1.0 against 1.1; `doc/s
 by unit and the cells that the flow adds. Figures that rest on the abstract SRAM models (timing
 through a macro, power, drop) are estimates.
 
+## Four-lane derivative
+
+`dnr_tile4` is `dnr_tile` with `LANES` at 4: `designs/dnr_tile4.json` defines `DNR_LANES=4` for
+the RTL and the locked testbench, and `signoff/dnr_tile4.toml` includes the locked
+`signoff/dnr_tile4.limits.toml`. The package's default stays 2, and the two-lane synthesis writes
+release 1.1's netlist bit for bit. The RTL changes for four lanes follow the derivative's review
+(`doc/design_review.rst`, D1 to D4): egress FIFOs of 4 x `LANES` entries, and the normalizer's
+slot budget `NORM_LEAD + 6 x LANES <= 28` checked at elaboration (`make norm-budget-bad` sees it
+fail with a lead of 5). The specification's section "Four-lane derivative" (`doc/spec.rst`) gives
+the floorplan, the clock budget and the SRAM lead scheme.
+
+![four-lane layout](doc/layout_dnr_tile4.png)
+
+Figures are from run 029 (layout of commit 7180129) unless the row names another run.
+
+| item | four lanes | run |
+|---|---|---|
+| throughput | 22,360 cycles a tile at 4 lanes (limit 24,000; 23,441 with 8-entry FIFOs) | sign-off bench, 027 |
+| function | 11 bench runs bit-exact on RTL and both netlists; coverage 99.4% lines, 99.2% branches; mutants 29 of 30 and 19 of 20 | sign-off bench, gatesim, coverage, mutants |
+| synthesis | 145,966 cells, 20,974.4 um2, 25,719 registers (plan: about 146,000, 21,000 um2, 25,400) | `runs/027_four_lane_synthesis.rst` |
+| outline, frozen with the RTL at 64668db | core 387.72 x 193.86 um (75,163 um2), die 396.36 x 198.18 um (78,551 um2), 53.94% filled | `doc/spec.rst`, sign-off size |
+| placed cells | 164,144 | own checks |
+| setup at SS / hold at FF, sign-off | +19.8 ps / +8.7 ps, both modes, every corner | sign-off slack |
+| placed setup before the tree | -165.3 ps on the plan's floorplan (bar about -47 ps; -43.3 ps with the lanes left scattered) | `runs/028_four_lane_floorplan.rst` |
+| clock slew, port skew | 42.9 ps; port skew 66.6 ps at one of 864 port registers (at most 47.15): FAIL | sign-off clocks |
+| clock budget (own) | registers and SRAMs at 276.6 to 469.0 ps at SS, spread 192.4 ps: inside; SRAM leads at FF -17.2 to +18.1 ps against 0 to 80: FAIL | `make clock-budget CONFIG=dnr_tile4` |
+| power ratios (own) | idle 4.4% TT, 10.4% SS; quarter rate 26.8% TT, 32.7% SS; workload 29.45 mW standard cells at TT | own check |
+| gated flops, SLVT | 99.58%; 7.81% | own checks |
+| static drop | 0.85% VDD, 0.95% VSS (estimate) | sign-off ir |
+| DRC, LVS, routing | 0 (160 of 800 windows, as the command samples); pass; 0 router violations, 15 global-route edges one track over the derated capacity with free tracks | sign-off |
+| scan | 16 chains of 236 to 1,699 flops shift through | own check |
+
+The whole sign-off of run 029 ended `SIGNOFF FAIL dnr_tile4 (not signed off): 27 passed; failed:
+clocks, record`, and both misses stand in `signoff/pending` under `dnr_tile4:` keys, the clock
+budget under its own key. Open for the derivative, besides those: the SRAM lead correction in the
+routed ECO that the specification names is not built; placed timing before the tree misses the
+bar of about 5% of the period, because the window, the settings registers and the lanes' sums are
+broadcast along the 194 um lane row (the flow's repair after the tree brings setup to +19.8 ps);
+the views and their read-back were not run for the derivative; the release bars and the record
+come with its closure.
+
 ## Release 1.0
 
 Release 1.0 is commit 5d9fdda, the layout of run 014. Its release run (run 015,
@@ -175,15 +227,19 @@ cells and power out next.
 
 ## Use
 
-    make ci           # the test command (.ci/run): model checks, sign-off lock, design, bench,
-                      # mutants and coverage, the flow through placement, equivalence, early
-                      # sign-off and the floorplan checks
+    make ci           # the test command (.ci/run): model checks and the normalizer budget's bad
+                      # input, then for both configurations side by side sign-off lock, design,
+                      # bench, mutants and coverage, the flow through placement, equivalence,
+                      # early sign-off and the floorplan checks
+    CONFIG=dnr_tile4  # on any target below: the four-lane derivative, under build/dnr_tile4/
+    make              # both configurations to GDS
     make place        # synthesis, floorplan, scan and placement under build/flow/
     make signoff      # a clean build to GDS and the views, the whole sign-off, the own checks and
                       # the read-back of the views (RECORD=1 renews runs/signoff.csv, RELEASE=1
                       # holds the run to the release bars, SIGNOFF_JOBS sets the cores)
     make views        # GDS, LEF, Liberty, netlist, SPEF and SDC under build/views/
     make own-checks   # the project's own checks on the last layout
+    make clock-budget # the derivative's clock budget check alone
     make power-summary  # doc/power.rst from the own power check's activity and the last
                         # sign-off run on the same layout (POWER_SIGNOFF names another run)
     make release-1.0  # the 1.0 layout, rebuilt from commit 5d9fdda, start of the frozen check
@@ -200,12 +256,13 @@ with the machine. `build/` is made by the first command and never committed.
 |---|---|
 | `doc/` | specification, interface, integration notes, power summary, design review, pictures |
 | `model/` | reference model, tile generator and the model's checks |
+| `designs/` | design description of each configuration (`dnr_tile`, `dnr_tile4`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench, macro models, harnesses of the own checks |
 | `tests/cases/` | generated tiles with expected outputs, and bad inputs for the checks |
 | `constraints/` | SDC for functional and scan shift modes |
 | `flow/` | floorplan, macros, pins, power grid, scan, clock, routing, ECO and view scripts |
 | `tools/` | synthesis script and tool commands |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations, locked limits, pending list |
 | `runs/` | run table (`runs.csv`) and records |
 | `scripts/` | CI, the project's own checks, the read-back of the views and the figures of the records |
