@@ -97,8 +97,11 @@ buffers reached only 52.9 to 128.6 ps (the clock stage's log), and the routed le
 about 50 to 60 ps under the planned ones scaled to FF, as in 1.1. Hold at the SRAM inputs still
 passes sign-off (+8.8 ps at FF), because the routed repair pads them. The correction that the
 specification names, a slower lead delay buffer on early channel registers in the routed ECO, is
-not built yet. The port skew miss is one channel register of the color B odd bank on a port path,
-clocked 67 ps after the mean, which the lead delay buffers should have skipped.
+not built yet. The port skew miss is one channel register of the color B odd bank on a port path, clocked 67 ps
+after the mean. It hangs straight on the root buffer of its clock gate, whose other channel
+registers sit behind a lead delay buffer, and that gate's branch arrives late. Nothing in the flow
+holds port registers near the mean arrival; in 1.1 the tree happened to keep them within the
+limit.
 
 Not run in this pass: the hand-off views and their read-back (``make views``), and the record and
 release bars, which belong to the derivative's release.
