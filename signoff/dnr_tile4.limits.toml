@@ -116,3 +116,10 @@ min = 0
 figure = "bench_lanes"
 min = 4
 max = 4
+
+# outline, fixed at the derivative's RTL freeze: a 2:1 die around the core that the frozen
+# four-lane netlist fills at 54% (core 387.72 x 193.86 um, 75,163 um2; die 396.36 x 198.18 um)
+[[goal]]
+figure = "die_area_um2"
+min = 75163
+max = 78650
