@@ -15,6 +15,7 @@ DESIGN_JSON = designs/$(CONFIG).json
 SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 DEFINES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' \
   $(DESIGN_JSON))
+DESIGN_TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 
 FLOW_DIR ?= $(BUILD_HOME)/flow
 RTL_DIR ?= rtl
@@ -210,21 +211,24 @@ $(FINAL_DIR)/layout.png: $(FINAL_DIR)/dnr_tile.def flow/picture.py
 	tail -1 $(FINAL_DIR)/picture.log
 
 # hand-off views, each corner in a session of its own from constraints without driving cells
+# Files are named after the configuration (dnr_tile4.lef), while the cell and module in them keep
+# the design's top, dnr_tile in both, because the derivative is the same RTL with a define.
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/,dnr_tile.gds dnr_tile.lef dnr_tile.v dnr_tile_func.sdc dnr_tile_shift.sdc \
-  dnr_tile_slow.lib dnr_tile_fast.lib dnr_tile_slow.spef dnr_tile_fast.spef)
+VIEW_NAME = $(CONFIG)
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(VIEW_NAME),.gds .lef .v _func.sdc _shift.sdc \
+  _slow.lib _fast.lib _slow.spef _fast.spef)
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/dnr_tile.gds: $(FINAL_DIR)/dnr_tile.gds
+$(VIEWS_DIR)/$(VIEW_NAME).gds: $(FINAL_DIR)/dnr_tile.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/dnr_tile.v: $(FINAL_DIR)/dnr_tile.v
+$(VIEWS_DIR)/$(VIEW_NAME).v: $(FINAL_DIR)/dnr_tile.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/dnr_tile_%.sdc: constraints/dnr_tile_%.sdc
+$(VIEWS_DIR)/$(VIEW_NAME)_%.sdc: constraints/dnr_tile_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -232,14 +236,16 @@ $(VIEWS_DIR)/model.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(VIEWS_DIR)/dnr_tile_%.lib $(VIEWS_DIR)/dnr_tile_%.spef: $(RESULTS)/6_final.odb $(VIEWS_DIR)/model.sdc flow/views.tcl
+$(VIEWS_DIR)/$(VIEW_NAME)_%.lib $(VIEWS_DIR)/$(VIEW_NAME)_%.spef: $(RESULTS)/6_final.odb $(VIEWS_DIR)/model.sdc \
+  flow/views.tcl
 	DB=$< CORNER=$* LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" SDC=$(VIEWS_DIR)/model.sdc \
-	  RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT=$(VIEWS_DIR) $(LAYOUT_TCL) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1
+	  RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT=$(VIEWS_DIR) VIEW_NAME=$(VIEW_NAME) $(LAYOUT_TCL) flow/views.tcl \
+	  > $(VIEWS_DIR)/$*.log 2>&1
 
-$(VIEWS_DIR)/dnr_tile_abstract.lef: $(VIEWS_DIR)/dnr_tile_slow.lib
+$(VIEWS_DIR)/$(VIEW_NAME)_abstract.lef: $(VIEWS_DIR)/$(VIEW_NAME)_slow.lib
 
 # the abstract with the monitor's keep-out opened on M1 to M5
-$(VIEWS_DIR)/dnr_tile.lef: $(VIEWS_DIR)/dnr_tile_abstract.lef $(FINAL_DIR)/dnr_tile.def flow/lef_keepout.py
+$(VIEWS_DIR)/$(VIEW_NAME).lef: $(VIEWS_DIR)/$(VIEW_NAME)_abstract.lef $(FINAL_DIR)/dnr_tile.def flow/lef_keepout.py
 	$(PYTHON) flow/lef_keepout.py $< $@ --def $(FINAL_DIR)/dnr_tile.def
 
 # read-back of the views as the partition will read them, each corner in a session of its own
@@ -252,7 +258,7 @@ MACRO_LEFS = $(filter $(PLATFORM_DIR)/lef/fakeram%,$(LEFS))
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typical,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
 TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 check_lef = $(PYTHON) scripts/views/check_lef.py $(1) --tech $(TECH_LEF) --def $(FINAL_DIR)/dnr_tile.def \
-  --macro-lef $(MACRO_LEFS) $(2)
+  --macro-lef $(MACRO_LEFS) --cell $(DESIGN_TOP) $(2)
 compare_ports = $(PYTHON) scripts/views/compare_ports.py $(VIEWS_CHECK_DIR)/routed_$(1).ports $(2) \
   --corner $(1) --tolerance $(VIEW_TOLERANCE_PS)
 port_timing = LIBS="$(call corner_libs,$(1))" SDC=$(VIEWS_DIR)/model.sdc INPUTS="$(VIEW_INPUTS)" \
@@ -263,7 +269,7 @@ port_timing = LIBS="$(call corner_libs,$(1))" SDC=$(VIEWS_DIR)/model.sdc INPUTS=
 views-check: $(VIEW_FILES) $(FINAL_DIR)/dnr_tile.def $(foreach corner,slow fast,\
   $(VIEWS_CHECK_DIR)/routed_$(corner).ports $(VIEWS_CHECK_DIR)/view_$(corner).ports $(VIEWS_CHECK_DIR)/netlist_$(corner).txt)
 	status=0; \
-	$(call check_lef,$(VIEWS_DIR)/dnr_tile.lef,--table $(VIEWS_CHECK_DIR)/pins.rst) || status=1; \
+	$(call check_lef,$(VIEWS_DIR)/$(VIEW_NAME).lef,--table $(VIEWS_CHECK_DIR)/pins.rst) || status=1; \
 	for corner in slow fast; do \
 	  $(PYTHON) scripts/views/compare_ports.py $(VIEWS_CHECK_DIR)/routed_$$corner.ports \
 	    $(VIEWS_CHECK_DIR)/view_$$corner.ports --corner $$corner --tolerance $(VIEW_TOLERANCE_PS) || status=1; \
@@ -272,52 +278,65 @@ views-check: $(VIEW_FILES) $(FINAL_DIR)/dnr_tile.def $(foreach corner,slow fast,
 	done; \
 	exit $$status
 
-# The read-back must fail on a LEF with one pin moved off its edge, on the abstract that still
-# obstructs the keep-out and on the fast Liberty timed at the slow corner.
+# The read-back must fail on a LEF with one pin moved off its edge, on a LEF and a Liberty view whose
+# cell is named after the derivative's files, on the abstract that still obstructs the keep-out and
+# on the fast Liberty timed at the slow corner.
 views-check-bad: $(VIEW_FILES) $(FINAL_DIR)/dnr_tile.def $(VIEWS_CHECK_DIR)/routed_slow.ports \
   $(VIEWS_CHECK_DIR)/swapped_slow.ports
 	sed '/^  PIN in_valid$$/,/^  END in_valid$$/s/RECT  0 \([0-9.]*\) 0\.\([0-9]*\) /RECT  2 \1 2.\2 /' \
-	  $(VIEWS_DIR)/dnr_tile.lef > $(VIEWS_CHECK_DIR)/moved_pin.lef
+	  $(VIEWS_DIR)/$(VIEW_NAME).lef > $(VIEWS_CHECK_DIR)/moved_pin.lef
+	sed 's/^MACRO $(DESIGN_TOP)$$/MACRO dnr_tile4/' $(VIEWS_DIR)/$(VIEW_NAME).lef > $(VIEWS_CHECK_DIR)/renamed.lef
+	sed 's/^\( *cell ("\)$(DESIGN_TOP)")/\1dnr_tile4")/' $(VIEWS_DIR)/$(VIEW_NAME)_slow.lib \
+	  > $(VIEWS_CHECK_DIR)/renamed_slow.lib
 	passed=0; failed=0; \
 	if bash scripts/expect_fail.sh "FAIL  pin edges: 1 off: in_valid on no edge" \
 	  $(call check_lef,$(VIEWS_CHECK_DIR)/moved_pin.lef); then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	if bash scripts/expect_fail.sh "FAIL  cell: macro dnr_tile4, design top $(DESIGN_TOP)" \
+	  $(call check_lef,$(VIEWS_CHECK_DIR)/renamed.lef); then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	if bash scripts/expect_fail.sh "cell dnr_tile4, not $(DESIGN_TOP)" $(PYTHON) scripts/views/liberty_top.py \
+	  $(VIEWS_CHECK_DIR)/renamed_slow.lib --cell $(DESIGN_TOP) -o $(VIEWS_CHECK_DIR)/renamed_top.v; \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	if bash scripts/expect_fail.sh "FAIL  keep-out open: obstructed on M1 M2 M3 M4 M5" \
-	  $(call check_lef,$(VIEWS_DIR)/dnr_tile_abstract.lef); then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	  $(call check_lef,$(VIEWS_DIR)/$(VIEW_NAME)_abstract.lef); then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	if bash scripts/expect_fail.sh "FAIL view timing slow" \
 	  $(call compare_ports,slow,$(VIEWS_CHECK_DIR)/swapped_slow.ports); then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	echo "views-check-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-$(VIEWS_CHECK_DIR)/routed_%.ports: $(RESULTS)/6_final.odb $(VIEWS_DIR)/dnr_tile_%.spef $(VIEWS_DIR)/model.sdc \
+$(VIEWS_CHECK_DIR)/routed_%.ports: $(RESULTS)/6_final.odb $(VIEWS_DIR)/$(VIEW_NAME)_%.spef $(VIEWS_DIR)/model.sdc \
   scripts/views/port_timing.tcl
 	@mkdir -p $(@D)
-	DB=$< SPEF=$(VIEWS_DIR)/dnr_tile_$*.spef $(call port_timing,$*) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	DB=$< SPEF=$(VIEWS_DIR)/$(VIEW_NAME)_$*.spef $(call port_timing,$*) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	grep -E '^(PERIOD|INPUT|OUTPUT) ' $@.log > $@
 
-$(VIEWS_CHECK_DIR)/view_%.ports: $(VIEWS_DIR)/dnr_tile_%.lib $(VIEWS_DIR)/model.sdc scripts/views/port_timing.tcl \
+$(VIEWS_CHECK_DIR)/view_%.ports: $(VIEWS_DIR)/$(VIEW_NAME)_%.lib $(VIEWS_DIR)/model.sdc scripts/views/port_timing.tcl \
   scripts/views/liberty_top.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/views/liberty_top.py $< -o $(@D)/view_$*_top.v
+	$(PYTHON) scripts/views/liberty_top.py $< --cell $(DESIGN_TOP) -o $(@D)/view_$*_top.v
 	VIEW=$< TOP=$(@D)/view_$*_top.v $(call port_timing,$*) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	grep -E '^(PERIOD|INPUT|OUTPUT) ' $@.log > $@
 
 # the fast view where the slow one belongs
-$(VIEWS_CHECK_DIR)/swapped_slow.ports: $(VIEWS_DIR)/dnr_tile_fast.lib $(VIEWS_DIR)/model.sdc \
+$(VIEWS_CHECK_DIR)/swapped_slow.ports: $(VIEWS_DIR)/$(VIEW_NAME)_fast.lib $(VIEWS_DIR)/model.sdc \
   scripts/views/port_timing.tcl scripts/views/liberty_top.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/views/liberty_top.py $< -o $(@D)/swapped_slow_top.v
+	$(PYTHON) scripts/views/liberty_top.py $< --cell $(DESIGN_TOP) -o $(@D)/swapped_slow_top.v
 	VIEW=$< TOP=$(@D)/swapped_slow_top.v $(call port_timing,slow) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	grep -E '^(PERIOD|INPUT|OUTPUT) ' $@.log > $@
 
-$(VIEWS_CHECK_DIR)/netlist_%.txt: $(VIEWS_DIR)/dnr_tile.v $(VIEWS_DIR)/dnr_tile_%.spef scripts/views/netlist_check.tcl
+$(VIEWS_CHECK_DIR)/netlist_%.txt: $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEWS_DIR)/$(VIEW_NAME)_%.spef \
+  scripts/views/netlist_check.tcl
 	@mkdir -p $(@D)
-	LEFS="$(LEFS)" LIBS="$(call corner_libs,$*)" NETLIST=$< SPEF=$(VIEWS_DIR)/dnr_tile_$*.spef \
-	  UNANNOTATED=$(@D)/unannotated_$*.txt $(LAYOUT_TCL) scripts/views/netlist_check.tcl > $@.log 2>&1 \
+	LEFS="$(LEFS)" LIBS="$(call corner_libs,$*)" NETLIST=$< DESIGN_TOP=$(DESIGN_TOP) \
+	  SPEF=$(VIEWS_DIR)/$(VIEW_NAME)_$*.spef UNANNOTATED=$(@D)/unannotated_$*.txt \
+	  $(LAYOUT_TCL) scripts/views/netlist_check.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
 	mv $@.log $@
 
 # pin and power-strap tables of the integration notes, from the LEF view
+INTEGRATION_PINS ?= doc/integration_pins$(if $(filter-out dnr_tile,$(CONFIG)),_$(CONFIG)).inc
+
 integration-tables: $(VIEW_FILES) $(FINAL_DIR)/dnr_tile.def
-	$(call check_lef,$(VIEWS_DIR)/dnr_tile.lef,--table doc/integration_pins.inc \
+	$(call check_lef,$(VIEWS_DIR)/$(VIEW_NAME).lef,--table $(INTEGRATION_PINS) \
 	  --source "the LEF view of commit $$(git rev-parse --short HEAD)")
 
 # insertion delay of both clocks at SS, TT and FF; ASAP7 has one set of extraction rules, so TT
@@ -327,7 +346,7 @@ clock-insertion: $(foreach corner,slow typical fast,$(VIEWS_CHECK_DIR)/insertion
 
 $(VIEWS_CHECK_DIR)/insertion_%.txt: $(RESULTS)/6_final.odb $(VIEW_FILES) scripts/views/clock_insertion.tcl
 	@mkdir -p $(@D)
-	DB=$< SPEF=$(VIEWS_DIR)/dnr_tile_$(if $(filter fast,$*),fast,slow).spef LIBS="$(call corner_libs,$*)" \
+	DB=$< SPEF=$(VIEWS_DIR)/$(VIEW_NAME)_$(if $(filter fast,$*),fast,slow).spef LIBS="$(call corner_libs,$*)" \
 	  SDC=$(VIEWS_DIR)/model.sdc CORNER=$* $(LAYOUT_TCL) scripts/views/clock_insertion.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
 	grep '^INSERTION ' $@.log > $@

@@ -245,6 +245,7 @@ def main():
     parser.add_argument("--tech", required=True, help="technology LEF of the kit")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the block")
     parser.add_argument("--macro-lef", nargs="+", required=True, help="LEF files of the SRAM macros")
+    parser.add_argument("--cell", required=True, help="macro name that the partition instantiates")
     parser.add_argument("--table", help="write the pin and power-strap tables (reStructuredText) here")
     parser.add_argument("--source", default="the LEF view", help="layout named in the table's header")
     args = parser.parse_args()
@@ -263,7 +264,8 @@ def main():
     die = [value / dbu for value in layout["die"]]
     width, height = view["size"]
 
-    # outline
+    # cell and outline
+    checks.check("cell", view["name"] == args.cell, f"macro {view['name']}, design top {args.cell}")
     checks.check("size", abs(width - (die[2] - die[0])) < EPSILON and abs(height - (die[3] - die[1])) < EPSILON
                  and view.get("origin", (0.0, 0.0)) == (0.0, 0.0) and die[0] == 0 and die[1] == 0,
                  f"LEF {width} x {height} um, DEF die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")

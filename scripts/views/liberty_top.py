@@ -25,10 +25,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("liberty")
     parser.add_argument("--top", default="view_top")
+    parser.add_argument("--cell", help="cell that the view must hold")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
     cell, ports = read_ports(args.liberty)
+    if args.cell and cell != args.cell:
+        sys.exit(f"{args.liberty}: cell {cell}, not {args.cell}")
     names = sorted(ports)
     lines = [f"// written by scripts/views/liberty_top.py from {args.liberty}",
              f"module {args.top} ({', '.join(names)});"]

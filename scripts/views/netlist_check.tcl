@@ -1,5 +1,6 @@
 # the netlist view linked with the kit's libraries, and annotated by the SPEF view of one corner
-# Environment: LEFS, LIBS, NETLIST, SPEF, UNANNOTATED (file for the list of drivers without parasitics)
+# Environment: LEFS, LIBS, NETLIST, DESIGN_TOP, SPEF, UNANNOTATED (file for the list of drivers without
+# parasitics)
 # The netlist holds fill and decap cells, which only the LEF describes.
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -8,7 +9,7 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(NETLIST)
-set linked [link_design -no_black_boxes dnr_tile]
+set linked [link_design -no_black_boxes $::env(DESIGN_TOP)]
 puts "LINK $linked cells [llength [get_cells *]]"
 if {!$linked} {
   exit 1
