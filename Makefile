@@ -68,7 +68,7 @@ SIGNOFF_DIR = $(BUILD_HOME)/signoff/full
 
 .PHONY: all ci synth floorplan ci-flow place cts grt route final gds views signoff own-checks equivalence tools \
   layout-figures layout-figures-bad size-report size-report-bad hold-gap hold-gap-bad clock-power clock-power-bad \
-  worst-paths macro-clocks congestion-map check-floorplan check-floorplan-bad check-pictures-bad early \
+  worst-paths macro-clocks port-registers congestion-map check-floorplan check-floorplan-bad check-pictures-bad early \
   power-summary power-summary-bad norm-budget-bad clock-budget clean FORCE
 .DELETE_ON_ERROR:
 
@@ -521,14 +521,29 @@ $(FLOW_DIR)/reports/worst_paths.rst: $(RESULTS)/6_final.odb flow/worst_paths.tcl
 	  --label "the layout of commit $$(git rev-parse --short HEAD)" --out $@
 
 # each SRAM's clock lead, hold buffers and hold slack at its inputs, at FF on sign-off's parasitics
+# (the flow's extraction where no sign-off run has left them)
 macro-clocks: $(FLOW_DIR)/reports/macro_clocks_FF.tsv
 
-$(FLOW_DIR)/reports/macro_clocks_FF.tsv: $(RESULTS)/6_final.odb flow/macro_clocks.tcl
+$(FLOW_DIR)/reports/macro_clocks_FF.tsv: $(RESULTS)/6_final.odb flow/macro_clocks.tcl FORCE
 	@mkdir -p $(@D)
-	test -s $(SIGNOFF_DIR)/parasitics/FF.spef
-	DB=$< SDC=$(FUNC_SDC) LIBS="$(FAST_LIBS)" SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef OUT=$@ \
+	@echo "macro clocks at FF on $(call routed_spef,FF)"
+	DB=$< SDC=$(FUNC_SDC) LIBS="$(FAST_LIBS)" SPEF=$(call routed_spef,FF) OUT=$@ \
 	  $(LAYOUT_TCL) flow/macro_clocks.tcl > $(@D)/macro_clocks_FF.log 2>&1
 	column -t $@
+
+# clk arrival at each register on a port path against the mean, at SS and FF (sign-off's port
+# skew limit is 5% of the period), on sign-off's parasitics where a sign-off run has left them and
+# on the flow's extraction otherwise
+port-registers: $(FLOW_DIR)/reports/port_registers_SS.tsv $(FLOW_DIR)/reports/port_registers_FF.tsv
+
+routed_spef = $(if $(wildcard $(SIGNOFF_DIR)/parasitics/$(1).spef),$(SIGNOFF_DIR)/parasitics/$(1).spef,$(RESULTS)/6_final.spef)
+
+$(FLOW_DIR)/reports/port_registers_%.tsv: $(RESULTS)/6_final.odb flow/port_registers.tcl FORCE
+	@mkdir -p $(@D)
+	@echo "port registers at $* on $(call routed_spef,$*)"
+	DB=$< SDC=$(FUNC_SDC) LIBS="$(if $(filter SS,$*),$(SLOW_LIBS),$(FAST_LIBS))" SPEF=$(call routed_spef,$*) OUT=$@ \
+	  $(LAYOUT_TCL) flow/port_registers.tcl > $(@D)/port_registers_$*.log 2>&1 || { tail -5 $(@D)/port_registers_$*.log; exit 1; }
+	grep '^PORT_REGISTERS' $(@D)/port_registers_$*.log
 
 # routing demand of the global route, with the edges over capacity marked
 congestion-map: $(FLOW_DIR)/reports/congestion.png
