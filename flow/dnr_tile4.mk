@@ -23,3 +23,27 @@ export CLOCK_SRAM_LEAD_MAX_PS = 80
 # buffers give about 60 ps at SS and 30 ps at FF against misses of up to 9 and 5 ps in the first pass
 export SCAN_ENABLE_DELAY_BUFFERS = 4
 export SCAN_ENABLE_DELAY_CELL = BUFx2_ASAP7_75t_L
+
+# registers on port paths, held within this much of the mean clock arrival at the clock tree
+# stage (SS, placement parasitics), against sign-off's 47.15 ps (5% of the period); the gate of a
+# late one takes a stronger master until its output slews within CLOCK_GATE_MAX_SLEW_PS
+# (flow/sram_clocks.tcl).
+export PORT_REGISTER_WINDOW_PS = 25
+export CLOCK_GATE_MAX_SLEW_PS = 60
+
+# lead correction in the routed ECO (flow/lead_buffer_eco.tcl): channel registers that their macro
+# leads by less than SRAM_LEAD_TARGET_FF_PS at FF on the extracted routes get delay cells ahead of
+# their lead delay buffer, HB2xp67 (about 18 ps at FF and 33 ps at SS behind a clock buffer) and
+# HB1xp67 (about 11 and 20 ps) for the rest; a new lead delay buffer adds about 12 ps at FF. Port
+# registers among them may move to within PORT_REGISTER_ECO_WINDOW_PS of the mean at SS and FF,
+# 12 ps inside sign-off's limit, since at FF the SRAMs are clocked near the mean arrival.
+export SRAM_LEAD_TARGET_FF_PS = 15
+export PORT_REGISTER_ECO_WINDOW_PS = 35
+export SRAM_LEAD_CHAIN_CELL = HB2xp67_ASAP7_75t_L
+export SRAM_LEAD_CHAIN_FF_PS = 18
+export SRAM_LEAD_CHAIN_SS_PS = 33
+export SRAM_LEAD_SHORT_CELL = HB1xp67_ASAP7_75t_L
+export SRAM_LEAD_SHORT_FF_PS = 11
+export SRAM_LEAD_SHORT_SS_PS = 20
+export SRAM_LEAD_DRIVER_FF_PS = 12
+

@@ -281,6 +281,127 @@ foreach {ends side} [list [find_timing_paths -from [all_inputs] -group_path_coun
   }
 }
 utl::info FLW 950 "[dict size $port_registers] registers on port paths"
+
+# registers on port paths near the mean arrival
+# Sign-off holds each register on a port path within 5% of the period of the mean clock arrival.
+# A late one most often hangs on a clock gate whose output slews slowly, since the gate is an
+# ICGx1 driving a long wire to the root buffer of its branch. That gate takes stronger masters
+# until it slews within CLOCK_GATE_MAX_SLEW_PS and the register is no longer after the mean, so
+# that the routed lead correction has room to delay it if it is a channel register.
+# One still late takes a buffer of its own on the gate's output, and an early one a delay buffer.
+# The settings of a configuration give PORT_REGISTER_WINDOW_PS to turn this on.
+if {[info exists ::env(PORT_REGISTER_WINDOW_PS)]} {
+  set window $::env(PORT_REGISTER_WINDOW_PS)
+  set gate_slew $::env(CLOCK_GATE_MAX_SLEW_PS)
+  set gate_masters {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+
+  proc port_register_offsets {registers} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+      if {![get_property [get_cells -of_objects $pin] is_macro]} {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+      }
+    }
+    set mean [expr {$sum / $count}]
+    set offsets {}
+    foreach register $registers {
+      dict set offsets $register [expr {[pin_arrival [$register findITerm CLK]] - $mean}]
+    }
+    return $offsets
+  }
+
+  proc clock_gate_of {register} {
+    set driver [driver_of [[$register findITerm CLK] getNet]]
+    while {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        return NULL
+      }
+      set driver [driver_of [$input getNet]]
+    }
+    return NULL
+  }
+
+  # port registers of clk (those of ring_clk count against their own clock's mean)
+  set registers {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $port_registers $name]} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+        lappend registers $inst
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set offsets [port_register_offsets $registers]
+  set before [lsort -real [dict values $offsets]]
+
+  # gates of late port registers
+  set sized 0
+  dict for {register offset} $offsets {
+    set gate [clock_gate_of $register]
+    if {$offset <= $window || $gate eq "NULL"} {
+      continue
+    }
+    set output [get_pins [$gate getName]/GCLK]
+    set index [lsearch $gate_masters [[$gate getMaster] getName]]
+    set arrival [pin_arrival [$register findITerm CLK]]
+    while {([get_property $output slew_max_rise] > $gate_slew || $offset > 0)
+        && $index >= 0 && $index < [llength $gate_masters] - 1} {
+      incr index
+      $gate swapMaster [$db findMaster [lindex $gate_masters $index]]
+      estimate_parasitics -placement
+      set output [get_pins [$gate getName]/GCLK]
+      set offset [expr {$offset + [pin_arrival [$register findITerm CLK]] - $arrival}]
+      set arrival [pin_arrival [$register findITerm CLK]]
+    }
+    if {$index > 0} {
+      incr sized
+    }
+  }
+  set offsets [port_register_offsets $registers]
+
+  # port registers still outside the window
+  set moved 0
+  set delayed 0
+  dict for {register offset} $offsets {
+    set clock_pin [$register findITerm CLK]
+    if {$offset > $window} {
+      set gate [clock_gate_of $register]
+      if {$gate eq "NULL" || [driver_of [$clock_pin getNet]] eq [$gate findITerm GCLK]} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] port_clock_[incr moved]]
+      set net [odb::dbNet_create $block port_clock_[set moved]_out]
+      $net setSigType CLOCK
+      $clock_pin disconnect
+      [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+      [$buffer findITerm Y] connect $net
+      $clock_pin connect $net
+      lassign [$register getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    } elseif {$offset < -$window} {
+      lassign [$register getLocation] x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$register getName]/CLK] \
+        -buffer_name port_clock_delay -net_name port_clock_delay -location [list [microns $x] [microns $y]]
+      incr delayed
+    }
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set after [lsort -real [dict values [port_register_offsets $registers]]]
+  utl::info FLW 958 [format "%d port registers off the mean by %.1f to %.1f ps, then %.1f to %.1f ps: %d gates sized, %d registers on gate outputs, %d delayed" \
+    [llength $registers] [lindex $before 0] [lindex $before end] [lindex $after 0] [lindex $after end] $sized $moved $delayed]
+}
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set early {}
