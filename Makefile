@@ -703,3 +703,46 @@ early: $(CHECKED_DEF)
 
 clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
+
+# tile timing at the pixel ports (Interface specification, Tile timing), from the bench's workload
+# test on the RTL with the port monitor bound into the bench
+INTERFACE_TIMING_DIR = $(BUILD_HOME)/interface_timing
+INTERFACE_TIMING_LOG = $(INTERFACE_TIMING_DIR)/workload.log
+INTERFACE_MONITOR = tests/interface/dnr_port_monitor.sv
+configuration_settings = settings=$$(CONFIG=$(CONFIG) PYTHONDONTWRITEBYTECODE=1 $(PYTHON) scripts/own/configuration.py --shell); \
+  eval "$$settings"
+
+.PHONY: interface-timing interface-timing-bad
+
+interface-timing: $(INTERFACE_TIMING_LOG) scripts/interface_timing.py
+	$(configuration_settings); \
+	$(PYTHON) scripts/interface_timing.py $< --lanes $$lanes | tee $(INTERFACE_TIMING_DIR)/figures.txt
+
+$(INTERFACE_TIMING_LOG): $(RTL_FILES) $(wildcard tb/models/*.sv) tb/dnr_tile_tb.sv $(INTERFACE_MONITOR) $(DESIGN_JSON) \
+  $(wildcard tests/cases/*.hex) tools/simulate.sh
+	@mkdir -p $(@D)
+	printf '$(CURDIR)/%s\n' $(filter %.sv,$^) > $(@D)/files.f
+	$(configuration_settings); \
+	start=$$SECONDS; \
+	DEFINES="$$defines" bash tools/simulate.sh rtl $(@D)/files.f dnr_tile_tb +test=workload +seed=1 > $@.run 2>&1 \
+	  || { tail -5 $@.run; exit 1; }; \
+	echo "workload test of $(CONFIG) on the RTL: $$((SECONDS - start)) s"
+	mv $@.run $@
+
+# The figures must fail on a log without the history beats, on one that lost a colour beat and on
+# one in which in_ready never falls after a tile.
+interface-timing-bad: $(INTERFACE_TIMING_LOG)
+	grep -v '^PORT [0-9]* hist ' $< > $(INTERFACE_TIMING_DIR)/no_history.log
+	awk '/^PORT [0-9]* col / && ++beats == 300 { next } { print }' $< > $(INTERFACE_TIMING_DIR)/lost_colour.log
+	grep -v '^PORT [0-9]* in_ready 0$$' $< > $(INTERFACE_TIMING_DIR)/ready_high.log
+	passed=0; failed=0; \
+	if bash scripts/expect_fail.sh "has no history beats" \
+	  $(PYTHON) scripts/interface_timing.py $(INTERFACE_TIMING_DIR)/no_history.log; \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	if bash scripts/expect_fail.sh "tile 1 has 255 colour beats" \
+	  $(PYTHON) scripts/interface_timing.py $(INTERFACE_TIMING_DIR)/lost_colour.log; \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	if bash scripts/expect_fail.sh "in_ready does not fall and rise again" \
+	  $(PYTHON) scripts/interface_timing.py $(INTERFACE_TIMING_DIR)/ready_high.log; \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	echo "interface-timing-bad: $$passed passed, $$failed failed"; test $$failed -eq 0

@@ -8,6 +8,12 @@ own reset. Every input port other than the ready inputs of the output streams
 lands in a register before any logic uses it, and every output port is driven
 straight from a register.
 
+The block is built in two configurations with the same ports, ring, registers
+and resets: ``dnr_tile`` with two filter lanes (release 1.1) and its four-lane
+derivative ``dnr_tile4``. Both are the cell ``dnr_tile``, and ID reads 0xD7E1
+in both. The lane count changes only the depth of the egress FIFOs and the
+timing of a tile, and this page gives both values wherever they differ.
+
 Pixel ingress
 -------------
 
@@ -52,8 +58,8 @@ bits          field          notes
 ``in_ready`` is low while the core is in reset, until the first settings capture after a core reset
 has completed, while the block clock gate is closed (it opens on the registered ``in_valid``, so an
 idle block answers a new tile a few cycles late), between tiles while a settings capture is pending,
-and from the end of one tile's ingress until that tile's third pass has read its last tap.
-Within a tile the block never stalls ingress.
+and from the end of one tile's ingress until that tile's third pass has read its last tap (see
+Tile timing). Within a tile the block never stalls ingress.
 
 Colour egress
 -------------
@@ -67,14 +73,17 @@ port           dir    width   meaning
 ``col_ready``  in     1       the sink takes the beat
 =============  =====  ======  ==================================================
 
-256 beats a tile, over x and y in 14 .. 29 in raster order, from a FIFO of eight entries whose output
-is a register. Data and ``col_first`` hold while ``col_valid`` is high and ``col_ready`` low.
-``col_ready`` may stay low for any time: the third pass stops issuing groups while the FIFO has no
-room for the results in flight, and ingress of the next tile waits too. The beats are the exact
+256 beats a tile, over x and y in 14 .. 29 in raster order, from a FIFO whose output is a register.
+The FIFO holds 8 entries in ``dnr_tile`` and 16 in ``dnr_tile4`` (four per lane), so with the output
+register 9 or 17 beats can wait for the sink. Data and ``col_first`` hold while ``col_valid`` is
+high and ``col_ready`` low. ``col_ready`` may stay low for any time. A group of the third pass gives
+one beat per lane and starts only while the FIFO has room for its beats and for those of the groups
+still in flight, so the third pass stops, and ingress of the next tile waits too. The beats are the exact
 values of the specification, so the sink can check a tile against the reference model.
 
 A tile counts as done, for TILE_COUNT and the busy bit of STATUS, when its last colour result has
-entered the FIFO. That can be up to eight beats before the last beat leaves the port.
+entered the FIFO. That can be up to 8 beats (``dnr_tile``) or 16 beats (``dnr_tile4``) before the
+last beat leaves the port.
 
 History egress
 --------------
@@ -90,10 +99,40 @@ port            dir    width   meaning
 ``hist_ready``  in     1       the sink takes the beat
 ==============  =====  ======  ==================================================
 
-The same 256 pixels in the same order, from its own eight-entry FIFO, during the first pass. Back
-pressure on the history stream stops the first pass, so the colour stream of the same tile follows
-later; the two streams are independent otherwise, and the order between a history beat and a colour
-beat of different tiles is free.
+The same 256 pixels in the same order, from its own FIFO of the same depth as the colour FIFO,
+during the first pass. Back pressure on the history stream stops the first pass, so the colour
+stream of the same tile follows later; the two streams are independent otherwise, and the order
+between a history beat and a colour beat of different tiles is free.
+
+Tile timing
+-----------
+
+The filter passes work in groups of one centre per lane, one group every 28 cycles, and each group
+gives its results six cycles apart. With both sinks always ready, a colour beat therefore follows
+the previous one after 6 cycles within a group and after 22 cycles (``dnr_tile``) or 10 cycles
+(``dnr_tile4``) at the next group. The history beats of one row come in the same pattern, and the
+16 rows follow each other one pass-1 row apart. Tiles offered back to back then run at a fixed
+period, in which ``in_ready`` is high for 1,936 cycles and low for the rest. The figures below, in
+``clk`` cycles, are from run 031, in which ``make interface-timing`` ran the testbench's ``workload``
+test (seed 1) on the RTL of each configuration. From the first history beat on they count from the
+edge at which the tile's last ingress beat (pixel (43, 43)) is taken.
+
+============================================  ==================  ==================
+figure                                        ``dnr_tile``        ``dnr_tile4``
+============================================  ==================  ==================
+lanes                                         2                   4
+tile period                                   42,496              22,360
+``in_ready`` low in a period                  40,560              20,424
+first history beat                            7,055               3,611
+last history beat                             15,657              7,913
+history rows (16 beats each) apart            560                 280
+first colour beat                             37,033              18,689
+last colour beat                              40,595              20,471
+``in_ready`` high again for the next tile     40,562              20,426
+============================================  ==================  ==================
+
+The last colour beats of a tile leave after ``in_ready`` has risen for the next tile, since a new
+tile's ingress starts once the third pass has read its last tap.
 
 Handshakes
 ----------
