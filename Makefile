@@ -61,6 +61,9 @@ FLOORPLAN_SCRIPTS += flow/$(CONFIG).mk
 PLACE_SCRIPTS += flow/unit_guides.tcl flow/unit_guides_remove.tcl
 endif
 CTS_SCRIPTS = flow/pre_cts.tcl flow/sram_clocks.tcl flow/post_cts.tcl flow/scan_order.tcl flow/scan_restitch.tcl tools/cts_setup_repair.tcl
+ifneq ($(wildcard flow/$(CONFIG).mk),)
+CTS_SCRIPTS += tools/cts_setup_repair_steps.tcl
+endif
 ROUTE_SCRIPTS = flow/global_route.tcl flow/layer_rc.tcl flow/leakage_recovery.tcl
 FINAL_DIR = $(FLOW_DIR)/final
 VIEWS_DIR = $(BUILD_HOME)/views

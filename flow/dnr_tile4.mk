@@ -19,6 +19,10 @@ export SRAM_CLOCK_LEAD_PS = 120
 export CLOCK_SRAM_LEAD_MIN_PS = 0
 export CLOCK_SRAM_LEAD_MAX_PS = 80
 
+# The placement reaches the tree about 180 ps short (19% of the period), more than the setup repair
+# after the tree takes on, so that repair runs in steps toward the period.
+export CTS_SETUP_REPAIR_TCL = $(DNR_ROOT)/tools/cts_setup_repair_steps.tcl
+
 # scan shift hold at the SE pins of the latest-clocked scan flops (flow/scan_enable_tree.tcl); four
 # buffers give about 60 ps at SS and 30 ps at FF against misses of up to 9 and 5 ps in the first pass
 export SCAN_ENABLE_DELAY_BUFFERS = 4

@@ -74,7 +74,7 @@ if {[info exists ::env(SRAM_LEAD_TARGET_FF_PS)]} {
       report_arrival -scene $scene -digits 3 [get_pins $name]
     }
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      utl::error FLW 952 "no clk arrival at $name in $scene"
+      utl::error FLW 970 "no clk arrival at $name in $scene"
     }
     list $early $late
   }
@@ -100,7 +100,7 @@ if {[info exists ::env(SRAM_LEAD_TARGET_FF_PS)]} {
     }
     dict set means $scene [expr {$sum / [llength $register_pins]}]
   }
-  utl::info FLW 953 [format "mean clk arrival %.1f ps at SS, %.1f ps at FF over %d registers" \
+  utl::info FLW 971 [format "mean clk arrival %.1f ps at SS, %.1f ps at FF over %d registers" \
     [dict get $means slow] [dict get $means fast] [llength $register_pins]]
 
   set port_registers {}
@@ -161,7 +161,7 @@ if {[info exists ::env(SRAM_LEAD_TARGET_FF_PS)]} {
         set driver [lead_driver_of [[$inst findITerm A] getNet]]
       }
     }
-    utl::info FLW 954 [format "%s clocked at %.1f ps at FF (late), %.1f ps ahead of its first channel register (early)" \
+    utl::info FLW 972 [format "%s clocked at %.1f ps at FF (late), %.1f ps ahead of its first channel register (early)" \
       [$macro getName] $clock [expr {[tcl::mathfunc::min {*}$first] - $clock}]]
   }
 
@@ -204,7 +204,7 @@ if {[info exists ::env(SRAM_LEAD_TARGET_FF_PS)]} {
       }
     }
     if {$room < 0 || (($whole || $alone) && ![llength $chain])} {
-      utl::warn FLW 955 [format "%s: %d registers on port paths need %.1f ps at FF but have no room" \
+      utl::warn FLW 973 [format "%s: %d registers on port paths need %.1f ps at FF but have no room" \
         $net_name [llength $pins] [dict get $group need]]
       continue
     }
@@ -237,10 +237,10 @@ if {[info exists ::env(SRAM_LEAD_TARGET_FF_PS)]} {
       set load_pins [get_pins [$driver getName]/A]
       incr inserted
     }
-    utl::info FLW 956 [format "%s: %d registers%s need %.1f ps at FF, %s%s" $net_name [llength $pins] \
+    utl::info FLW 974 [format "%s: %d registers%s need %.1f ps at FF, %s%s" $net_name [llength $pins] \
       [expr {$port ? " on port paths" : ""}] [dict get $group need] \
       [expr {[llength $chain] ? [join [lmap cell $chain {regsub {_ASAP7.*} $cell {}}] " + "] : "no delay cell"}] \
       [expr {$whole ? "" : ($alone ? " at the registers" : " behind a new lead delay buffer")}]]
   }
-  utl::info FLW 957 "lead correction inserted $inserted cells"
+  utl::info FLW 975 "lead correction inserted $inserted cells"
 }
