@@ -505,3 +505,31 @@ derivative therefore plans 120 ps at SS on placement parasitics (``SRAM_CLOCK_LE
 gap puts at about +15 ps at FF, and measures the routed leads at FF in the own check
 ``clock-budget``. A lead outside the range is a miss of the first pass that the routed ECO must
 correct, by a slower lead delay buffer on the early channel registers.
+
+The first pass (run 029) showed why planning alone falls short. The SRAM branch runs about 300 um
+from the block gate, up each channel to the clock pins at its north end, through repeaters some
+100 um apart, so its delay is mostly wire. At FF the register tree's cells speed up by about 0.6 and
+the branch much less, so the colour and moments macros are clocked right at the mean register
+arrival at FF (about 210 ps) while they lead it by some 50 ps at SS. The routed ECO swaps the lead
+delay buffers to a stronger master for clock slew, which takes a few ps more, and channel
+registers on port paths get no planned delay at all, since they must stay near the mean arrival.
+
+The lead is therefore corrected where it is judged. The routed ECO extracts the routed block,
+measures each macro's lead at FF (its channel registers' early arrival less its own late arrival),
+and puts delay cells (HB2xp67, then HB1xp67 for the rest) ahead of the lead delay buffer of every
+group of channel registers that the macro leads by less than 15 ps, or gives such a group a lead
+delay buffer of its own. A register on a port path is delayed only while it stays within 35 ps of
+the mean arrival at both SS and FF, 12 ps inside sign-off's limit of 47.15 ps.
+
+Registers on port paths
+-----------------------
+
+Sign-off holds every register on a port path within 5% of the period (47.15 ps) of the mean clock
+arrival at every corner. In the first pass one colour B write-data register was 66.6 ps late at SS.
+It hung on the root buffer of a clock gate, an ICGx1 that drove a long wire to that buffer with an
+output slew of 176 ps, and 34 gates of the buffer controller slewed over 60 ps in the same way. The
+clock tree stage now measures every port register of ``clk`` after the tree, at SS on placement
+parasitics. The clock gate of one that is more than 25 ps late takes stronger masters (up to
+ICGx5) until its output slews within 60 ps and the register is no longer after the mean, a
+register still late takes a buffer of its own on its gate's output, and one more than 25 ps early
+takes a delay buffer.
