@@ -51,3 +51,7 @@ export SRAM_LEAD_SHORT_FF_PS = 11
 export SRAM_LEAD_SHORT_SS_PS = 20
 export SRAM_LEAD_DRIVER_FF_PS = 12
 
+
+# leakage recovery after global route keeps 30 ps of setup at SS instead of 25: with 25, sign-off's
+# setup came out at +19.1 ps in run 031 against +19.8 ps in the first pass
+export LEAKAGE_SLACK_MARGIN_PS = 30
