@@ -21,3 +21,25 @@ dnr_tile,synth_cells,113952
 dnr_tile,tile_cycle_margin,1504
 dnr_tile,timed_endpoints,107967
 dnr_tile,wire_length_um,1.23772e+06
+dnr_tile4,bench_idle_from_ns,1639
+dnr_tile4,bench_idle_to_ns,20498
+dnr_tile4,bench_lanes,4
+dnr_tile4,bench_quarter_from_ns,85125
+dnr_tile4,bench_quarter_to_ns,169641
+dnr_tile4,bench_tile_cycles,22360
+dnr_tile4,bench_workload_from_ns,2421
+dnr_tile4,bench_workload_to_ns,44592
+dnr_tile4,cell_area_um2,24919.2
+dnr_tile4,core_area_um2,75163.4
+dnr_tile4,die_area_um2,78550.6
+dnr_tile4,excepted_endpoints,155
+dnr_tile4,exceptions,10
+dnr_tile4,hold_slack_ns,0.00919
+dnr_tile4,max_delays_ns,0.943
+dnr_tile4,period_ns,0.943
+dnr_tile4,power_mw,71.4078
+dnr_tile4,setup_slack_ns,0.018524
+dnr_tile4,synth_cells,145966
+dnr_tile4,tile_cycle_margin,1640
+dnr_tile4,timed_endpoints,135455
+dnr_tile4,wire_length_um,1.72816e+06
