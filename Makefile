@@ -206,7 +206,8 @@ $(FINAL_DIR)/dnr_tile.gds: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.gds $@
 
 # pictures: floorplan over faded routing, and the placed cells by unit with the data flow
-picture = $(PYTHON) flow/picture.py $(1) $< $@ --lef $(LEFS) --threads $(THREADS) > $(2) 2>&1 \
+PICTURE_LABEL = $(CONFIG), $(if $(filter dnr_tile,$(CONFIG)),two,four) lanes,
+picture = $(PYTHON) flow/picture.py $(1) $< $@ --lef $(LEFS) --threads $(THREADS) --label "$(PICTURE_LABEL)" > $(2) 2>&1 \
   || { grep -v "^Warning: No mapping" $(2) | tail -5; exit 1; }
 
 $(FINAL_DIR)/layout.png: $(FINAL_DIR)/dnr_tile.def flow/picture.py
@@ -385,8 +386,12 @@ SIZE_DIR = $(BUILD_HOME)/size
 size_report = $(PYTHON) scripts/size_report.py --units $(1) --netlist $(NETLIST) --def $(2) --lef $(LEFS) \
   --sources $(LAYOUT_SOURCES) --out $(3)
 
+# pages of the size and power summaries: doc/size.rst and doc/power.rst for the two-lane block,
+# doc/size_CONFIG.rst and doc/power_CONFIG.rst for a derivative
+PAGE_SUFFIX = $(if $(filter dnr_tile,$(CONFIG)),,_$(CONFIG))
+
 size-report: $(NETLIST) $(FINAL_DIR)/dnr_tile.def
-	$(call size_report,$(UNITS),$(FINAL_DIR)/dnr_tile.def,doc/size.rst)
+	$(call size_report,$(UNITS),$(FINAL_DIR)/dnr_tile.def,doc/size$(PAGE_SUFFIX).rst)
 
 # The page must fail on unit figures without the sequencer and on a DEF that lacks one of its
 # cells.
@@ -572,11 +577,11 @@ POWER_SIGNOFF ?= $(SIGNOFF_DIR)
 LAYOUT_SOURCES = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/routed_repair.tcl flow
 power_summary = env LAYOUT="$(LAYOUT_TCL)" $(PYTHON) scripts/power_summary.py --sources $(LAYOUT_SOURCES) \
   --def $(FINAL_DIR)/dnr_tile.def --spef $(RESULTS)/6_final.spef --own $(1) --signoff $(2) --work $(POWER_DIR) \
-  --out $(3) --baseline-commit $(RELEASE_1_0)
+  --out $(3) --baseline-commit $(if $(filter dnr_tile,$(CONFIG)),$(RELEASE_1_0),none)
 
 power-summary: THREADS = 4
 power-summary: $(FINAL_DIR)/dnr_tile.def $(OWN_DIR)/power.log
-	$(call power_summary,$(OWN_DIR),$(POWER_SIGNOFF),doc/power.rst)
+	$(call power_summary,$(OWN_DIR),$(POWER_SIGNOFF),doc/power$(PAGE_SUFFIX).rst)
 
 $(OWN_DIR)/power.log: | $(FINAL_DIR)/dnr_tile.def
 	CONFIG=$(CONFIG) THREADS=4 bash scripts/own/run_all.sh power

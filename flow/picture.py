@@ -575,7 +575,7 @@ def routed(arguments, design, macros, channels, keepouts):
         fail(f"no routing on {' '.join(missing)} in {arguments.definition}")
 
     draw_floorplan(canvas, macros, channels, keepouts, MACRO_COLORS.get, "#ffffff", CHANNEL_FILL, True)
-    draw_legend(canvas, f"dnr_tile routed, {die_size(design)}", entries)
+    draw_legend(canvas, f"{arguments.label} routed, {die_size(design)}", entries)
     colors = list(MACRO_COLORS.values()) + [KEEPOUT_LINE, faded(ROUTING_LAYERS["M2"]), faded(ROUTING_LAYERS["M3"])]
     with tempfile.TemporaryDirectory() as folder:
         routing = os.path.join(folder, "routing.png")
@@ -751,7 +751,7 @@ def placement(arguments, design, macros, channels, keepouts, blocks):
         for name, point in stage:
             place_label(canvas, name.removeprefix("u_"), point, avoid, f"flow {name}")
 
-    title = (f"dnr_tile placed, {int(counts.sum()):,} cells by unit, {die_size(design)}, "
+    title = (f"{arguments.label} placed, {int(counts.sum()):,} cells by unit, {die_size(design)}, "
              "arrows follow the data from ingress to egress")
     draw_legend(canvas, title, entries)
     colors = [groups[number][1] for number in shown] + [KEEPOUT_LINE]
@@ -769,6 +769,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--label", default="dnr_tile", help="configuration named in the caption")
     arguments = parser.parse_args()
 
     sizes, blocks, sites = read_lef(arguments.lef)

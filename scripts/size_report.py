@@ -612,15 +612,19 @@ the shift path uses. Functional inputs are the data pins of flops and the logic 
     sram_holds = holds.get("SRAM inputs", 0)
     sram_text = ("no SRAM input has a hold buffer" if not sram_holds
                  else f"{number(sram_holds)} hold buffers end at SRAM inputs")
+    if lanes == 2:
+        chosen = (f",\nand two lanes were chosen at the first synthesis as the count nearest\n"
+                  f"{number(REQUIRED_CELLS)}")
+    else:
+        chosen = (f".\nFour lanes are what the requirements plan for 24 tiles at 2560 x 1440 and 60 frames a\n"
+                  f"second")
     sections.append(f"""\
 Where the size parts from the estimate
 ======================================
 
 The requirements estimate about {number(REQUIRED_CELLS)} placed cells. The plan estimated each unit
 from its operators and added {number(PLAN_HOLD)} hold buffers and {number(PLAN_TREE_AND_REPAIR)}
-cells of clock tree and repair. With {words(lanes)} lanes its lines add up to {number(plan_total)},
-and {words(lanes)} lanes were chosen at the first synthesis as the count nearest
-{number(REQUIRED_CELLS)}. The routed block holds {number(placed)} cells, {number(excess)} more than
+cells of clock tree and repair. With {words(lanes)} lanes its lines add up to {number(plan_total)}{chosen}. The routed block holds {number(placed)} cells, {number(excess)} more than
 the plan. Of these, {number(synthesis_excess)} ({percent(synthesis_excess, excess)}) are synthesized
 cells above the unit estimates, because the RTL synthesizes to {synthesized / plan_units:.1f} times
 the plan's units, and {number(excess - synthesis_excess)} are cells that the flow adds beyond the
