@@ -167,9 +167,18 @@ faults that held are below.
        parasitics are -15.4 to +11.7 ps (run 022: -3.4 to +33.3 ps), three hold buffers end at
        inputs of the moments odd bank, and its tightest input holds +5.1 ps at FF, the block's
        worst hold end. The lead scheme plans on placement parasitics at SS, which no longer
-       foretell the routed leads; the finding is open again on that point.
+       foretell the routed leads; the finding is open again on that point for 1.1. For the
+       four-lane derivative the routed ECO now measures each lead at FF on the extracted routes
+       and adds delay cells to the channel registers that their macro leads by less than 15 ps
+       (run 031): seven of the eight leads lie at +7.1 to +17.8 ps at FF on sign-off's
+       parasitics, and no macro input of the derivative holds by less than +31.6 ps. The colour B
+       odd macro leads by -12.9 ps, because its earliest channel register is on a port path and
+       may not move further from the mean arrival; its inputs hold by +33.8 ps without a hold
+       buffer, and the miss stands in ``signoff/pending``. The two-lane block keeps release 1.1's
+       layout, so the correction reaches it only in a later release.
      - Sign-off hold at FF, and ``make macro-clocks`` (lead, hold buffers and hold slack at each
-       macro's inputs) in the run record.
+       macro's inputs) in the run record; for the derivative runs 031 and 032 and the own check
+       ``clock-budget``.
    * - C2
      - The row leaves 11.68 um of the core's east end, which the normalizer fills. The ring node
        (152 um2) is placed at the south edge near (277, 10) um while its pins are on the north edge
@@ -210,7 +219,9 @@ given. The bench runs are those of the locked testbench with ``LANES`` at 4 (``C
        ``EGRESS_DEPTH / LANES`` entries, 4 at both.
      - ``workload`` run at four lanes, sinks always ready: ``FIGURE tile_cycles`` 22,360 against
        24,000 (23,441 with 8-entry FIFOs in run 001). ``backpressure`` run, bit for bit. The
-       two-lane synthesis writes release 1.1's netlist bit for bit (run 027).
+       two-lane synthesis writes release 1.1's netlist bit for bit (run 027). The record run of
+       the derivative's layout (run 032) repeats both in sign-off's bench and gate-level
+       simulation, and ``make interface-timing`` gives 16-entry FIFOs at the ports (run 031).
    * - D2
      - The normalizer's first operation starts ``NORM_LEAD`` = 4 cycles after a group's sums are
        valid, and each lane then takes six operations of the shared multiplier, which read the
@@ -223,8 +234,9 @@ given. The bench runs are those of the locked testbench with ``LANES`` at 4 (``C
        the design is elaborated, in the sequencer beside the prefilter lead check. A longer lead
        stops elaboration with "slot too short for the normalizer". The normalizer starts its
        sequence from the same ``NORM_LEAD``.
-     - ``make norm-budget-bad``: elaboration with ``NORM_LEAD`` 5 at four lanes fails. The
-       four-lane bench runs, every tile bit for bit.
+     - ``make norm-budget-bad``: elaboration with ``NORM_LEAD`` 5 at four lanes fails, in every
+       CI run. The four-lane bench runs, every tile bit for bit, on the RTL and on the routed
+       netlist of run 032.
    * - D3
      - The derivative's limits set ``cells = 292000``, and with the size check's factor of 1.5
        up to 438,000 synthesized cells pass, three times the estimate.
@@ -233,7 +245,7 @@ given. The bench runs are those of the locked testbench with ``LANES`` at 4 (``C
        because synthesis settings alone move the count by about half. The limits file's comment
        states the check's factor.
      - The first four-lane synthesis by unit against the estimate (run 027): 145,966 cells
-       against about 146,000.
+       against about 146,000. Sign-off's size check on the routed layout (run 032).
    * - D4
      - The derivative's limits put no goal on sign-off's clock latency or skew, so any tree that
        meets slack passes sign-off.
@@ -242,4 +254,6 @@ given. The bench runs are those of the locked testbench with ``LANES`` at 4 (``C
        the SRAM clock pins, whose lead over the channel registers sets hold at the macro inputs.
        The derivative's insertion delay and skew budget is stated in the specification (section
        Four-lane derivative) and measured over every clock sink, SRAM clock pins included.
-     - The own check ``clock-budget`` in ``make signoff``, which fails outside the budget.
+     - The own check ``clock-budget`` in ``make signoff``, which fails outside the budget. In
+       runs 031 and 032 insertion delay and spread lie inside the budget, and the check fails on
+       the colour B odd SRAM's lead (C1 above).

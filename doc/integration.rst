@@ -17,6 +17,10 @@ b4874bb, released as 48025e0), which run 025 signed off, and its views were read
 run. Run 011 first
 read back the views of an earlier layout (commit 7f025be).
 
+The four-lane derivative, ``dnr_tile4``, is described in its own section at the end, Four-lane
+derivative, which also compares the two builds for a partition. Its figures come from its record
+run (run 032) unless a line says otherwise.
+
 Views
 =====
 
@@ -120,30 +124,34 @@ pins from one 100 MHz shift clock, in phase, so the chains shift on its rising e
 budgets. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the ``clk``
 flops and chain 15 the ``ring_clk`` flops, so no chain crosses the domains. ASAP7's scan flop has
 only an inverting output, so a chain with an odd number of inversions gives out the complement of
-what was shifted in. The chain tracer of the scan shift check gives:
+what was shifted in. The chain tracer of the scan shift check gives, for 1.1 and for the layout of
+the derivative's run 029:
 
-=======  ========  =====  ===========
-chain    clock     flops  output
-=======  ========  =====  ===========
-0        clk       1341   inverted
-1        clk       1340   true
-2        clk       1340   true
-3        clk       1340   true
-4        clk       1340   true
-5        clk       1340   true
-6        clk       1340   true
-7        clk       1341   inverted
-8        clk       1341   inverted
-9        clk       1340   true
-10       clk       1341   inverted
-11       clk       1341   inverted
-12       clk       1341   inverted
-13       clk       1340   true
-14       clk       1340   true
-15       ring_clk  236    true
-=======  ========  =====  ===========
+=======  ========  ==========  ===========  ==============  ================
+chain    clock     1.1 flops   1.1 output   ``dnr_tile4``   ``dnr_tile4``
+                                            flops           output
+=======  ========  ==========  ===========  ==============  ================
+0        clk       1341        inverted     1699            inverted
+1        clk       1340        true         1699            inverted
+2        clk       1340        true         1699            inverted
+3        clk       1340        true         1699            inverted
+4        clk       1340        true         1699            inverted
+5        clk       1340        true         1699            inverted
+6        clk       1340        true         1699            inverted
+7        clk       1341        inverted     1699            inverted
+8        clk       1341        inverted     1698            true
+9        clk       1340        true         1699            inverted
+10       clk       1341        inverted     1699            inverted
+11       clk       1341        inverted     1699            inverted
+12       clk       1341        inverted     1699            inverted
+13       clk       1340        true         1698            true
+14       clk       1340        true         1699            inverted
+15       ring_clk  236         true         236             true
+=======  ========  ==========  ===========  ==============  ================
 
-The check's own shift simulation passes every chain of the routed netlist (run 025).
+The check's own shift simulation passes every chain of the routed netlist (run 025 for 1.1, run 029
+for the derivative). The derivative's chain lengths and outputs can change with its final layout,
+since the chains are stitched again after the clock tree.
 
 Physical
 ========
@@ -208,3 +216,135 @@ Known limits
   hold repair pads every end under 10 ps of slack on the flow's own extraction, but sign-off reads
   up to 8.6 ps less at macro inputs. ``make worst-paths`` on sign-off's parasitics gives +5.7 to
   +7.3 ps at five inputs of that macro, then +7.6 ps and +10.0 ps and up at scan inputs.
+
+Four-lane derivative
+====================
+
+``dnr_tile4`` is the block with four filter lanes. It has the same RTL, function, ports, clocks,
+modes and constraints as 1.1, laid out on its own larger outline, and it is again the cell
+``dnr_tile``. Its record run (run 032, layout of commit 977006f) gave ``SIGNOFF PASS dnr_tile4: 28 passed``.
+``make views CONFIG=dnr_tile4`` writes its views as ``dnr_tile4.gds``, ``dnr_tile4.lef``,
+``dnr_tile4_slow.lib``, ``dnr_tile4_fast.lib``, ``dnr_tile4.v``, ``dnr_tile4_slow.spef``,
+``dnr_tile4_fast.spef``, ``dnr_tile4_func.sdc`` and ``dnr_tile4_shift.sdc``, with the cell inside
+still named ``dnr_tile``, and ``make views-check CONFIG=dnr_tile4`` reads them back as for 1.1.
+Every figure of this section comes from run 032 unless a line says otherwise.
+
+Choosing a build
+----------------
+
+A render partition at 2560 x 1440 and 60 frames a second must filter 864,000 tiles a second. Either
+build can do that, with 36 two-lane blocks or 24 four-lane ones. The cycles come from the
+testbench's ``workload`` test, and the rates assume 1.06 GHz. The energy of a tile is the power of
+the sustained workload at TT times the tile period (power summaries, run 025 for 1.1 and run 032 for
+the derivative), so it is an estimate.
+
+======================================  =======================  =======================
+figure                                  36 x ``dnr_tile`` (1.1)  24 x ``dnr_tile4``
+======================================  =======================  =======================
+cycles a tile (limit)                   42,496 (44,000)          22,360 (24,000)
+tiles a second per block                24,944                   47,406
+margin at the measured cycles           3.9%                     31.7%
+margin with every block at its limit    0.4%                     22.7%
+die area of the blocks                  2.506 mm2                1.885 mm2
+SRAM macros                             288                      192
+energy a tile, TT (estimate)            1,197 nJ                 891 nJ
+standard-cell energy a tile, TT         681 nJ                   621 nJ
+stage                                   released (run 026)       record run (run 032)
+======================================  =======================  =======================
+
+The four-lane build takes a third fewer blocks and macros and a quarter less area, keeps a useful
+margin even with every block at its cycle limit, and spends less energy on a tile. The two-lane
+build leaves almost no margin at its limit, but it is released and signed off. The two builds share
+the cell name and the port list but differ in outline and pin positions, so a partition's
+floorplan is made for one of them.
+
+Outline and pins
+----------------
+
+The outline follows the rule of 1.1 and is frozen with the derivative's RTL (dnr_tile
+specification, section Four-lane derivative).
+
+======  ===============================  ===============================
+figure  1.1                              ``dnr_tile4``
+======  ===============================  ===============================
+die     373.14 x 186.57 um (69,617 um2)  396.36 x 198.18 um (78,551 um2)
+core    364.50 x 182.25 um (66,430 um2)  387.72 x 193.86 um (75,163 um2)
+======  ===============================  ===============================
+
+Both leave 4.32 um to the west and east edges and 2.16 um to the south and north edges between core
+and die. The 901 signal pins keep the names, order, edges and layers of 1.1. Each pin's centre is
+scaled along its edge by the ratio of the edge lengths, 1.0622 on every edge since both outlines are
+2:1, and then moved to the nearest free track of its layer. Pins of the east and north edges sit on
+the new edges. The read-back of the derivative's LEF writes its pin table, as for 1.1:
+
+.. include:: integration_pins_dnr_tile4.inc
+
+The power grid has the layers, widths, pitches and offsets of 1.1, so the straps start at the same
+places, and the longer edges add one M8 strap of VDD and one M9 strap of each net. The read-back
+of the LEF (run 032) finds:
+
+=====  ======  ==========  ======  ==========  ==========  ===========================
+layer  net     direction   straps  width (um)  pitch (um)  first centre (um)
+=====  ======  ==========  ======  ==========  ==========  ===========================
+M8     VDD     horizontal      12       1.600      16.200  10.965 (8.805 in the core)
+M8     VSS     horizontal      12       1.600      16.200  5.565 (3.405 in the core)
+M9     VDD     vertical        24       1.600      16.000  11.520 (7.200 in the core)
+M9     VSS     vertical        24       1.600      16.000  8.320 (4.000 in the core)
+=====  ======  ==========  ======  ==========  ==========  ===========================
+
+Sign-off supplies the block over its 24 M9 shapes of each net, and the partition joins it on M9 as
+it joins 1.1. The 25 x 25 um south-east corner is kept free for the process and voltage monitor by
+the same floorplan rules, and the read-back of the LEF finds no obstruction on M1 to M5 over it
+(run 032).
+
+Clocks and connections
+----------------------
+
+The connections, port budgets, reset lengths and scan shift timing are those of 1.1 (Connections
+and Scan above), because both builds use the same constraints. The budgets count from the mean
+clock arrival at the registers. ``make clock-insertion CONFIG=dnr_tile4`` gives the insertion
+delay by sink in nominal delays from a zero source latency, each corner in a session of its own:
+
+============  ======  =========  ======  ========  =========  ========
+clock         corner  sinks      count   min (ps)  mean (ps)  max (ps)
+============  ======  =========  ======  ========  =========  ========
+``clk``       SS      registers  25,483  331.1     361.0      464.8
+``clk``       SS      SRAMs      8       277.9     305.3      318.5
+``clk``       TT      registers  25,483  246.1     265.8      335.2
+``clk``       TT      SRAMs      8       207.1     229.0      239.8
+``clk``       FF      registers  25,483  198.1     212.5      263.7
+``clk``       FF      SRAMs      8       167.2     185.9      195.3
+``ring_clk``  SS      registers  236     196.7     207.2      211.8
+``ring_clk``  TT      registers  236     151.3     156.6      159.9
+``ring_clk``  FF      registers  236     125.3     127.8      130.5
+============  ======  =========  ======  ========  =========  ========
+
+``ring_clk`` arrives about 75 ps later than in 1.1 at SS (Clocks and insertion delay), since the
+ring node now sits under the ring pins at the east end of the macro row, far from the ``ring_clk``
+pin on the south edge. The 5 ns ring budgets leave ample room for that. The spread over the
+registers and SRAMs of ``clk`` at SS is 186.9 ps, inside the budget of 260 ps that the
+specification sets for the derivative. Every register on a port path lies within 32.0 ps of
+the mean at SS and 14.9 ps at FF, where sign-off allows 47.15 ps.
+
+The Liberty views match the routed block at the ports within 1.06 ps at SS and 0.56 ps at FF
+(``make views-check``). Sign-off timed the routed block with the budgets of 1.1 in both modes at
+every corner, with setup +18.5 ps at SS and hold +9.2 ps at FF as the worst slacks.
+
+Known limits of the derivative
+------------------------------
+
+* Seven SRAMs lead their channel registers by +7.5 to +18.9 ps at FF on sign-off's parasitics, within
+  the specification's 0 to 80 ps. The colour B odd SRAM leads by -8.0 ps, because its earliest
+  channel register is on a port path and may not move further from the mean arrival. Its inputs
+  hold by +39.3 ps at FF without a hold buffer. The project's own clock budget check fails on
+  this lead, and the miss is listed as pending.
+* Sign-off's DRC runs on the windows that the command samples, not on the whole die, and leaves out
+  the rule classes that stock blocks break too.
+* The block has 164,190 placed cells, from 145,966 synthesized (`size_dnr_tile4.rst <size_dnr_tile4.rst>`_).
+* The SRAMs are the same abstract models as in 1.1, so timing through a macro, power and drop are
+  estimates here too.
+
+The derivative draws 29.46 mW of standard-cell power in the sustained workload at TT,
+against 17.00 mW for 1.1. Sign-off puts the workload at 71.4 mW (estimate) with the SRAM
+allowance for IR analysis, and the static drop at 0.84% on VDD and 0.97% on VSS (estimates). The power summary of the
+four-lane derivative (`power_dnr_tile4.rst <power_dnr_tile4.rst>`_) gives the three runs.
