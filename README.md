@@ -4,11 +4,12 @@
 blends each pixel with its reprojected history, estimates the luminance variance and runs three
 edge-stopped a-trous passes of a 5 x 5 B3-spline filter, then sends the denoised 16 x 16 centre and
 the next frame's history. It is one flat ASAP7 block with eight SRAM macros, built for 1.06 GHz at
-the SS corner, with two filter lanes.
+the SS corner, in two configurations: `dnr_tile` with two filter lanes (release 1.1) and the
+four-lane derivative `dnr_tile4`, the same RTL with `LANES` at 4 on its own larger outline.
 
 ![layout](doc/layout.png)
 
-The routed block of release 1.1 (run 025), 373.14 x 186.57 um: macro row along the north edge with a shared channel per
+The routed two-lane block `dnr_tile` of release 1.1 (run 025), 373.14 x 186.57 um: macro row along the north edge with a shared channel per
 buffer pair, logic below, the process-monitor keep-out at the south-east corner.
 
 The block is released as 1.1, commit 48025e0, a drop-in for release 1.0 (commit 5d9fdda) with the
@@ -17,16 +18,16 @@ Its release run (run 026) gave `SIGNOFF PASS dnr_tile: 30 passed`, with the froz
 against the 1.0 layout and the record of run 025 compared. Of 1.1's own targets only the idle
 ratio at SS stays open (`signoff/pending`).
 
-A four-lane derivative, `dnr_tile4`, has had its first full pass and its freeze. It is the same RTL with `LANES` at 4 on its own
-2:1 outline, built under `build/dnr_tile4/` by `make ... CONFIG=dnr_tile4`; it is not signed off
-(see "Four-lane derivative" below). The two-lane build on main still gives release 1.1's
-layout: its final DEF at eight threads is `fe70c88ff3a0`, the one that commit 48025e0 builds
-(`runs/030_two_lane_unchanged.rst`).
+The four-lane derivative `dnr_tile4` is built under `build/dnr_tile4/` by `make ... CONFIG=dnr_tile4`.
+Its record run (run 032, layout of commit 977006f) gave `SIGNOFF PASS dnr_tile4: 28 passed`, with
+its rows in `runs/signoff.csv`; it is the release 2.0 candidate, and release 2.0 is the first commit
+whose release run passes both configurations, which has not been run yet. The two-lane build on
+main still gives release 1.1's layout: its final DEF at eight threads is `fe70c88ff3a0` (run 032).
 
 | configuration | stage | closed | open |
 |---|---|---|---|
 | `dnr_tile`, two lanes | released (1.1, commit 48025e0) | every target of the specification; sign-off passes (run 026) | 1.1's idle ratio at SS (12.4% against 10%) |
-| `dnr_tile4`, four lanes | first full pass (run 029, commit 7180129), RTL and outline frozen | locked testbench bit-exact at 4 lanes in 22,360 cycles; 27 sign-off checks; own checks 14 of 14 | port skew at one register, the record row, SRAM leads at FF (clock budget), placed timing before the tree |
+| `dnr_tile4`, four lanes | signed off, record run 032 (commit 977006f); release run not yet made | sign-off passes; own checks 14 of 14; views read back | own clock budget: colour B odd SRAM lead -8.0 ps at FF (0 to 80); setup +18.5 ps, 1.3 ps under the first pass's; release run |
 
 ## Targets and results
 
@@ -130,33 +131,40 @@ the floorplan, the clock budget and the SRAM lead scheme.
 
 ![four-lane layout](doc/layout_dnr_tile4.png)
 
-Figures are from run 029 (layout of commit 7180129) unless the row names another run.
+The routed four-lane block `dnr_tile4` of run 032, 396.36 x 198.18 um: the same macro row along the
+north edge, four lanes in a row below the normal-depth and colour B banks.
 
-| item | four lanes | run |
-|---|---|---|
-| throughput | 22,360 cycles a tile at 4 lanes (limit 24,000; 23,441 with 8-entry FIFOs) | sign-off bench, 027 |
-| function | 11 bench runs bit-exact on RTL and both netlists; coverage 99.4% lines, 99.2% branches; mutants 29 of 30 and 19 of 20 | sign-off bench, gatesim, coverage, mutants |
-| synthesis | 145,966 cells, 20,974.4 um2, 25,719 registers (plan: about 146,000, 21,000 um2, 25,400) | `runs/027_four_lane_synthesis.rst` |
-| outline, frozen with the RTL at 64668db | core 387.72 x 193.86 um (75,163 um2), die 396.36 x 198.18 um (78,551 um2), 53.94% filled | `doc/spec.rst`, sign-off size |
-| placed cells | 164,144 | own checks |
-| setup at SS / hold at FF, sign-off | +19.8 ps / +8.7 ps, both modes, every corner | sign-off slack |
-| placed setup before the tree | -165.3 ps on the plan's floorplan (bar about -47 ps; -43.3 ps with the lanes left scattered) | `runs/028_four_lane_floorplan.rst` |
-| clock slew, port skew | 42.9 ps; port skew 66.6 ps at one of 864 port registers (at most 47.15): FAIL | sign-off clocks |
-| clock budget (own) | registers and SRAMs at 276.6 to 469.0 ps at SS, spread 192.4 ps: inside; SRAM leads at FF -17.2 to +18.1 ps against 0 to 80: FAIL | `make clock-budget CONFIG=dnr_tile4` |
-| power ratios (own) | idle 4.4% TT, 10.4% SS; quarter rate 26.8% TT, 32.7% SS; workload 29.45 mW standard cells at TT | own check |
-| gated flops, SLVT | 99.58%; 7.81% | own checks |
-| static drop | 0.85% VDD, 0.95% VSS (estimate) | sign-off ir |
-| DRC, LVS, routing | 0 (160 of 800 windows, as the command samples); pass; 0 router violations, 15 global-route edges one track over the derated capacity with free tracks | sign-off |
-| scan | 16 chains of 236 to 1,699 flops shift through | own check |
+Figures are from run 032 (record run, layout of commit 977006f) unless the row names another run.
 
-The whole sign-off of run 029 ended `SIGNOFF FAIL dnr_tile4 (not signed off): 27 passed; failed:
-clocks, record`, and both misses stand in `signoff/pending` under `dnr_tile4:` keys, the clock
-budget under its own key. Open for the derivative, besides those: the SRAM lead correction in the
-routed ECO that the specification names is not built; placed timing before the tree misses the
-bar of about 5% of the period, because the window, the settings registers and the lanes' sums are
-broadcast along the 194 um lane row (the flow's repair after the tree brings setup to +19.8 ps);
-the views and their read-back were not run for the derivative; the release bars and the record
-come with its closure.
+| target | specification | four lanes | run |
+|---|---|---|---|
+| function | bit-exact to the model on every tile | 11 bench runs bit-exact on RTL and both netlists; coverage 99.4% lines, 99.2% branches | sign-off bench, gatesim, coverage |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
+| throughput | at most 80,000 / 4 + 4,000 = 24,000 cycles a tile | 22,360 cycles (23,441 with 8-entry FIFOs) | sign-off bench, goals |
+| outline, frozen at 64668db | 2:1, die 75,163 to 78,650 um2 | core 387.72 x 193.86 um, die 396.36 x 198.18 um (78,551 um2), 53.94% filled | sign-off size, goals |
+| setup at SS, 5% OCV, 28 ps | slack >= 0 | +18.5 ps, both modes, all corners (first pass +19.8 ps) | sign-off slack |
+| hold at SS and FF, 8 ps | slack >= 0 | +9.2 ps at FF (first pass +8.7 ps) | sign-off slack |
+| clock slew, port skew | at most 60 ps; port registers within 47.15 ps of the mean | 43.3 ps; port registers at -21.8 to +32.0 ps at SS | sign-off clocks, `make port-registers` |
+| clock insertion and skew budget | 220 to 540 ps, spread 260 ps at SS | 277.9 to 464.8 ps, spread 186.9 ps | own check clock-budget |
+| SRAM leads at FF | 0 to 80 ps | +7.5 to +18.9 ps at seven SRAMs; colour B odd -8.0 ps: FAIL | own check clock-budget, `runs/031_derivative_closure.rst` |
+| starting utilization | 54% | core +0.12% from the formula | own check |
+| SLVT share | at most 28% of cells | 6.56% of 164,190 placed cells | own check |
+| flops behind clock gates | at least 90% | 99.58% | own check |
+| idle / quarter-rate power | at most 15% / 40% of full load | 4.3% / 26.7% at TT, 10.2% / 32.4% at SS of 29.46 mW standard cells | own check, `doc/power_dnr_tile4.rst` |
+| static IR drop | within 3% per rail | 0.84% VDD, 0.97% VSS (estimate) | sign-off ir |
+| DRC, LVS, routing | clean | 0 (160 of 800 windows, as the command samples); pass; 0 router violations, 11 global-route edges one track over the derated capacity with free tracks | sign-off |
+| scan | 16 chains, full scan | 16 chains of 236 to 1,699 flops shift through | own check |
+| views | GDS, LEF, Liberty SS/FF, netlist, SPEF SS/FF, SDC | `dnr_tile4.*` under `build/dnr_tile4/views/`, read back: Liberty within 1.06 ps (SS) and 0.56 ps (FF) of the routed block | `make views-check CONFIG=dnr_tile4` |
+
+The closure (run 031) put the fixes at their causes: setup repair after the tree runs in steps
+toward the period, because the repair changed no cell while the clock missed by more than about 4%
+(setup after the tree went from -151.9 to +12.0 ps); a late port register's weak clock gate takes a
+stronger master (port skew 66.6 to 30.6 ps); and the routed ECO measures the SRAM leads at FF on the
+extracted routes and adds delay cells to early channel registers. The colour B odd SRAM's earliest
+channel register is on a port path, and it cannot be delayed to a lead of 0 ps at FF without leaving
+sign-off's port window at SS; three attempts left that miss, which stands in `signoff/pending`
+(inputs of that SRAM hold by +39.3 ps at FF). The scan enable keeps its fixed root delay, because
+the flow's timer drops one mode's constraints when it reads a second.
 
 ## Release 1.0
 
@@ -237,7 +245,10 @@ cells and power out next.
     make signoff      # a clean build to GDS and the views, the whole sign-off, the own checks and
                       # the read-back of the views (RECORD=1 renews runs/signoff.csv, RELEASE=1
                       # holds the run to the release bars, SIGNOFF_JOBS sets the cores)
-    make views        # GDS, LEF, Liberty, netlist, SPEF and SDC under build/views/
+    make views        # GDS, LEF, Liberty, netlist, SPEF and SDC under build/views/ (dnr_tile4.* under
+                      # build/dnr_tile4/views/ for the derivative)
+    make port-registers macro-clocks  # port register arrivals and SRAM leads on the routed block
+    make interface-timing  # tile timing at the ports from the bench's workload test
     make own-checks   # the project's own checks on the last layout
     make clock-budget # the derivative's clock budget check alone
     make power-summary  # doc/power.rst from the own power check's activity and the last
