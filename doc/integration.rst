@@ -125,7 +125,7 @@ budgets. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 
 flops and chain 15 the ``ring_clk`` flops, so no chain crosses the domains. ASAP7's scan flop has
 only an inverting output, so a chain with an odd number of inversions gives out the complement of
 what was shifted in. The chain tracer of the scan shift check gives, for 1.1 and for the layout of
-the derivative's run 029:
+the derivative's record run 032 (the same lengths and outputs as on run 029's layout):
 
 =======  ========  ==========  ===========  ==============  ================
 chain    clock     1.1 flops   1.1 output   ``dnr_tile4``   ``dnr_tile4``
@@ -149,9 +149,9 @@ chain    clock     1.1 flops   1.1 output   ``dnr_tile4``   ``dnr_tile4``
 15       ring_clk  236         true         236             true
 =======  ========  ==========  ===========  ==============  ================
 
-The check's own shift simulation passes every chain of the routed netlist (run 025 for 1.1, run 029
-for the derivative). The derivative's chain lengths and outputs can change with its final layout,
-since the chains are stitched again after the clock tree.
+The check's own shift simulation passes every chain of the routed netlist (run 025 for 1.1, runs 029
+and 032 for the derivative). The derivative's chain lengths and outputs can change with a new
+layout, since the chains are stitched again after the clock tree.
 
 Physical
 ========
