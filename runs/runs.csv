@@ -53,11 +53,13 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 028_unguided,64668db,place,-43.3,-182.6,,,,,,four-lane placement with no unit guides: lanes scattered around the window; ideal clocks at SS before repair
 028_guides_10,43c274d,place,-165.3,-13678.7,,,,,,four-lane floorplan of the plan (lanes in a row under normal-depth and B); settings broadcast to lane 3 through weak inverters; ideal clocks at SS before repair
 028_guides_10_grt,43c274d,grt,-14.1,-22.8,,21,,,,same layout after the tree and global route with repair; scan_out[0] port budget
-029a_first_pass,43c274d,signoff,,,,,,,,four-lane whole sign-off stopped at 20 min: scan_out[5] driven twice in the written netlist (structure, equiv, electrical, workload on the final netlist) and shift-mode hold at SE pins -9.1 ps
+029a_first_pass,43c274d,signoff,,,,,,,,"four-lane whole sign-off stopped at 20 min: scan_out[5] driven twice in the written netlist (structure, equiv, electrical, workload on the final netlist) and shift-mode hold at SE pins -9.1 ps"
 029_first_pass,7180129,signoff,19.8,0,8.7,15,0,24829,164144,four-lane whole sign-off (signoff run -j 8): SIGNOFF FAIL 27 passed; clocks (port skew 66.6 ps at one port register) and record (no dnr_tile4 row) fail; own checks 14 of 14; clock-budget fails on six SRAM leads at FF; workload 29.45 mW at TT
 030_two_lane_unchanged,7180129,final,,,,,,,128074,two-lane make final THREADS=8 after the derivative's changes: synthesis b34a2dd17c11 and final DEF fe70c88ff3a0 equal release 1.1's (run 026)
 031_place,7379d05,place,-157.0,-8827.9,,,,,,four-lane placement read again on run 029's and 031's databases (both -157.0 ps; run 028's -165.3 ps was the layout of 43c274d); ideal clocks at SS
-031_cts,7379d05,cts,12.0,0,,,,,,after the tree with the setup repair in steps toward the period (run 029: -151.9 ps, the repair changed no cell); port registers held near the mean
+031_cts,7379d05,cts,12.0,0,,,,,,"after the tree with the setup repair in steps toward the period (run 029: -151.9 ps, the repair changed no cell); port registers held near the mean"
 031_grt,7379d05,grt,-6.7,-6.8,,,,,,global route and its repair (run 029: -8.3 ps)
 031_closure,7379d05,signoff,19.1,0,9.4,,0,,,four-lane whole sign-off after the clock fixes: every check passes; clocks and record fail only on pending rows that the layout no longer needs; port skew 30.6 ps; SRAM leads at FF +7.1 to +17.8 ps but colour B odd -12.9 ps
 032_record,977006f,signoff,18.5,0,9.2,11,0,24919,164190,four-lane record run (signoff run --record): SIGNOFF PASS dnr_tile4 28 passed; own checks 14 of 14 and clock-budget fails on the colour B odd lead (-8.0 ps at FF); views read back; two-lane final DEF still fe70c88ff3a0
+033_release_dnr_tile4,ea60179,signoff,18.5,0,9.2,11,0,24919,164190,four-lane release run from a clean clone (make signoff RELEASE=1 CONFIG=dnr_tile4; 81 min): SIGNOFF PASS dnr_tile4 29 with lock and record compared; final DEF as run 032; own checks 15 of 16 (clock budget: colour B odd lead -8.0 ps at FF; pending); views read back
+033_release_dnr_tile,ea60179,signoff,22.2,0,5.1,5,0,19306,128074,two-lane release run from a clean clone (make signoff RELEASE=1; 62 min): SIGNOFF PASS dnr_tile 30 with the frozen check against 1.0 and the record compared; final DEF fe70c88ff3a0 as release 1.1; own checks 14 of 14; views read back

@@ -5,7 +5,8 @@ blends each pixel with its reprojected history, estimates the luminance variance
 edge-stopped a-trous passes of a 5 x 5 B3-spline filter, then sends the denoised 16 x 16 centre and
 the next frame's history. It is one flat ASAP7 block with eight SRAM macros, built for 1.06 GHz at
 the SS corner, in two configurations: `dnr_tile` with two filter lanes (release 1.1) and the
-four-lane derivative `dnr_tile4`, the same RTL with `LANES` at 4 on its own larger outline.
+four-lane derivative `dnr_tile4` (release 2.0), the same RTL with `LANES` at 4 on its own larger
+outline.
 
 ![layout](doc/layout.png)
 
@@ -18,16 +19,17 @@ Its release run (run 026) gave `SIGNOFF PASS dnr_tile: 30 passed`, with the froz
 against the 1.0 layout and the record of run 025 compared. Of 1.1's own targets only the idle
 ratio at SS stays open (`signoff/pending`).
 
-The four-lane derivative `dnr_tile4` is built under `build/dnr_tile4/` by `make ... CONFIG=dnr_tile4`.
-Its record run (run 032, layout of commit 977006f) gave `SIGNOFF PASS dnr_tile4: 28 passed`, with
-its rows in `runs/signoff.csv`; it is the release 2.0 candidate, and release 2.0 is the first commit
-whose release run passes both configurations, which has not been run yet. The two-lane build on
-main still gives release 1.1's layout: its final DEF at eight threads is `fe70c88ff3a0` (run 032).
+The four-lane derivative `dnr_tile4` is built under `build/dnr_tile4/` by `make ... CONFIG=dnr_tile4`
+and released as 2.0, commit ea60179 (see Release 2.0). Its record run (run 032, layout of commit
+977006f) gave `SIGNOFF PASS dnr_tile4: 28 passed`, with its rows in `runs/signoff.csv`, and the
+release run from a clean clone of ea60179 (run 033) rebuilt and signed off both configurations.
+The two-lane build on main still gives release 1.1's layout: its final DEF at eight threads is
+`fe70c88ff3a0` (runs 032 and 033).
 
 | configuration | stage | closed | open |
 |---|---|---|---|
 | `dnr_tile`, two lanes | released (1.1, commit 48025e0) | every target of the specification; sign-off passes (run 026) | 1.1's idle ratio at SS (12.4% against 10%) |
-| `dnr_tile4`, four lanes | signed off, record run 032 (commit 977006f); release run not yet made | sign-off passes; own checks 14 of 14; views read back | own clock budget: colour B odd SRAM lead -8.0 ps at FF (0 to 80); setup +18.5 ps, 1.3 ps under the first pass's; release run |
+| `dnr_tile4`, four lanes | released (2.0, commit ea60179) | sign-off passes with the record compared (runs 032, 033); own checks 14 of 14; views read back | own clock budget: colour B odd SRAM lead -8.0 ps at FF (0 to 80); setup +18.5 ps, 1.3 ps under the first pass's |
 
 ## Targets and results
 
@@ -134,7 +136,8 @@ the floorplan, the clock budget and the SRAM lead scheme.
 The routed four-lane block `dnr_tile4` of run 032, 396.36 x 198.18 um: the same macro row along the
 north edge, four lanes in a row below the normal-depth and colour B banks.
 
-Figures are from run 032 (record run, layout of commit 977006f) unless the row names another run.
+Figures are from run 032 (record run, layout of commit 977006f) unless the row names another run;
+release run 033 rebuilt the same layout from a clean clone and gave the same figures.
 
 | target | specification | four lanes | run |
 |---|---|---|---|
@@ -166,6 +169,27 @@ sign-off's port window at SS; three attempts left that miss, which stands in `si
 (inputs of that SRAM hold by +39.3 ps at FF). The scan enable keeps its fixed root delay, because
 the flow's timer drops one mode's constraints when it reads a second.
 
+## Release 2.0
+
+Release 2.0 is commit ea60179: the four-lane layout of commit 977006f with the record of run 032
+(`runs/032_derivative_record.rst`), and the two-lane layout of release 1.1. The release run (run
+033, `runs/033_release.rst`) was `make signoff RELEASE=1 CONFIG=dnr_tile4` and then `make signoff
+RELEASE=1`, each on a clean clone of ea60179 with eight flow threads, and gave
+
+    SIGNOFF PASS dnr_tile4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dnr_tile: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the lock and the record compared for both, and the frozen check against 1.0 for two lanes, in
+81 and 62 minutes. Both final DEFs equal those of the record runs (`ad1fe4805a2a` for four lanes,
+release 1.1's `fe70c88ff3a0` for two). The own checks passed 14 of 14 for two lanes; for four lanes
+the clock budget failed on the colour B odd SRAM lead (-8.0 ps at FF), which stands in
+`signoff/pending` with its cause and three attempts, so that `make signoff CONFIG=dnr_tile4` ends
+with status 2. The views of both read back. Later commits change documents and run records only.
+
+The partition takes `dnr_tile4.*` from `build/dnr_tile4/views/` (`make views CONFIG=dnr_tile4`):
+GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF and the SDC of both modes, as listed for
+1.1 below. `doc/integration.rst` says how to choose between the two builds.
+
 ## Release 1.0
 
 Release 1.0 is commit 5d9fdda, the layout of run 014. Its release run (run 015,
@@ -188,9 +212,23 @@ and their read-back, the power summary, the integration notes, the project's own
 whole sign-off run that passes. Of release 1.1's own targets, the workload power at TT (17.00 mW,
 at most 18.4 mW), the placed cells (128,074, at most 130,000), the drop-in (frozen check against
 1.0) and every target of the specification are met, with setup at SS +22.2 ps against 1.0's +15.5
-ps.
+ps. The four-lane derivative is signed off and released as 2.0 (runs 032 and 033), with its
+views read back and its integration, power and size pages.
 
 Open:
+
+- Four lanes: the own clock budget fails on one SRAM lead. The colour B odd SRAM leads its earliest
+  channel register by -8.0 ps at FF (budget 0 to 80 ps; the seven other leads are +7.5 to +18.9
+  ps), because that register is on a port path and cannot be delayed far enough without leaving
+  sign-off's port window at SS. Three attempts left it (`runs/031_derivative_closure.rst`); it
+  stands in `signoff/pending` as `dnr_tile4_clock_budget`, and the inputs of that SRAM hold by
+  +39.3 ps at FF with no hold buffer.
+- Four lanes: setup at SS is +18.5 ps, 1.3 ps under the first pass's +19.8 ps (run 029), at the
+  same variance path; hold rose from +8.7 to +9.2 ps. A wider leakage-recovery margin did not
+  raise setup.
+- Four lanes: the scan enable keeps a fixed root delay of four buffers, sized from the first pass's
+  shift-mode hold, since the flow's timer drops one mode's constraints when it reads a second, so
+  the repair cannot see both modes (shift hold at SE pins +103.4 ps at SS, +76.3 ps at FF).
 
 - Release 1.1's idle ratio at SS is 12.4% against its target of 10% (1.0: 13.0%; the
   specification's bar is 15%). Three attempts missed it (`runs/020_candidates.rst`): at SS the
