@@ -222,7 +222,10 @@ Four-lane derivative
 
 ``dnr_tile4`` is the block with four filter lanes. It has the same RTL, function, ports, clocks,
 modes and constraints as 1.1, laid out on its own larger outline, and it is again the cell
-``dnr_tile``. Its record run (run 032, layout of commit 977006f) gave ``SIGNOFF PASS dnr_tile4: 28 passed``.
+``dnr_tile``. It is released as 2.0, commit ea60179. Its record run (run 032, layout of commit
+977006f) gave ``SIGNOFF PASS dnr_tile4: 28 passed``, and the release run from a clean clone (run
+033) rebuilt the same layout and gave ``SIGNOFF PASS dnr_tile4: 29 passed`` with the record
+compared.
 ``make views CONFIG=dnr_tile4`` writes its views as ``dnr_tile4.gds``, ``dnr_tile4.lef``,
 ``dnr_tile4_slow.lib``, ``dnr_tile4_fast.lib``, ``dnr_tile4.v``, ``dnr_tile4_slow.spef``,
 ``dnr_tile4_fast.spef``, ``dnr_tile4_func.sdc`` and ``dnr_tile4_shift.sdc``, with the cell inside
@@ -249,12 +252,12 @@ die area of the blocks                  2.506 mm2                1.885 mm2
 SRAM macros                             288                      192
 energy a tile, TT (estimate)            1,197 nJ                 891 nJ
 standard-cell energy a tile, TT         681 nJ                   621 nJ
-stage                                   released (run 026)       record run (run 032)
+stage                                   released 1.1 (run 026)   released 2.0 (run 033)
 ======================================  =======================  =======================
 
 The four-lane build takes a third fewer blocks and macros and a quarter less area, keeps a useful
 margin even with every block at its cycle limit, and spends less energy on a tile. The two-lane
-build leaves almost no margin at its limit, but it is released and signed off. The two builds share
+build leaves almost no margin at its limit; both are released and signed off. The two builds share
 the cell name and the port list but differ in outline and pin positions, so a partition's
 floorplan is made for one of them.
 
