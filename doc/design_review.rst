@@ -257,3 +257,76 @@ given. The bench runs are those of the locked testbench with ``LANES`` at 4 (``C
      - The own check ``clock-budget`` in ``make signoff``, which fails outside the budget. In
        runs 031 and 032 insertion delay and spread lie inside the budget, and the check fails on
        the colour B odd SRAM's lead (C1 above).
+
+Functional ECO review
+=====================
+
+The plan of the functional ECO (releases 1.2 and 2.1, the specification's section Functional ECO)
+was reviewed in the same way before its design work, against the requirements, the two earlier
+plans and the released block's interface, specification, ring node RTL, sign-off configurations,
+flow and own checks. The plan was changed for all five findings. The bench runs are those of the
+patched testbench (``CONFIG=dnr_tile_eco`` and ``CONFIG=dnr_tile4_eco``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - At two lanes the ECO adds about 80 spare scan flops with tied clocks. The own scan shift
+       check passes only when every scan flop is on a chain (20,342 on chains against 20,422 scan
+       flops), and the gated-flop check traces every flop's clock to a buffer or clock gate and
+       stops on a tie. Both run in ``make signoff``, so neither release could be signed off.
+     - high
+     - The own checks that count or trace cells (scan shift, gated flops, SLVT share and the like)
+       leave out a ``spare_*`` cell only while its outputs drive nothing but inputs of other
+       spares, and print how many they left out. A spare-named cell with any other load counts as
+       logic.
+     - The own checks on both ECO layouts, with the count left out. A bad input in which a
+       spare-named flop drives a load, which must fail.
+   * - E2
+     - With the revision at 0, synthesis passes the constants into the read multiplexer, merges the
+       four zero bits of 0x06 into its read-0 default and shares one tie cell among all constant
+       zeros. The ring bytes that carry BUILD[15:12] then depend on no revision net, a tie
+       reconnected in metal changes nothing, and the rehearsal's equivalence against revision 1
+       fails on a read of 0x06.
+     - high
+     - Each revision bit has a tie cell of its own, unshared and kept through synthesis and the ECO,
+       which drives a real gate of the read path, with an unused tie of the other value beside it.
+       The ECO checks that each bit does.
+     - ``scripts/eco/revision_ties.py`` on both ECO layouts, seen to fail on a netlist with a
+       folded bit. The metal-only rehearsal (``dnr_tile4_metal``): frozen base layers, equiv and
+       rtl against the patch at revision 1.
+   * - E3
+     - Release 1.1 holds by +5.1 ps at FF at the moments SRAM inputs. An ECO route also moves
+       neighbouring wires and clock trunks, and shifts of up to 7 ps are known from ECO routes, so
+       an end that the ECO never touched can fall to about -2 ps, where a repair confined to the
+       touched nets never looks.
+     - medium
+     - After the ECO route the released flow's routed repair runs over every end of the block under
+       its margins (10 ps of hold), and fill comes after it.
+     - Sign-off slack on both ECO layouts, and the timing table of the ECO's run record, setup and
+       hold against the released figures (within 5 ps, a larger move explained).
+   * - E4
+     - Sign-off's drc checks 145 of 722 windows at two lanes and 160 of 800 at four. The
+       rehearsal's one changed net lies in one or two windows, and only some 16 to 18 of the 80 to
+       90 islands fall in a drawn window.
+     - medium
+     - Further draws of the drc check alone, each with another seed and its own output folder, until
+       the rehearsal's net and most islands and ECO cells have been in a drawn window.
+     - The run records of the ECO and of the rehearsal, which list the seeds drawn, what they
+       covered and what stayed unchecked.
+   * - E5
+     - Mutants are drawn over the whole design from each expression's text, so the patched copy gets
+       nearly the released draw, and no mutant is likely to land on the one new case item of the
+       decode.
+     - low
+     - The ECO sign-off configurations list faults (``[[fault]]``) that the bench must catch: BUILD
+       decoded at 0x07, a stuck lanes field, a revision bit read inverted, and a write to 0x06
+       that sets the change flag.
+     - Sign-off's faults check on ``dnr_tile_eco`` and ``dnr_tile4_eco``, each fault caught by the
+       patched bench's BUILD test or another run.

@@ -9,10 +9,12 @@ lands in a register before any logic uses it, and every output port is driven
 straight from a register.
 
 The block is built in two configurations with the same ports, ring, registers
-and resets: ``dnr_tile`` with two filter lanes (release 1.1) and its four-lane
-derivative ``dnr_tile4``. Both are the cell ``dnr_tile``, and ID reads 0xD7E1
-in both. The lane count changes only the depth of the egress FIFOs and the
-timing of a tile, and this page gives both values wherever they differ.
+and resets: ``dnr_tile`` with two filter lanes (releases 1.0 to 1.2) and its
+four-lane derivative ``dnr_tile4`` (releases 2.0 and 2.1). Both are the cell
+``dnr_tile``, and ID reads 0xD7E1 in both. Releases 1.2 and 2.1 add the
+read-only register BUILD, from which software can tell the two apart. The lane
+count changes only the depth of the egress FIFOs, the timing of a tile and the
+value of BUILD, and this page gives both values wherever they differ.
 
 Pixel ingress
 -------------
@@ -294,20 +296,23 @@ Registers
 Each node holds sixteen-bit registers. Bits that a register does not use read
 as 0 and ignore writes.
 
-=======  ==========  ======  ======  ==================================================
-Address  Name        Access  Reset   Bits
-=======  ==========  ======  ======  ==================================================
-0x00     ID          RO      0xD7E1  [15:0] block identifier
-0x01     SIGMA_L     RW      64      [7:0] luminance edge-stop scale, U4.4
-0x02     SIGMA_Z     RW      16      [7:0] depth edge-stop scale
-0x03     SIGMA_N     RW      128     [7:0] normal edge-stop scale
-0x04     DEPTH_TOL   RW      102     [9:0] temporal depth tolerance, in 1/1024
-0x05     NORMAL_THR  RW      922     [9:0] temporal normal threshold, in 1/1024
-0x08     STATUS      RO      0b1x    [0] core busy, [1] change pending
-0x09     TILE_COUNT  RO      0       [15:0] tiles completed, wraps at 0xFFFF
-=======  ==========  ======  ======  ==================================================
+=======  ==========  ======  =========  ===============================================
+Address  Name        Access  Reset      Bits
+=======  ==========  ======  =========  ===============================================
+0x00     ID          RO      0xD7E1     [15:0] block identifier
+0x01     SIGMA_L     RW      64         [7:0] luminance edge-stop scale, U4.4
+0x02     SIGMA_Z     RW      16         [7:0] depth edge-stop scale
+0x03     SIGMA_N     RW      128        [7:0] normal edge-stop scale
+0x04     DEPTH_TOL   RW      102        [9:0] temporal depth tolerance, in 1/1024
+0x05     NORMAL_THR  RW      922        [9:0] temporal normal threshold, in 1/1024
+0x06     BUILD       RO      per build  [3:0] lanes, [11:4] 0, [15:12] metal revision
+                                        (releases 1.2 and 2.1)
+0x08     STATUS      RO      0b1x       [0] core busy, [1] change pending
+0x09     TILE_COUNT  RO      0          [15:0] tiles completed, wraps at 0xFFFF
+=======  ==========  ======  =========  ===============================================
 
-Addresses 0x06, 0x07 and 0x0A to 0x3F are unmapped. Packets are handled one at
+Addresses 0x07 and 0x0A to 0x3F are unmapped. In releases 1.0, 1.1 and 2.0
+0x06 is unmapped as well, so BUILD reads 0 there. Packets are handled one at
 a time in the order of their arrival, so a read that follows a write to the
 same register on the same node returns the written value.
 
@@ -335,6 +340,36 @@ that tile. A write that completes close to the end of a tile may fall before
 or after the capture at that tile boundary, so a testbench that needs a known
 result writes while the core is idle, or leaves at least a tile between the
 write and the tile that must see it.
+
+BUILD
+~~~~~
+
+BUILD gives the number of filter lanes in bits [3:0] and the metal revision in
+bits [15:12]. Bits [11:4] read 0. The value is wired into the layout and held
+in no flop, so no reset changes it.
+
+=======  =================  =====  ==============  ============
+Release  Configuration      Lanes  Metal revision  BUILD
+=======  =================  =====  ==============  ============
+1.0      ``dnr_tile``       2      none            0 (unmapped)
+1.1      ``dnr_tile``       2      none            0 (unmapped)
+1.2      ``dnr_tile``       2      0               0x0002
+2.0      ``dnr_tile4``      4      none            0 (unmapped)
+2.1      ``dnr_tile4``      4      0               0x0004
+=======  =================  =====  ==============  ============
+
+A node that answers 0 is therefore a build from before BUILD, and software
+cannot tell its lane count from the ring. The metal revision is 0 in both
+releases. A later change made in metal alone raises it without touching the
+lanes field, so revision 1 of the four-lane build would read 0x1004.
+
+For example, the host reads BUILD of the first node of a chain of release 2.1
+blocks by sending 0x00, 0x46, 0x00, 0x00, and the node answers 0xFF, 0x86,
+0x04, 0x00.
+
+A write to 0x06 is answered like any other write (hop count 0xFF, opcode 2,
+data unchanged) and changes nothing. It sets no change flag, so STATUS bit 1
+keeps its value and the core takes no settings capture for it.
 
 STATUS
 ~~~~~~

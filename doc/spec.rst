@@ -13,7 +13,8 @@ The block is one flat ASAP7 partition closed at 1.06 GHz (0.943 ns) at the SS co
 100 C), with eight SRAM macros. The reference model ``model/dnr_model.py`` implements every number of
 this document as integer operations, and the RTL matches it bit for bit. Ports, the register ring and
 the resets are specified in the Interface specification. The released block has two filter lanes,
-and a four-lane derivative of it is given in "Four-lane derivative".
+and a four-lane derivative of it is given in "Four-lane derivative". Releases 1.2 and 2.1 add a build
+register and spare cells to both by the ECO of "Functional ECO".
 
 .. contents::
    :local:
@@ -533,3 +534,192 @@ parasitics. The clock gate of one that is more than 25 ps late takes stronger ma
 ICGx5) until its output slews within 60 ps and the register is no longer after the mean, a
 register still late takes a buffer of its own on its gate's output, and one more than 25 ps early
 takes a delay buffer.
+
+Functional ECO
+==============
+
+Releases 1.1 and 2.0 both answer the ID read with 0xD7E1, so software on the ring cannot tell a
+two-lane tile (42,496 cycles a tile) from a four-lane one (22,360 cycles). Neither layout holds a
+spare cell either, so any later fix would need new base layers. Releases 1.2 (two lanes) and 2.1
+(four lanes) add a read-only build register with a metal-programmable revision to the ring node,
+and spare cells spread over the whole layout. They are drop-ins for 1.1 and 2.0, with the same
+outline, pins, pin order and datapath.
+
+We make the change as an ECO on the released routed databases. The RTL and flow scripts of 1.1 and
+2.0 stay as they are, so make still rebuilds both released layouts. The RTL and testbench changes
+are patches in ``eco/`` that make applies to a copy, the ECO itself is a script that works on the
+released database, and each ECO build has its own sign-off configuration with the released block's
+limits, a ``[frozen]`` table and its own targets.
+
+Configuration
+-------------
+
+==============  ======================  ========================  ==========================
+item            two lanes               four lanes                metal-only rehearsal
+==============  ======================  ========================  ==========================
+configuration   ``dnr_tile_eco``        ``dnr_tile4_eco``         ``dnr_tile4_metal``
+base layout     release 1.1, final DEF  release 2.0, final DEF    the ``dnr_tile4_eco``
+                ``fe70c88ff3a0``        ``ad1fe4805a2a``          layout
+build folder    ``build/eco/``          ``build/dnr_tile4/eco/``  ``build/dnr_tile4/metal/``
+limits          those of ``dnr_tile``   those of ``dnr_tile4``    those of ``dnr_tile4``
+metal revision  0                       0                         1
+released as     1.2                     2.1                       not released
+==============  ======================  ========================  ==========================
+
+Each configuration NAME is built by ``make ... CONFIG=NAME`` from its design ``designs/NAME.json``
+and signed off by ``signoff/NAME.toml``, which includes the locked ``signoff/NAME.limits.toml``. The
+top module, the cell, the ports, the clocks and the modes are those of the released block.
+
+``make eco-source`` copies ``rtl/`` and ``tb/dnr_tile_tb.sv`` into ``src/`` of the build folder and
+applies ``eco/rtl.patch`` and ``eco/tb.patch`` there. The ECO designs name the files of that copy
+and add the new BUILD test to the released bench runs. The rehearsal's design also defines
+``DNR_METAL_REVISION=1``.
+
+Build register and metal revision
+---------------------------------
+
+The ring node decodes BUILD at 0x06 as the Interface specification gives it (section Registers).
+Its lanes field is ``LANES``, fixed when the design is elaborated. Its revision field comes from
+``dnr_metal_revision`` (instance ``u_ring_node.u_revision``), a small module whose parameter
+``REVISION`` takes the define ``DNR_METAL_REVISION`` and is 0 by default. Because the value sits in
+a module of its own, synthesis, the equivalence checks and the layout all read it from one place.
+The datapath, the settings capture, STATUS, TILE_COUNT, the ports and the clocks do not change.
+
+Each of the four revision bits is driven by a tie cell of its own, and that tie drives a real gate
+of the read path. Beside each driving tie stands an unused tie of the other value
+(``spare_revision_*``) with its output open. At revision 0 every bit is driven by a TIELO with a
+TIEHI beside it. Moving a bit's input from one tie to the other is a change in metal alone, so any
+revision from 0 to 15 can be set with the cells already in place.
+
+Left to itself, synthesis would undo this. With the value at 0 it passes the constants into the read
+multiplexer, merges the four zero bits into the multiplexer's read-0 default and shares one tie cell
+among all constant zeros. BUILD[15:12] would then depend on no revision net, and no metal change
+could set a bit. The four driving ties are therefore kept apart and set dont_touch through synthesis
+and the ECO. The check ``scripts/eco/revision_ties.py`` traces each bit in the ECO layout's netlist
+from its own tie to a gate of the read path, and fails on a netlist in which a bit was folded or its
+tie shared.
+
+Spare cells
+-----------
+
+Spare cells stand in islands, each holding the same 14 RVT cells:
+
+===========  =====  ==========================================
+cell         count  notes
+===========  =====  ==========================================
+INVx2        2
+BUFx2        2
+NAND2x1      2
+NOR2x1       2
+AOI22x1      1
+OAI22x1      1
+XOR2x1       1
+SDFHx1       1      the block's scan flop
+TIEHIx1      1      constants for the island and for a change
+TIELOx1      1
+===========  =====  ==========================================
+
+The islands lie on a grid of at most 50 um pitch over the standard-cell area of the core, outside
+the macros, their halos and the keep-out, so that every logic cell has an island within about 35 um
+(half the diagonal of a 50 um square is 35.4 um). Together they make about 1% of the placed cells:
+about 80 islands (1,120 cells, 0.9% of 128,074) at two lanes and about 90 (1,260 cells, 0.8% of
+164,190) at four. Over the roughly 45,000 um2 and 53,000 um2 of standard-cell area this puts the
+pitch near 24 um, well inside the bound, so in practice the count sets the grid.
+
+Every input of a spare is tied to the island's TIELO or TIEHI, and the outputs of the other twelve
+cells are left open. We tie through the island's own cells because the router leaves a signal pin
+on a supply net unrouted. The flop's clock is tied low, off the clock tree, and the flop is on no
+scan chain. Every spare is named ``spare_<island>_<type><n>`` and set dont_touch, so that repair,
+resizing and leakage recovery leave it alone.
+
+The project's own checks that count or trace cells (scan shift, gated flops, the SLVT share and the
+like) leave out a ``spare_*`` cell only while its outputs drive nothing but inputs of other spares,
+and print how many cells they left out. A spare-named cell with any other load counts as logic, so a
+spare taken into use by a later change is checked like every other cell. Without the rule, the 80
+spare flops at two lanes would stand outside the 16 chains and fail the scan shift and gated-flop
+checks.
+
+Making the ECO
+--------------
+
+1. The released flow rebuilds the released database unchanged. At eight threads its final DEF is
+   ``fe70c88ff3a0`` (two lanes) or ``ad1fe4805a2a`` (four lanes), so the ECO starts from exactly
+   the released layout.
+2. The patched copy is synthesized with the released synthesis script into ``flow/synth/dnr_tile.v``
+   of the build folder.
+3. The ECO script opens the released routed database and compares its netlist with the new one.
+   Registers are matched by name, while gate and net names need not match. The fan-in cones of the
+   registers whose logic changed are copied in, and a copied cell keeps its synthesis name where
+   that is free, or takes the prefix ``eco_``. Gates that the change leaves dead are removed, and
+   the frozen check lists them.
+4. The fill is taken out. The new cells, the spare islands and the revision ties are placed on free
+   sites with every cell of the released database locked, and new logic is placed next to its
+   loads.
+5. Global route and detailed route run incrementally over the touched nets.
+6. The router also moves neighbouring wires and clock trunks, so an end that the ECO never touched
+   can lose a few ps of hold, and release 1.1 holds by only +5.1 ps at FF. The released flow's
+   routed repair therefore runs over every end of the block that is under its margins (10 ps of
+   hold on extracted parasitics, then slew and capacitance), not only over the touched nets. Hold
+   buffers that it adds are new cells on free sites.
+7. Fill goes back last. Every released filler that no new cell covers returns under its own name
+   and place, and new fill closes the gaps. Extraction and timing follow the released flow, and
+   the final database, DEF, netlist, GDS and SDC are written under the ECO's build folder with the
+   flow's usual names (``flow/orfs/results/asap7/dnr_tile/base/6_final.odb``,
+   ``flow/final/dnr_tile.def`` and so on), from which the views are built.
+
+Metal-only changes
+------------------
+
+From 1.2 and 2.1 on, a fix that the spares and revision ties can carry is made in metal and vias
+alone, with the same cells in the same places, so only the metal masks change. There are two kinds
+of edit:
+
+* a revision bit is moved from its tie to the other-value tie beside it, which every metal change
+  does to raise BUILD[15:12];
+* spare gates of the nearest islands are wired into the logic, their inputs taken off the island's
+  ties.
+
+The change is written as an RTL patch like the ECO's, with the new ``REVISION``, so that the
+equivalence checks prove the new layout against it. On the final database the edited nets lose
+their wires, are reconnected, and are routed again by incremental global and detailed route. The
+cells, their placement and the fill stay as they are.
+
+The four-lane rehearsal ``dnr_tile4_metal`` makes one such change before one is needed. From the
+``dnr_tile4_eco`` layout it sets revision 1 by moving bit 0 (BUILD[12]) from its TIELO to the TIEHI
+beside it, so BUILD reads 0x1004.
+
+Checks
+------
+
+===================  ==========================================================================
+check                target
+===================  ==========================================================================
+frozen               against the released final DEF: ports, pins, pin order, outline and the
+                     placement of every released cell kept, each exception (removed dead gates,
+                     fill) listed with its reason
+equivalence          sign-off's equiv against the patched synthesis and rtl against the patched
+                     RTL
+timing               setup and hold at least 0 in both modes at every corner, and within 5 ps of
+                     the released figures (setup +22.2 ps and hold +5.1 ps at FF for 1.1,
+                     +18.5 and +9.2 ps for 2.0), a larger move explained in the run record
+bench                every released bench run on the patched copy, and a test that reads BUILD
+                     and every unmapped address and writes each of them, in both configurations
+faults               each fault of the ECO configurations caught by the bench: BUILD decoded at
+                     0x07, a stuck lanes field, a revision bit read inverted, and a write to
+                     0x06 that sets the change flag
+revision ties        each bit on its own tie with the other value beside it
+                     (``scripts/eco/revision_ties.py``)
+spares               count by island and type, the largest distance from a logic cell to its
+                     nearest island, and the leakage that the spares add at TT and SS
+own checks           as for the released block, with the spare rule above
+LVS, DRC             clean, with further DRC draws (below)
+rehearsal            from the four-lane ECO layout: the frozen check of the base layers (the same
+                     cells in the same places, fill too) against that layout, equiv and rtl
+                     against the patch at revision 1, LVS, DRC and slack
+===================  ==========================================================================
+
+Sign-off's drc draws about a fifth of the die's windows (145 of 722 at two lanes, 160 of 800 at
+four), so it would see only some 16 to 18 of the islands and seldom the rehearsal's one changed net.
+Further draws of the drc check alone, each with its own seed and output folder, run until that net
+and most islands and ECO cells have lain in a drawn window. The run record lists what was drawn and
+what stayed unchecked.
