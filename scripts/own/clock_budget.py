@@ -8,21 +8,22 @@ import re
 import sys
 
 import configuration
-from netlist import CheckError, run_check, verdict
+from netlist import CheckError, leave_out_spares, read_lef, read_verilog, run_check, verdict
 from power_ratios import LAYOUT_SCRIPT, corner_libraries, run_command
 from simulation import ROOT
 
 NAME = "clock budget"
 SCRIPT = os.path.join(ROOT, "scripts", "own", "clock_budget.tcl")
+NETLIST_SCRIPT = os.path.join(ROOT, "scripts", "own", "db_netlist.tcl")
 BUDGET = ("CLOCK_INSERTION_MIN_PS", "CLOCK_INSERTION_MAX_PS", "CLOCK_SKEW_MAX_PS", "CLOCK_SRAM_LEAD_MIN_PS",
           "CLOCK_SRAM_LEAD_MAX_PS")
 KINDS = {"register": "register CLK pins", "gate": "clock-gate CLK pins", "sram": "SRAM clk pins"}
 
 
 def settings_files():
-    """flow/config.mk, then the configuration's own settings, which it reads last."""
+    """flow/config.mk, then the settings of the configuration's layout, which it reads last."""
     files = [os.path.join(ROOT, "flow", "config.mk")]
-    own = os.path.join(ROOT, "flow", f"{configuration.CONFIG}.mk")
+    own = os.path.join(ROOT, "flow", f"{configuration.base()}.mk")
     if os.path.isfile(own):
         files.append(own)
     return files
@@ -109,6 +110,19 @@ def main():
                 raise CheckError(f"{args.sram_at_root} names no SRAM")
             print(f"copy with the clock pin of {moved} on the clk port")
 
+        # spare cells, by the rule of the other checks, on the database's own netlist
+        netlist = os.path.join(work, "dnr_tile.v")
+        if os.path.exists(netlist):
+            os.remove(netlist)
+        log = os.path.join(work, "netlist.log")
+        status, _, _ = run_command(["bash", LAYOUT_SCRIPT, NETLIST_SCRIPT], log, args.timeout,
+                                   {"DB": database, "NETLIST": netlist})
+        if status != 0:
+            raise CheckError(f"the layout tool wrote no netlist of {database} (log {log})")
+        spares = os.path.join(work, "spares.txt")
+        with open(spares, "w") as listing:
+            listing.writelines(f"{name}\n" for name in sorted(leave_out_spares(read_verilog(netlist), read_lef())))
+
         # Insertion delay counts from the clk port at zero slew, as the partition sees it, so its session
         # reads a copy of the constraints without the ports' driving cells. The leads keep them, as
         # hold does.
@@ -128,7 +142,7 @@ def main():
             status, _, seconds = run_command(
                 ["bash", LAYOUT_SCRIPT, SCRIPT], log, args.timeout,
                 {"DB": database, "SDC": sdc, "LIBS": " ".join(libraries), "SPEF": parasitics,
-                 table.upper(): output, "SRAM_AT_ROOT": moved})
+                 table.upper(): output, "SRAM_AT_ROOT": moved, "SPARES": spares})
             if status != 0:
                 raise CheckError(f"the layout tool failed on the {table} at {corner} (log {log})")
             if table == "sinks":

@@ -1,6 +1,6 @@
 # clk arrival at every clock sink or each SRAM's lead over its channel registers, at one corner
 # Environment: DB, SDC, LIBS, SPEF, SINKS or LEADS (written), SRAM_AT_ROOT (a macro whose clock pin
-# moves to the clock port, for the bad input)
+# moves to the clock port, for the bad input), SPARES (spare cells left out, one name a line)
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -83,10 +83,30 @@ foreach clock {clk ring_clk} {
   }
 }
 
-# every register, clock gate and SRAM must hang on one of the clocks
+# spare cells whose outputs drive nothing, found by the check's own reading of this database
+set spares {}
+set spares_file [open $::env(SPARES)]
+foreach name [split [string trim [read $spares_file]] "\n"] {
+  # the database keeps bus brackets in names escaped
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "spare cell $name is not in $::env(DB)"
+  }
+  dict set spares [$inst getName] 1
+}
+close $spares_file
+puts "left out [dict size $spares] spare cells"
+
+# every register, clock gate and SRAM but the spares must hang on one of the clocks
 set unreached {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[dict exists $spares [$inst getName]]} {
+    continue
+  }
   if {([[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG)} $master]) && ![dict exists $reached [$inst getName]]} {
     lappend unreached "[$inst getName] ($master)"
   }

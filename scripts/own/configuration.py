@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The configuration under check (CONFIG: dnr_tile or dnr_tile4), its design file and build folders."""
+"""The configuration under check (CONFIG), its design file and build folders."""
 
 import argparse
 import json
@@ -13,6 +13,18 @@ from netlist import CheckError
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 CONFIG = os.environ.get("CONFIG") or "dnr_tile"
 PACKAGE = "rtl/dnr_pkg.sv"
+BENCH = "tb/dnr_tile_tb.sv"
+
+HOMES = {
+    "dnr_tile": "build",
+    "dnr_tile4": "build/dnr_tile4",
+    "dnr_tile_eco": "build/eco",
+    "dnr_tile4_eco": "build/dnr_tile4/eco",
+    "dnr_tile4_metal": "build/dnr_tile4/metal",
+}
+
+# An ECO keeps the chains, clock budget and bad inputs of the layout that it changes.
+BASES = {"dnr_tile_eco": "dnr_tile", "dnr_tile4_eco": "dnr_tile4", "dnr_tile4_metal": "dnr_tile4"}
 
 
 def design():
@@ -21,6 +33,15 @@ def design():
         raise CheckError(f"no configuration {CONFIG} (missing {os.path.relpath(path, ROOT)})")
     with open(path) as design_file:
         return json.load(design_file)
+
+
+def base():
+    """The configuration whose constants this one takes: itself, or the released layout of an ECO."""
+    return BASES.get(CONFIG, CONFIG)
+
+
+def is_eco():
+    return CONFIG in BASES
 
 
 def defines():
@@ -33,21 +54,41 @@ def defines():
     return merged
 
 
+def design_file(name, default):
+    """The design's own copy of a source by its file name, else the default."""
+    for path in design()["files"]:
+        if os.path.basename(path) == name:
+            return path
+    return default
+
+
+def package():
+    return design_file(os.path.basename(PACKAGE), PACKAGE)
+
+
+def bench_files():
+    """The bench as the design lists it."""
+    return design().get("bench", {}).get("files") or [BENCH]
+
+
 def lanes():
     """LANES as the package elaborates with this configuration's defines."""
     for define in defines():
         name, _, value = define.partition("=")
         if name == "DNR_LANES":
             return int(value)
-    match = re.search(r"^\s*localparam int LANES = (\d+);", open(os.path.join(ROOT, PACKAGE)).read(), re.M)
+    path = package()
+    if not os.path.isfile(os.path.join(ROOT, path)):
+        raise CheckError(f"missing file {path}")
+    match = re.search(r"^\s*localparam int LANES = (\d+);", open(os.path.join(ROOT, path)).read(), re.M)
     if not match:
-        raise CheckError(f"no default LANES in {PACKAGE}")
+        raise CheckError(f"no default LANES in {path}")
     return int(match.group(1))
 
 
 def build_home():
-    """The released block builds under build/, a derivative under build/CONFIG/."""
-    return "build" if CONFIG == "dnr_tile" else os.path.join("build", CONFIG)
+    """build/ for the released block, build/CONFIG/ for a derivative, the ECOs' own folders."""
+    return HOMES.get(CONFIG) or os.path.join("build", CONFIG)
 
 
 def own_dir(*parts):
@@ -59,7 +100,8 @@ def main():
     parser.add_argument("--shell", action="store_true", help="print the folders and defines as shell assignments")
     args = parser.parse_args()
     try:
-        settings = {"home": build_home(), "out": own_dir(), "defines": " ".join(defines()), "lanes": str(lanes())}
+        settings = {"home": build_home(), "out": own_dir(), "base": base(), "eco": "1" if is_eco() else "",
+                    "rtl": os.path.dirname(package()), "defines": " ".join(defines()), "lanes": str(lanes())}
     except CheckError as error:
         print(f"configuration {CONFIG}: {error}", file=sys.stderr)
         return 2

@@ -5,8 +5,8 @@ import argparse
 import collections
 import sys
 
-from netlist import (CLOCK_GATE, FLOP, INVERTER, REPEATER, CheckError, read_design, read_lef, run_check,
-                     verdict)
+from netlist import (CLOCK_GATE, FLOP, INVERTER, REPEATER, CheckError, leave_out_spares, read_design, read_lef,
+                     run_check, verdict)
 
 NAME = "gated flops"
 DEPTH_LIMIT = 200
@@ -66,6 +66,7 @@ def main():
     def body():
         masters = read_lef(args.lef)
         design = read_design(args.design)
+        leave_out_spares(design, masters)
         cache = {}
         by_port = collections.Counter()
         gated_by_port = collections.Counter()
@@ -77,7 +78,10 @@ def main():
             clock = design.connections[instance].get("CLK")
             if clock is None:
                 raise CheckError(f"flop {instance} has no clock connection")
-            port, gates = trace_clock(design, masters, clock, cache)
+            try:
+                port, gates = trace_clock(design, masters, clock, cache)
+            except CheckError as error:
+                raise CheckError(f"flop {instance}: {error}")
             by_port[port] += 1
             if gates:
                 gated_by_port[port] += 1

@@ -23,6 +23,9 @@ FLOP = re.compile(r"^(DFF|SDF)")
 # fill, decap and tap cells, which carry no logic
 PHYSICAL_KINDS = ("CORE SPACER", "CORE WELLTAP")
 
+# spare cells are top-level instances, so a name with a hierarchy separator is never one
+SPARE = re.compile(r"spare_[^./]*$")
+
 
 class CheckError(Exception):
     """A check that can't run: a missing file or an input it can't read."""
@@ -129,6 +132,58 @@ def drop_physical_cells(design, masters):
         del design.instances[instance]
         design.connections.pop(instance, None)
     design._nets = None
+
+
+def spare_cells(design, masters):
+    """Spare-named cells split into those whose outputs drive nothing and those that drive a load.
+
+    An output drives nothing when it is unconnected, or when its net holds no port and no pin but
+    inputs of other spares that drive nothing themselves (an island's TIELO ties its neighbours'
+    inputs). A spare-named cell that drives anything else is logic like any other cell."""
+    outputs = {}
+    for instance, master_name in design.instances.items():
+        if not SPARE.match(instance):
+            continue
+        master = masters.get(master_name)
+        if master is None:
+            raise CheckError(f"no LEF for {master_name} ({instance})")
+        pins = design.connections.get(instance, {})
+        unknown = [pin for pin in pins if pin not in master.directions]
+        if unknown:
+            raise CheckError(f"{instance}: {master_name} has no pin {unknown[0]}")
+        outputs[instance] = [pins[pin] for pin, direction in master.directions.items()
+                             if direction == "OUTPUT" and pins.get(pin) is not None]
+
+    # drop every spare whose output reaches anything but an open spare, until none is left to drop
+    open_set = set(outputs)
+    changed = True
+    while changed:
+        changed = False
+        for instance in sorted(open_set):
+            for net in outputs[instance]:
+                members = design.nets.get(net, [])
+                if any(member[0] != instance and member[0] not in open_set for member in members):
+                    open_set.discard(instance)
+                    changed = True
+                    break
+    open_outputs = [instance for instance in outputs if instance in open_set]
+    loaded = [instance for instance in outputs if instance not in open_set]
+    return open_outputs, loaded
+
+
+def leave_out_spares(design, masters):
+    """Take the spare cells whose outputs drive nothing out of a design, and say how many."""
+    open_outputs, loaded = spare_cells(design, masters)
+    for instance in open_outputs:
+        del design.instances[instance]
+        design.connections.pop(instance, None)
+        design.placed.pop(instance, None)
+    design._nets = None
+    print(f"left out {len(open_outputs):,} spare cells (spare_*, outputs open)")
+    if loaded:
+        print(f"counted as logic: {len(loaded):,} spare-named cells whose outputs drive a load ("
+              + ", ".join(sorted(loaded)[:10]) + (", ..." if len(loaded) > 10 else "") + ")")
+    return open_outputs
 
 
 def unescape(name):

@@ -11,7 +11,6 @@ from netlist import CheckError, run_check, verdict
 from simulation import ROOT, mutate, rtl_files, simulate, write_list
 
 NAME = "operand isolation"
-BENCH = "tb/dnr_tile_tb.sv"
 MONITOR = "tb/own/dnr_isolation_monitor.sv"
 
 
@@ -27,7 +26,7 @@ def main():
     def body():
         work = os.path.join(ROOT, args.work)
         lanes = configuration.lanes()
-        files = rtl_files() + [BENCH, MONITOR]
+        files = rtl_files() + configuration.bench_files() + [MONITOR]
         if args.mutate:
             files = mutate(files, work, *args.mutate)
         file_list = write_list(os.path.join(work, "files.f"), files)

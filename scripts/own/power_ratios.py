@@ -13,12 +13,11 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 import configuration
-from netlist import (CELL_LEFS, PLATFORM_DIR, CheckError, drop_physical_cells, read_def, read_lef, run_check, verdict,
-                     write_verilog)
+from netlist import (CELL_LEFS, PLATFORM_DIR, CheckError, drop_physical_cells, read_def, read_lef, run_check,
+                     spare_cells, verdict, write_verilog)
 from simulation import MACRO_MODELS, ROOT, cell_models, environment, write_list
 
 NAME = "power ratios"
-BENCH = "tb/dnr_tile_tb.sv"
 SCOPE = "dnr_tile_tb/dut"
 CLOCK_PERIOD_NS = 0.943
 LIMITS = {"idle": 15.0, "quarter": 40.0}
@@ -196,10 +195,13 @@ def main():
         netlist = os.path.join(work, "dnr_tile.v")
         write_verilog(design, netlist, "dnr_tile", masters)
         models = cell_models(os.path.join(ROOT, configuration.own_dir("cells")), PLATFORM_DIR)
-        file_list = write_list(os.path.join(work, "files.f"), ["rtl/dnr_pkg.sv"] + models + MACRO_MODELS
-                               + [netlist, BENCH])
+        file_list = write_list(os.path.join(work, "files.f"), [configuration.package()] + models + MACRO_MODELS
+                               + [netlist] + configuration.bench_files())
         parasitics = "extracted parasitics" if args.spef else "placement parasitics"
         print(f"{args.def_file}: {len(design.instances)} cells simulated, power with {parasitics}")
+        open_spares, _ = spare_cells(design, masters)
+        print(f"left out no spare cells, since spares leak like any placed cell ({len(open_spares):,} with open "
+              "outputs kept)")
         lanes = configuration.lanes()
 
         # the bench runs on the netlist give the windows, then the windows give activity, side by side

@@ -7,8 +7,8 @@ import re
 import sys
 
 import configuration
-from netlist import (PLATFORM_DIR, SCAN_FLOP, CheckError, drop_physical_cells, read_design, read_lef, run_check,
-                     scan_chain, verdict, write_verilog)
+from netlist import (PLATFORM_DIR, SCAN_FLOP, CheckError, drop_physical_cells, leave_out_spares, read_design,
+                     read_lef, run_check, scan_chain, verdict, write_verilog)
 from simulation import MACRO_MODELS, ROOT, cell_models, simulate, write_list
 
 NAME = "scan shift"
@@ -42,6 +42,7 @@ def main():
         os.makedirs(work, exist_ok=True)
         masters = read_lef(args.lef)
         design = read_design(args.design)
+        leave_out_spares(design, masters)
 
         # chains as stitched
         chains = [scan_chain(design, masters, chain) for chain in range(CHAINS)]
@@ -49,6 +50,14 @@ def main():
         scan_flops = sum(1 for master in design.instances.values() if SCAN_FLOP.match(master))
         print(f"{args.design}: {scan_flops} scan flops, {on_chains} on the {CHAINS} chains")
         print("lengths: " + " ".join(str(len(flops)) for flops, _ in chains))
+
+        # A flop off the chains can't be loaded or observed, so the shift is not run.
+        stitched = {flop for flops, _ in chains for flop in flops}
+        off_chains = sorted(instance for instance, master in design.instances.items()
+                            if SCAN_FLOP.match(master) and instance not in stitched)
+        if off_chains:
+            return verdict(NAME, False, f"{len(off_chains)} scan flops on no chain ("
+                           + ", ".join(off_chains[:5]) + (", ..." if len(off_chains) > 5 else "") + ")")
 
         reconnect = {}
         if args.cut:

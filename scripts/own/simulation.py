@@ -14,8 +14,13 @@ SIMULATE = os.path.join(ROOT, "tools", "simulate.sh")
 MACRO_MODELS = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x128.sv"]
 
 
+TIE_MODELS = ["tb/models/TIEHIx1_ASAP7_75t_R.sv", "tb/models/TIELOx1_ASAP7_75t_R.sv"]
+
+
 def rtl_files():
-    return configuration.design()["files"] + ["tb/models/ICGx1_ASAP7_75t_L.sv"] + MACRO_MODELS
+    files = configuration.design()["files"]
+    ties = TIE_MODELS if any(name.endswith("/dnr_metal_revision.sv") for name in files) else []
+    return files + ["tb/models/ICGx1_ASAP7_75t_L.sv"] + ties + MACRO_MODELS
 
 
 def mutate(files, work, target, sed_script):

@@ -5,7 +5,7 @@ import argparse
 import collections
 import sys
 
-from netlist import PHYSICAL_KINDS, CheckError, read_design, read_lef, run_check, verdict, vt_of
+from netlist import PHYSICAL_KINDS, CheckError, leave_out_spares, read_design, read_lef, run_check, verdict, vt_of
 
 NAME = "SLVT share"
 
@@ -20,6 +20,7 @@ def main():
     def body():
         masters = read_lef(args.lef)
         design = read_design(args.design)
+        leave_out_spares(design, masters)
         counted = collections.Counter()
         left_out = collections.Counter()
         for master_name in design.instances.values():

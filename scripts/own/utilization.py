@@ -4,7 +4,7 @@
 import argparse
 import sys
 
-from netlist import CheckError, read_def, read_lef, read_verilog, run_check, verdict
+from netlist import CheckError, leave_out_spares, read_def, read_lef, read_verilog, run_check, verdict
 
 NAME = "starting utilization"
 
@@ -38,6 +38,7 @@ def main():
         masters = read_lef(args.lef)
         layout = read_def(args.def_file)
         netlist = read_verilog(args.synth)
+        leave_out_spares(netlist, masters)
 
         cell_area = 0.0
         macro_area = 0.0
