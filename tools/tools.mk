@@ -12,7 +12,7 @@ SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES
 # the ORFS flow with the layout tool in OpenROAD's place
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_DIR)) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DNR_ROOT=$(CURDIR) DNR_CONFIG=$(CONFIG) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DNR_ROOT=$(CURDIR) DNR_CONFIG=$(LAYOUT_CONFIG) \
   DNR_NETLIST=$(abspath $(NETLIST)) DNR_FLOORPLAN=$(abspath $(FLOORPLAN_MK))
 
 # a script of OpenROAD commands in the layout tool
