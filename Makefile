@@ -5,12 +5,28 @@
 # Configurations: dnr_tile, the released two-lane block, builds under build/; dnr_tile4, the
 # four-lane derivative, under build/dnr_tile4/. Each reads its design (designs/CONFIG.json, whose
 # defines set the lane count) and its sign-off configuration (signoff/CONFIG.toml).
+# The functional ECOs dnr_tile_eco and dnr_tile4_eco start from the released routed databases of
+# dnr_tile and dnr_tile4, and dnr_tile4_metal, the metal-only rehearsal, from dnr_tile4_eco's. Each
+# builds a patched copy of the RTL and bench (eco/) under its own folder.
 CONFIG ?= dnr_tile
-CONFIGS = dnr_tile dnr_tile4
+CONFIGS = dnr_tile dnr_tile4 dnr_tile_eco dnr_tile4_eco dnr_tile4_metal
 ifeq ($(filter $(CONFIG),$(CONFIGS)),)
 $(error CONFIG is one of $(CONFIGS), not $(CONFIG))
 endif
-BUILD_HOME = $(if $(filter dnr_tile,$(CONFIG)),build,build/$(CONFIG))
+home_dnr_tile = build
+home_dnr_tile4 = build/dnr_tile4
+home_dnr_tile_eco = build/eco
+home_dnr_tile4_eco = build/dnr_tile4/eco
+home_dnr_tile4_metal = build/dnr_tile4/metal
+start_dnr_tile_eco = dnr_tile
+start_dnr_tile4_eco = dnr_tile4
+start_dnr_tile4_metal = dnr_tile4_eco
+lanes_dnr_tile_eco = dnr_tile
+lanes_dnr_tile4_eco = dnr_tile4
+lanes_dnr_tile4_metal = dnr_tile4
+BUILD_HOME = $(home_$(CONFIG))
+ECO_START = $(start_$(CONFIG))
+LAYOUT_CONFIG = $(or $(lanes_$(CONFIG)),$(CONFIG))
 DESIGN_JSON = designs/$(CONFIG).json
 SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 DEFINES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' \
@@ -18,7 +34,7 @@ DEFINES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sy
 DESIGN_TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 
 FLOW_DIR ?= $(BUILD_HOME)/flow
-RTL_DIR ?= rtl
+RTL_DIR ?= $(if $(ECO_START),$(BUILD_HOME)/src/rtl,rtl)
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -28,14 +44,18 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+ifeq ($(ECO_START),)
 RTL_FILES = $(RTL_DIR)/dnr_pkg.sv $(filter-out $(RTL_DIR)/dnr_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+else
+RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+endif
 FUNC_SDC = constraints/dnr_tile_func.sdc
 SHIFT_SDC = constraints/dnr_tile_shift.sdc
 
 SYNTH_DIR = $(FLOW_DIR)/synth
 NETLIST = $(SYNTH_DIR)/dnr_tile.v
 UNITS = $(SYNTH_DIR)/units.json
-FLOORPLAN_MK = $(FLOW_DIR)/floorplan.mk
+FLOORPLAN_MK = $(if $(ECO_START),$(home_$(LAYOUT_CONFIG))/flow/floorplan.mk,$(FLOW_DIR)/floorplan.mk)
 ORFS_DIR = $(FLOW_DIR)/orfs
 RESULTS = $(ORFS_DIR)/results/asap7/dnr_tile/base
 DEF_DIR = $(FLOW_DIR)/def
@@ -56,12 +76,12 @@ LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/gate_test_enable.tcl flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl flow/pins_release_1.0.tcl flow/scan_enable_tree.tcl
-ifneq ($(wildcard flow/$(CONFIG).mk),)
-FLOORPLAN_SCRIPTS += flow/$(CONFIG).mk
+ifneq ($(wildcard flow/$(LAYOUT_CONFIG).mk),)
+FLOORPLAN_SCRIPTS += flow/$(LAYOUT_CONFIG).mk
 PLACE_SCRIPTS += flow/unit_guides.tcl flow/unit_guides_remove.tcl
 endif
 CTS_SCRIPTS = flow/pre_cts.tcl flow/sram_clocks.tcl flow/post_cts.tcl flow/scan_order.tcl flow/scan_restitch.tcl tools/cts_setup_repair.tcl
-ifneq ($(wildcard flow/$(CONFIG).mk),)
+ifneq ($(wildcard flow/$(LAYOUT_CONFIG).mk),)
 CTS_SCRIPTS += tools/cts_setup_repair_steps.tcl
 endif
 ROUTE_SCRIPTS = flow/global_route.tcl flow/layer_rc.tcl flow/leakage_recovery.tcl
@@ -95,7 +115,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
-$(FLOW_DIR)/synth.stamp: FORCE
+$(FLOW_DIR)/synth.stamp: $(if $(ECO_START),$(ECO_SOURCE)) FORCE
 	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TOOL_VERSIONS)$(if $(DEFINES), $(DEFINES)))
 
 $(FLOW_DIR)/outline.stamp: $(NETLIST) FORCE
@@ -176,8 +196,13 @@ $(RESULTS)/5_route.odb: $(FLOW_DIR)/route.stamp
 # fill, final report, GDS, final DEF and netlist, and the layout picture
 final: $(FINAL_DIR)/dnr_tile.def $(FINAL_DIR)/dnr_tile.v $(FINAL_DIR)/dnr_tile.sdc $(FLOW_DIR)/reports/6_final.timing
 
+ifeq ($(ECO_START),)
 $(RESULTS)/6_final.odb: $(FLOW_DIR)/final.stamp
 	$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+else
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb
+	$(LAYOUT_FLOW) do-6_final.sdc do-6_report
+endif
 
 $(FINAL_DIR)/dnr_tile.def: $(RESULTS)/6_final.odb
 	@mkdir -p $(@D)
@@ -206,12 +231,16 @@ $(FINAL_DIR)/dnr_tile.gds: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.gds $@
 
 # pictures: floorplan over faded routing, and the placed cells by unit with the data flow
-PICTURE_LABEL = $(CONFIG), $(if $(filter dnr_tile,$(CONFIG)),two,four) lanes,
-picture = $(PYTHON) flow/picture.py $(1) $< $@ --lef $(LEFS) --threads $(THREADS) --label "$(PICTURE_LABEL)" > $(2) 2>&1 \
+release_dnr_tile_eco = release 1.2,
+release_dnr_tile4_eco = release 2.1,
+release_dnr_tile4_metal = metal-only rehearsal,
+PICTURE_LABEL = $(CONFIG),$(if $(release_$(CONFIG)), $(release_$(CONFIG))) $(if $(filter dnr_tile,$(LAYOUT_CONFIG)),two,four) lanes,
+PICTURE_MARKS = $(if $(ECO_START),--spares$(if $(filter dnr_tile4_metal,$(CONFIG)),, --added $(ECO_REPORTS)/eco_cells.txt))
+picture = $(PYTHON) flow/picture.py $(1) $< $@ --lef $(LEFS) --threads $(THREADS) --label "$(PICTURE_LABEL)" $(3) > $(2) 2>&1 \
   || { grep -v "^Warning: No mapping" $(2) | tail -5; exit 1; }
 
 $(FINAL_DIR)/layout.png: $(FINAL_DIR)/dnr_tile.def flow/picture.py
-	$(call picture,routed,$(FINAL_DIR)/picture.log)
+	$(call picture,routed,$(FINAL_DIR)/picture.log,$(PICTURE_MARKS))
 	tail -1 $(FINAL_DIR)/picture.log
 
 # hand-off views, each corner in a session of its own from constraints without driving cells
@@ -507,12 +536,14 @@ RELEASE ?= 0
 signoff:
 	$(MAKE) clean
 	$(if $(filter dnr_tile,$(CONFIG)),$(MAKE) release-1.0 THREADS=8)
+	$(if $(ECO_START),$(MAKE) start-layout THREADS=$(THREADS))
 	$(MAKE) final gds views THREADS=$(THREADS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) \
 	  $(if $(filter 1,$(RELEASE)),--release) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views-check views-check-bad THREADS=$(THREADS) || status=1; \
+	$(if $(ECO_START),$(MAKE) revision-ties revision-ties-bad || status=1;) \
 	exit $$status
 
 # the ten worst setup endpoints at SS and hold endpoints at FF, on sign-off's parasitics
@@ -658,7 +689,7 @@ $(FLOW_DIR)/equivalence/passed: $(FLOW_DIR)/netlists/3_3_place_gp.v $(NETLIST)
 # floorplan and scan targets on the placed DEF
 CHECKED_DEF ?= $(DEF_DIR)/3_place.def
 check_floorplan = $(PYTHON) scripts/check_floorplan.py $(1) --settings flow/config.mk $(FLOORPLAN_MK) \
-  $(wildcard flow/$(CONFIG).mk) $(2) --lef $(LEFS)
+  $(wildcard flow/$(LAYOUT_CONFIG).mk) $(2) --lef $(LEFS)
 
 check-floorplan: $(CHECKED_DEF)
 	$(call check_floorplan,$(CHECKED_DEF))
@@ -710,7 +741,7 @@ early: $(CHECKED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECKED_DEF) --out $(FLOW_DIR)/signoff_early
 
 clean:
-	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
+	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(VIEWS_CHECK_DIR) $(if $(ECO_START),$(BUILD_HOME)/src)
 
 # tile timing at the pixel ports (Interface specification, Tile timing), from the bench's workload
 # test on the RTL with the port monitor bound into the bench
@@ -754,3 +785,83 @@ interface-timing-bad: $(INTERFACE_TIMING_LOG)
 	  $(PYTHON) scripts/interface_timing.py $(INTERFACE_TIMING_DIR)/ready_high.log; \
 	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	echo "interface-timing-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# functional ECO on a released routed database
+# The patched copy of the RTL and bench, its synthesis, then the ECO's sessions, each saving its
+# databases under the ECO's own results: the cones and spares placed and routed, the routed repair
+# over every end, and fill. The flow's final report, GDS and views follow as for a released build.
+ECO_SOURCE = $(BUILD_HOME)/src/patched
+START_HOME = $(home_$(ECO_START))
+START_RESULTS = $(START_HOME)/flow/orfs/results/asap7/dnr_tile/base
+ECO_REPORTS = $(FLOW_DIR)/reports/eco
+ECO_RUN = $(LAYOUT_FLOW) run RUN_LOG_NAME_STEM=$(basename $(@F))
+
+.PHONY: eco-source eco
+eco-source: $(ECO_SOURCE)
+eco: $(RESULTS)/6_1_fill.odb
+
+$(ECO_SOURCE): rtl tb/dnr_tile_tb.sv $(wildcard rtl/*.sv) eco/rtl.patch eco/tb.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)/tb
+	cp -r rtl $(@D)/rtl
+	cp tb/dnr_tile_tb.sv $(@D)/tb/
+	patch -s -p1 -d $(@D) < eco/rtl.patch
+	patch -s -p1 -d $(@D) < eco/tb.patch
+	touch $@
+
+# the start layout, built in its own configuration
+.PHONY: start-layout
+start-layout:
+	$(MAKE) final CONFIG=$(ECO_START) THREADS=$(THREADS)
+
+$(START_RESULTS)/6_final.odb $(START_HOME)/flow/final/dnr_tile.v: | start-layout
+
+ifneq ($(ECO_START),)
+ifeq ($(CONFIG),dnr_tile4_metal)
+# metal-only rehearsal: one revision bit reconnected to the other tie beside it
+$(RESULTS)/6_1_fill.odb: $(START_RESULTS)/6_final.odb $(NETLIST) flow/eco_metal.tcl
+	@mkdir -p $(RESULTS) $(ECO_REPORTS)
+	cp $(START_RESULTS)/6_final.odb $(RESULTS)/eco_0_start.odb
+	cp $(START_RESULTS)/6_final.sdc $(RESULTS)/eco_0_start.sdc
+	ECO_REPORTS=$(abspath $(ECO_REPORTS)) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl
+	cp $(RESULTS)/eco_0_start.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/eco_0_start.sdc $(RESULTS)/6_1_fill.sdc
+else
+$(FLOW_DIR)/eco/patch.json: $(NETLIST) $(START_HOME)/flow/final/dnr_tile.v flow/eco_cones.py $(SIGNOFF_CONFIG)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/eco_cones.py --layout $(START_HOME)/flow/final/dnr_tile.v --synthesis $(NETLIST) \
+	  --lib $(SLOW_LIBS) --inserted $(SIGNOFF_CONFIG) --keep 'u_ring_node.u_revision.*' \
+	  --patch $@ --report $(@D)/cones.txt
+	tail -3 $(@D)/cones.txt
+
+# cones, spares and revision ties, placed with the start cells locked and routed
+$(RESULTS)/eco_3_route.odb: $(START_RESULTS)/6_final.odb $(FLOW_DIR)/eco/patch.json flow/eco_route.tcl \
+  flow/eco_patch.tcl flow/eco_spares.tcl
+	@mkdir -p $(RESULTS) $(ECO_REPORTS)
+	cp $(START_RESULTS)/6_final.odb $(RESULTS)/eco_0_start.odb
+	cp $(START_RESULTS)/6_final.sdc $(RESULTS)/eco_0_start.sdc
+	ECO_PATCH=$(abspath $(FLOW_DIR)/eco/patch.json) ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
+
+# the released routed repair over every end under its margins
+$(RESULTS)/eco_4_repair.odb: $(RESULTS)/eco_3_route.odb tools/eco_routed_repair.tcl flow/eco_repair.tcl
+	ECO_REPORTS=$(abspath $(ECO_REPORTS)) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/eco_4_repair.odb flow/eco_fill.tcl
+	ECO_REPORTS=$(abspath $(ECO_REPORTS)) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl
+	cp $(RESULTS)/eco_0_start.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/eco_0_start.sdc $(RESULTS)/6_1_fill.sdc
+endif
+endif
+
+# each metal revision bit on its own tie into the read path, in the patched synthesis and the
+# layout, and the check seen to fail on copies with a bit folded, shared or of the wrong value
+.PHONY: revision-ties revision-ties-bad
+REVISION = $(if $(filter dnr_tile4_metal,$(CONFIG)),1,0)
+
+revision-ties: $(NETLIST) $(FINAL_DIR)/dnr_tile.v
+	$(PYTHON) scripts/eco/revision_ties.py $(NETLIST) --expect-revision $(REVISION) | tail -1
+	$(PYTHON) scripts/eco/revision_ties.py $(FINAL_DIR)/dnr_tile.v --expect-revision $(REVISION) | tail -1
+
+revision-ties-bad: $(FINAL_DIR)/dnr_tile.v
+	bash scripts/eco/revision_ties_bad.sh $(FINAL_DIR)/dnr_tile.v $(REVISION) | tail -1

@@ -51,6 +51,14 @@ FLOW = ["u_ingress", "u_temporal", "u_variance", "u_window", "g_lane", "u_normal
 INGRESS_PORTS = re.compile(r"^in_(data|valid)\b")
 EGRESS_PORTS = re.compile(r"^(col|hist)_(data|valid)\b")
 
+# ECO overlay on the routed picture
+SPARE_CELL = "#e0007a"
+SPARE_ISLAND = "#6a0038"
+REVISION_TIE = "#00a0e0"
+TIE_LINE = "#002a60"
+ADDED_CELL = "#20c000"
+ADDED_LINE = "#0a3a00"
+
 FONT = "DejaVu-Sans"
 BOLD = "DejaVu-Sans-Bold"
 MARGIN = 12
@@ -524,6 +532,72 @@ def die_size(design):
 
 # routed picture
 
+def spare_cells(design):
+    # island cells by the island index in their name, and the revision ties
+    islands, ties = {}, []
+    for name, box in zip(design.names, design.boxes):
+        if not name.startswith("spare_"):
+            continue
+        island = re.match(r"spare_(\d+)_", name)
+        if island:
+            islands.setdefault(int(island.group(1)), []).append(box)
+        elif re.fullmatch(r"spare_revision_\d+", name):
+            ties.append(box)
+        else:
+            fail(f"spare cell {name} is neither spare_<island>_... nor spare_revision_<bit>")
+    if not islands:
+        fail(f"no spare island cells (spare_<island>_...) in {design.path}")
+    if not ties:
+        fail(f"no revision ties (spare_revision_*) in {design.path}")
+    return islands, ties
+
+
+def added_cells(design, path):
+    try:
+        with open(path) as listing:
+            lines = listing.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read the added cells: {error}")
+    names = set()
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if len(words) > 1:
+            fail(f"line {number} of {path} is not one instance name: {line.strip()}")
+        if words:
+            names.add(words[0].replace("\\", ""))
+    if not names:
+        fail(f"{path} lists no cells")
+    boxes = dict(zip(design.names, design.boxes))
+    missing = sorted(names - boxes.keys())
+    if missing:
+        fail(f"{len(missing)} of the added cells in {path} are not placed in {design.path}, the first {missing[0]}")
+    return [boxes[name] for name in sorted(names)]
+
+
+def marked(canvas, box, size):
+    # a cell in pixels, widened about its centre to at least size on each side
+    left, top, right, bottom = canvas.box(box)
+    width, height = max(right - left, size), max(bottom - top, size)
+    x, y = (left + right) / 2, (top + bottom) / 2
+    return x - width / 2, y - height / 2, x + width / 2, y + height / 2
+
+
+def draw_eco(canvas, islands, ties, added):
+    for boxes in islands.values():
+        cells = [marked(canvas, box, 3) for box in boxes]
+        for cell in cells:
+            canvas.rectangle_px(*cell, fill=SPARE_CELL)
+        canvas.rectangle_px(min(cell[0] for cell in cells) - 2, min(cell[1] for cell in cells) - 2,
+                            max(cell[2] for cell in cells) + 2, max(cell[3] for cell in cells) + 2,
+                            stroke=SPARE_ISLAND, width=1.5)
+    for box in added:
+        canvas.rectangle_px(*marked(canvas, box, 5), fill=ADDED_CELL, stroke=ADDED_LINE)
+
+    # The ties go last because they sit in the ring node, where the ECO's cells gather too.
+    for box in ties:
+        canvas.rectangle_px(*marked(canvas, box, 5), fill=REVISION_TIE, stroke=TIE_LINE)
+
+
 def faded(color):
     return "#" + "".join(f"{round(c + (255 - c) * ROUTING_FADE / 100):02x}" for c in rgb(color))
 
@@ -536,6 +610,18 @@ def routed(arguments, design, macros, channels, keepouts):
     entries += floorplan_legend(CHANNEL_FILL)
     entries += [("routing on M2, M4 and M6, faded", dict(fill=faded(ROUTING_LAYERS["M2"]))),
                 ("routing on M3, M5 and M7, faded", dict(fill=faded(ROUTING_LAYERS["M3"])))]
+    islands, ties, added, marks = {}, [], [], []
+    if arguments.spares:
+        islands, ties = spare_cells(design)
+        count = sum(len(boxes) for boxes in islands.values())
+        entries += [(f"spare island cells, {count:,} in {len(islands)} islands",
+                     dict(fill=SPARE_CELL, stroke=SPARE_ISLAND, width=2)),
+                    (f"revision ties spare_revision_*, {len(ties)}", dict(fill=REVISION_TIE, stroke=TIE_LINE))]
+        marks += [SPARE_CELL, SPARE_ISLAND, REVISION_TIE]
+    if arguments.added:
+        added = added_cells(design, arguments.added)
+        entries.append((f"cells added by the ECO, {len(added):,}", dict(fill=ADDED_CELL, stroke=ADDED_LINE)))
+        marks.append(ADDED_CELL)
     canvas = Canvas(design, arguments.width, legend_height(entries, arguments.width))
 
     # signal routing only, without the cells and the supply grid
@@ -575,8 +661,10 @@ def routed(arguments, design, macros, channels, keepouts):
         fail(f"no routing on {' '.join(missing)} in {arguments.definition}")
 
     draw_floorplan(canvas, macros, channels, keepouts, MACRO_COLORS.get, "#ffffff", CHANNEL_FILL, True)
+    draw_eco(canvas, islands, ties, added)
     draw_legend(canvas, f"{arguments.label} routed, {die_size(design)}", entries)
     colors = list(MACRO_COLORS.values()) + [KEEPOUT_LINE, faded(ROUTING_LAYERS["M2"]), faded(ROUTING_LAYERS["M3"])]
+    colors += marks
     with tempfile.TemporaryDirectory() as folder:
         routing = os.path.join(folder, "routing.png")
         view.save_image_with_options(routing, canvas.plot_width, canvas.plot_height, 0, 0, 0,
@@ -770,7 +858,11 @@ def main():
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--label", default="dnr_tile", help="configuration named in the caption")
+    parser.add_argument("--spares", action="store_true", help="mark the spare islands and revision ties")
+    parser.add_argument("--added", metavar="FILE", help="instance names the ECO added, one a line")
     arguments = parser.parse_args()
+    if arguments.kind != "routed" and (arguments.spares or arguments.added):
+        parser.error("--spares and --added mark the routed picture only")
 
     sizes, blocks, sites = read_lef(arguments.lef)
     design = read_def(arguments.definition, sizes, sites)

@@ -4,12 +4,13 @@ set -u
 cd "$(dirname "$0")/.."
 
 configs=(dnr_tile dnr_tile4)
+eco_configs=(dnr_tile_eco dnr_tile4_eco)
 threads=${CI_THREADS:-4}
 signoff_jobs=${CI_SIGNOFF_JOBS:-6}
 step_limit=${CI_STEP_LIMIT:-60m}
 home=build/ci
 rm -rf "$home"
-mkdir -p "$home/common" "${configs[@]/#/$home/}"
+mkdir -p "$home/common" "${configs[@]/#/$home/}" "${eco_configs[@]/#/$home/}"
 
 # A step's log is GROUP/NAME.log and its verdict a line of GROUP/results. A step that exceeds
 # the limit is stopped and fails. Steps run in a shell of their own, so that the limit also holds
@@ -18,7 +19,28 @@ step() {
   local group=$1 name=$2
   shift 2
   local log=$home/$group/$name.log
-  local start=$SECONDS
+  local # an ECO configuration: its patched copy of the RTL and bench, then lock, design and bench on it
+eco_function() {
+  local config=$1
+  signoff run "signoff/$config.toml" -j "$eco_jobs" --only lock,design,bench \
+    --out "$home/$config/signoff_function" | tee "$home/$config/signoff_function.txt"
+  local status=${PIPESTATUS[0]}
+  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$home/$config/signoff_function.txt" && [ "$status" -eq 0 ]
+}
+export -f eco_function
+eco_jobs=${CI_ECO_JOBS:-2}
+export eco_jobs
+
+run_eco() {
+  local config=$1
+  if step "$config" source make eco-source CONFIG="$config"; then
+    step "$config" function eco_function "$config"
+  else
+    not_run "$config" function "the patched copy could not be made"
+  fi
+}
+
+start=$SECONDS
   local verdict=pass
   timeout "$step_limit" bash -c '"$@"' "$name" "$@" >"$log" 2>&1 || verdict=FAIL
   echo "$verdict $name $((SECONDS - start))" >>"$home/$group/results"
@@ -75,6 +97,10 @@ for config in "${configs[@]}"; do
   run_config "$config" &
   pids+=($!)
 done
+for config in "${eco_configs[@]}"; do
+  run_eco "$config" &
+  pids+=($!)
+done
 
 for pid in "${pids[@]}"; do
   wait "$pid"
@@ -85,7 +111,7 @@ passed=0
 failed=0
 echo
 echo "summary ($(((SECONDS - start) / 60)) min $(((SECONDS - start) % 60)) s):"
-for group in common "${configs[@]}"; do
+for group in common "${configs[@]}" "${eco_configs[@]}"; do
   while read -r verdict name seconds; do
     printf '  %-4s  %-10s  %-20s  %5d s\n' "$verdict" "$group" "$name" "$seconds"
     if [ "$verdict" = pass ]; then
@@ -95,7 +121,7 @@ for group in common "${configs[@]}"; do
     fi
   done <"$home/$group/results"
 done
-for group in common "${configs[@]}"; do
+for group in common "${configs[@]}" "${eco_configs[@]}"; do
   while read -r verdict name _; do
     if [ "$verdict" != pass ]; then
       echo
@@ -104,7 +130,7 @@ for group in common "${configs[@]}"; do
     fi
   done <"$home/$group/results"
 done
-expected=$((3 + 6 * ${#configs[@]}))
+expected=$((3 + 6 * ${#configs[@]} + 2 * ${#eco_configs[@]}))
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "$((passed + failed)) of $expected steps reported a verdict"
   failed=$((failed + expected - passed - failed))
