@@ -27,6 +27,7 @@ lanes_dnr_tile4_metal = dnr_tile4
 BUILD_HOME = $(home_$(CONFIG))
 ECO_START = $(start_$(CONFIG))
 LAYOUT_CONFIG = $(or $(lanes_$(CONFIG)),$(CONFIG))
+ECO_SOURCE = $(BUILD_HOME)/src/patched
 DESIGN_JSON = designs/$(CONFIG).json
 SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 DEFINES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' \
@@ -790,7 +791,6 @@ interface-timing-bad: $(INTERFACE_TIMING_LOG)
 # The patched copy of the RTL and bench, its synthesis, then the ECO's sessions, each saving its
 # databases under the ECO's own results: the cones and spares placed and routed, the routed repair
 # over every end, and fill. The flow's final report, GDS and views follow as for a released build.
-ECO_SOURCE = $(BUILD_HOME)/src/patched
 START_HOME = $(home_$(ECO_START))
 START_RESULTS = $(START_HOME)/flow/orfs/results/asap7/dnr_tile/base
 ECO_REPORTS = $(FLOW_DIR)/reports/eco
