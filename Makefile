@@ -418,7 +418,7 @@ size_report = $(PYTHON) scripts/size_report.py --units $(1) --netlist $(NETLIST)
 
 # pages of the size and power summaries: doc/size.rst and doc/power.rst for the two-lane block,
 # doc/size_CONFIG.rst and doc/power_CONFIG.rst for a derivative
-PAGE_SUFFIX = $(if $(filter dnr_tile,$(CONFIG)),,_$(CONFIG))
+PAGE_SUFFIX = $(if $(filter dnr_tile,$(LAYOUT_CONFIG)),,_$(LAYOUT_CONFIG))
 
 size-report: $(NETLIST) $(FINAL_DIR)/dnr_tile.def
 	$(call size_report,$(UNITS),$(FINAL_DIR)/dnr_tile.def,doc/size$(PAGE_SUFFIX).rst)
@@ -607,12 +607,15 @@ own-checks:
 POWER_DIR = $(BUILD_HOME)/power
 POWER_SIGNOFF ?= $(SIGNOFF_DIR)
 LAYOUT_SOURCES = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/routed_repair.tcl flow
+SPARE_CONFIG = $(filter dnr_tile_eco dnr_tile4_eco,$(CONFIG))
+SPARE_REPORT = $(FLOW_DIR)/reports/spares
+SPARES_OPTION = $(if $(SPARE_CONFIG),--spares $(SPARE_REPORT).rst)
 power_summary = env LAYOUT="$(LAYOUT_TCL)" $(PYTHON) scripts/power_summary.py --sources $(LAYOUT_SOURCES) \
   --def $(FINAL_DIR)/dnr_tile.def --spef $(RESULTS)/6_final.spef --own $(1) --signoff $(2) --work $(POWER_DIR) \
-  --out $(3) --baseline-commit $(if $(filter dnr_tile,$(CONFIG)),$(RELEASE_1_0),none)
+  --out $(3) --baseline-commit $(if $(filter dnr_tile,$(LAYOUT_CONFIG)),$(RELEASE_1_0),none) $(SPARES_OPTION)
 
 power-summary: THREADS = 4
-power-summary: $(FINAL_DIR)/dnr_tile.def $(OWN_DIR)/power.log
+power-summary: $(FINAL_DIR)/dnr_tile.def $(OWN_DIR)/power.log $(if $(SPARE_CONFIG),$(SPARE_REPORT).rst)
 	$(call power_summary,$(OWN_DIR),$(POWER_SIGNOFF),doc/power$(PAGE_SUFFIX).rst)
 
 $(OWN_DIR)/power.log: | $(FINAL_DIR)/dnr_tile.def
@@ -622,7 +625,7 @@ $(OWN_DIR)/power.log: | $(FINAL_DIR)/dnr_tile.def
 # without its TT clock network row.
 POWER_BAD = $(POWER_DIR)/bad
 
-power-summary-bad: $(OWN_DIR)/power.log
+power-summary-bad: $(OWN_DIR)/power.log $(if $(SPARE_CONFIG),$(SPARE_REPORT).rst)
 	rm -rf $(POWER_BAD)
 	mkdir -p $(POWER_BAD)/signoff/ir $(POWER_BAD)/own
 	cp $(POWER_SIGNOFF)/report.json $(POWER_SIGNOFF)/ir/VSS.log $(POWER_BAD)/signoff/
@@ -643,6 +646,11 @@ power-summary-bad: $(OWN_DIR)/power.log
 	  $(call power_summary,$(OWN_DIR),$(POWER_SIGNOFF),$(POWER_BAD)/baseline_row.rst) \
 	  --baseline-page $(POWER_BAD)/baseline.rst; \
 	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	$(if $(SPARE_CONFIG),cp $(SPARE_REPORT).rst $(POWER_BAD)/spares.rst; \
+	  sed 's/"sha256": "[0-9a-f]*"/"sha256": "0"/' $(SPARE_REPORT).json > $(POWER_BAD)/spares.json; \
+	  if bash scripts/expect_fail.sh "is of another layout than" \
+	  $(call power_summary,$(OWN_DIR),$(POWER_SIGNOFF),$(POWER_BAD)/spares_page.rst) --spares $(POWER_BAD)/spares.rst; \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); fi;) \
 	echo "power-summary-bad: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 $(DEF_DIR)/%.def: $(RESULTS)/%.odb
@@ -865,3 +873,23 @@ revision-ties: $(NETLIST) $(FINAL_DIR)/dnr_tile.v
 
 revision-ties-bad: $(FINAL_DIR)/dnr_tile.v
 	bash scripts/eco/revision_ties_bad.sh $(FINAL_DIR)/dnr_tile.v $(REVISION) | tail -1
+
+# spare cells of an ECO layout: islands, reach, leakage at TT and SS, and the ECO's other cells
+.PHONY: spare-report spare-report-bad
+spare_report = env LAYOUT="$(LAYOUT_TCL)" $(PYTHON) scripts/eco/spare_report.py
+
+spare-report: THREADS = 2
+spare-report: $(if $(SPARE_CONFIG),$(SPARE_REPORT).rst,FORCE)
+	$(if $(SPARE_CONFIG),,@echo "spare-report is for dnr_tile_eco and dnr_tile4_eco, not $(CONFIG)"; exit 1)
+
+$(SPARE_REPORT).rst: $(FINAL_DIR)/dnr_tile.def $(RESULTS)/6_final.spef $(ECO_REPORTS)/eco_cells.txt \
+  scripts/eco/spare_report.py scripts/eco/spare_report.tcl
+	$(spare_report) --def $(FINAL_DIR)/dnr_tile.def --spef $(RESULTS)/6_final.spef --sdc $(FUNC_SDC) \
+	  --eco-cells $(ECO_REPORTS)/eco_cells.txt --slow-libs $(SLOW_LIBS) --work $(SPARE_REPORT) \
+	  --rst $@ --json $(SPARE_REPORT).json > $(SPARE_REPORT).log 2>&1 || { tail -3 $(SPARE_REPORT).log; exit 1; }
+	tail -3 $(SPARE_REPORT).log
+
+spare-report-bad: THREADS = 1
+spare-report-bad: $(FINAL_DIR)/dnr_tile.def $(ECO_REPORTS)/eco_cells.txt
+	LAYOUT="$(LAYOUT_TCL)" bash scripts/eco/spare_report_bad.sh $(FINAL_DIR)/dnr_tile.def \
+	  $(ECO_REPORTS)/eco_cells.txt $(SPARE_REPORT)_bad | tail -1

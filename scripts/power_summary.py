@@ -365,6 +365,27 @@ def read_signoff(folder, def_relative, def_hash):
             "ir_status": ir["status"]}
 
 
+# spare cells of an ECO layout
+
+SPARES_HEADING = "Spare cells\n===========\n"
+
+
+def read_spares(section_path, def_relative, def_hash):
+    """The spare report's section, which must come from the page's own final DEF."""
+    section = read_text(section_path)
+    if not section.startswith(SPARES_HEADING):
+        fail(f"{section_path} does not begin with the heading Spare cells")
+    figures_path = os.path.splitext(section_path)[0] + ".json"
+    try:
+        figures = json.loads(read_text(figures_path))
+    except json.JSONDecodeError as error:
+        fail(f"{figures_path} does not parse: {error}")
+    layout = figures.get("layout") if isinstance(figures, dict) else None
+    if not isinstance(layout, dict) or layout.get("kind") != "def" or layout.get("sha256") != def_hash:
+        fail(f"the spare report {figures_path} is of another layout than {def_relative}")
+    return section.rstrip("\n") + "\n"
+
+
 # power sessions
 
 def layout_session(command, environment, log, timeout):
@@ -549,7 +570,8 @@ At {corner}:
     return text
 
 
-def write_page(path, commit, def_hash, own_time, own_verdict, runs, signoff, results, corners, baseline, origin):
+def write_page(path, commit, def_hash, own_time, own_verdict, runs, signoff, results, corners, baseline, origin,
+               spares=None):
     first = corners[0]
     run_rows = []
     for role in ROLES:
@@ -729,6 +751,9 @@ block's drop adds to that of the partition's grid, which feeds the block over th
 the limit above is the block's share of the partition's budget.
 """)
 
+    if spares is not None:
+        sections.append(spares)
+
     sections.append("""\
 Regenerating this page
 ======================
@@ -740,7 +765,10 @@ is missing or a line does not parse, or when the unit rows do not add up to the 
 fails when the page of release 1.0 lacks a figure or measured other windows.
 ``make power-summary-bad`` shows it failing on a damaged drop report, on a missing run and on a
 1.0 page with a row removed.
-""")
+""" + ("" if spares is None else """
+The section on the spare cells is the one that ``make spare-report`` writes from the same final
+DEF, and the page is not written when that report belongs to another layout.
+"""))
     with open(path, "w") as page:
         page.write(reflow("\n".join(sections)))
 
@@ -760,6 +788,7 @@ def main():
     parser.add_argument("--baseline-commit", default="5d9fdda",
                         help="commit of release 1.0, or none for a configuration that 1.0 did not build")
     parser.add_argument("--baseline-page", help="page file read in place of that commit's doc/power.rst")
+    parser.add_argument("--spares", help="section of the spare report on an ECO layout, its JSON beside it")
     args = parser.parse_args()
 
     try:
@@ -782,6 +811,9 @@ def main():
         commit = layout_commit(args.sources)
         def_hash = sha256(paths["def"])
         spef_hash = sha256(paths["spef"])
+        spares = None
+        if args.spares:
+            spares = read_spares(os.path.join(ROOT, args.spares), args.def_file, def_hash)
         own_inputs = os.path.join(paths["own"], "power", "inputs")
         if sha256(os.path.join(own_inputs, os.path.basename(paths["def"]))) != def_hash:
             fail(f"the own power check measured another layout than {args.def_file}; run it again")
@@ -819,7 +851,7 @@ def main():
                       f"{cells_mw:.3f} mW, {result['annotated']} pins annotated")
 
         write_page(os.path.join(ROOT, args.out), commit, def_hash, utc_time(own_log), own_verdict[0], runs, signoff,
-                   results, args.corners, baseline, origin)
+                   results, args.corners, baseline, origin, spares)
     except CheckError as error:
         print(f"FAIL power summary: {error}")
         return 1
