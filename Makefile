@@ -538,13 +538,13 @@ signoff:
 	$(MAKE) clean
 	$(if $(filter dnr_tile,$(CONFIG)),$(MAKE) release-1.0 THREADS=8)
 	$(if $(ECO_START),$(MAKE) start-layout THREADS=$(THREADS))
-	$(MAKE) final gds views THREADS=$(THREADS)
+	$(MAKE) final gds views $(if $(ECO_START),eco-reference) THREADS=$(THREADS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) \
 	  $(if $(filter 1,$(RELEASE)),--release) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views-check views-check-bad THREADS=$(THREADS) || status=1; \
-	$(if $(ECO_START),$(MAKE) revision-ties revision-ties-bad || status=1;) \
+	$(if $(ECO_START),$(MAKE) revision-ties revision-ties-bad eco-equivalence THREADS=$(THREADS) || status=1;) \
 	exit $$status
 
 # the ten worst setup endpoints at SS and hold endpoints at FF, on sign-off's parasitics
@@ -817,10 +817,32 @@ $(ECO_SOURCE): rtl tb/dnr_tile_tb.sv $(wildcard rtl/*.sv) eco/rtl.patch eco/tb.p
 	patch -s -p1 -d $(@D) < eco/tb.patch
 	touch $@
 
+# The reference netlist of the equivalence check: the start's synthesis (for the rehearsal, the
+# four-lane ECO's reference) with the patch's cones copied in and the dead gates swept, as on the
+# routed block. At four lanes the fresh synthesis of the patched copy rebuilds the variance unit's
+# moment sums in another form, which the check leaves undecided, so it takes this netlist.
+REFERENCE_DIR = $(FLOW_DIR)/eco_reference
+START_REFERENCE = $(if $(filter dnr_tile4_metal,$(CONFIG)),$(START_HOME)/flow/eco_reference/dnr_tile.v,$(START_HOME)/flow/synth/dnr_tile.v)
+
+.PHONY: eco-reference
+eco-reference: $(REFERENCE_DIR)/dnr_tile.v
+
+$(REFERENCE_DIR)/dnr_tile.v: $(NETLIST) $(START_REFERENCE) flow/eco_cones.py flow/eco_patch.tcl flow/eco_reference.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) flow/eco_cones.py --layout $(START_REFERENCE) --synthesis $(NETLIST) \
+	  --lib $(SLOW_LIBS) --inserted $(SIGNOFF_CONFIG) --keep 'u_ring_node.u_revision.*' \
+	  --patch $(@D)/patch.json --report $(@D)/cones.txt
+	LEFS="$(LEFS)" LIBS="$(SLOW_LIBS)" NETLIST_IN=$(START_REFERENCE) PATCH=$(@D)/patch.json ADDED=$(@D)/added_cells.txt \
+	  REMOVED=$(@D)/removed_cells.txt NETLIST_OUT=$@ DNR_ROOT=$(CURDIR) $(LAYOUT_TCL) flow/eco_reference.tcl \
+	  > $(@D)/reference.log 2>&1 || { tail -5 $(@D)/reference.log; exit 1; }
+	grep FLW-1311 $(@D)/reference.log
+
+$(START_HOME)/flow/eco_reference/dnr_tile.v: | start-layout
+
 # the start layout, built in its own configuration
 .PHONY: start-layout
 start-layout:
-	$(MAKE) final CONFIG=$(ECO_START) THREADS=$(THREADS)
+	$(MAKE) final $(if $(start_$(ECO_START)),eco-reference) CONFIG=$(ECO_START) THREADS=$(THREADS)
 
 $(START_RESULTS)/6_final.odb $(START_HOME)/flow/final/dnr_tile.v: | start-layout
 
@@ -893,3 +915,15 @@ spare-report-bad: THREADS = 1
 spare-report-bad: $(FINAL_DIR)/dnr_tile.def $(ECO_REPORTS)/eco_cells.txt
 	LAYOUT="$(LAYOUT_TCL)" bash scripts/eco/spare_report_bad.sh $(FINAL_DIR)/dnr_tile.def \
 	  $(ECO_REPORTS)/eco_cells.txt $(SPARE_REPORT)_bad | tail -1
+
+# the ECO's final netlist proved equal to the patched RTL, which sign-off's rtl check compares
+# partly by random cycles
+.PHONY: eco-equivalence
+eco-equivalence: $(FLOW_DIR)/eco_equivalence/passed
+
+$(FLOW_DIR)/eco_equivalence/passed: $(FINAL_DIR)/dnr_tile.v $(NETLIST)
+	@mkdir -p $(@D)
+	RTL_FILES="$(RTL_FILES)" DEFINES="$(DEFINES)" NETLIST=$< STAGES=$(SYNTH_DIR)/stages LIBS="$(SLOW_LIBS)" WORK=$(@D) THREADS=$(THREADS) \
+	  $(EQUIVALENCE) > $(FLOW_DIR)/eco_equivalence.log 2>&1 || { tail -5 $(FLOW_DIR)/eco_equivalence.log; exit 1; }
+	tail -1 $(FLOW_DIR)/eco_equivalence.log | cut -c1-160
+	touch $@

@@ -3,8 +3,12 @@
 include = "signoff/dnr_tile4_eco.limits.toml"
 design = "designs/dnr_tile4_eco.json"
 
+# The fresh synthesis of the patched copy rebuilds the variance unit's moment sums in another form,
+# which equiv leaves undecided (53 registers of u_variance), so equiv takes the start's synthesis with
+# the patch's cones (make eco-reference). rtl, and make eco-equivalence in full, compare the final
+# netlist with the patched RTL.
 [files]
-synth = "build/dnr_tile4/eco/flow/synth/dnr_tile.v"
+synth = "build/dnr_tile4/eco/flow/eco_reference/dnr_tile.v"
 def = "build/dnr_tile4/eco/flow/final/dnr_tile.def"
 gds = "build/dnr_tile4/eco/flow/final/dnr_tile.gds"
 
