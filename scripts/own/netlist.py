@@ -277,6 +277,7 @@ def read_def(path):
     design = Design(path)
     section = None
     lines = {"COMPONENTS": [], "PINS": [], "NETS": []}
+    special_nets = set()
     in_routing = False
     with open_text(path) as def_file:
         for line in def_file:
@@ -301,6 +302,8 @@ def read_def(path):
                         lines["NETS"].append(stripped)
                 elif section in lines:
                     lines[section].append(line)
+                elif section == "SPECIALNETS" and line.startswith("    - "):
+                    special_nets.add(unescape(line.split()[1]))
                 continue
             words = line.split()
             if not words:
@@ -347,6 +350,10 @@ def read_def(path):
         if len(words) < 2 or words[0] != "-":
             continue
         net = unescape(words[1])
+        # Supply pins that an ECO joined one by one are listed among the signal nets too; the cell
+        # models have no supply ports.
+        if net in special_nets:
+            continue
         for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement):
             if instance == "PIN":
                 port_nets[unescape(pin)] = net

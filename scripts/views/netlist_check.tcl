@@ -24,7 +24,12 @@ foreach line [split [read $report] "\n"] {
   if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
     puts "ANNOTATION $kind $count"
   } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
-    set net [get_nets -of_objects [get_pins $name]]
+    # an open output, as a spare cell has, is on no net
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq ""} {
+      puts "UNANNOTATED $name net none loads 0"
+      continue
+    }
     set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
     incr loads [llength [get_ports -of_objects $net -filter "direction == output"]]
     puts "UNANNOTATED $name net [get_full_name $net] loads $loads"
