@@ -26,7 +26,7 @@ foreach line [split [read $report] "\n"] {
   } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
     # an open output, as a spare cell has, is on no net
     set net [get_nets -quiet -of_objects [get_pins $name]]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
       puts "UNANNOTATED $name net none loads 0"
       continue
     }
