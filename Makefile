@@ -927,3 +927,19 @@ $(FLOW_DIR)/eco_equivalence/passed: $(FINAL_DIR)/dnr_tile.v $(NETLIST)
 	  $(EQUIVALENCE) > $(FLOW_DIR)/eco_equivalence.log 2>&1 || { tail -5 $(FLOW_DIR)/eco_equivalence.log; exit 1; }
 	tail -1 $(FLOW_DIR)/eco_equivalence.log | cut -c1-160
 	touch $@
+
+# spare islands, ECO cells and the rehearsal's changed net in the windows of sign-off's drc draws
+# (DRC_DRAWS: output folders of whole or drc-only sign-off runs on this layout)
+.PHONY: drc-coverage drc-coverage-bad
+DRC_DRAWS ?= $(SIGNOFF_DIR)
+CELL_LEFS = $(filter-out $(TECH_LEF),$(LEFS))
+drc_coverage = $(PYTHON_EXE) scripts/eco/drc_coverage.py --def $(FINAL_DIR)/dnr_tile.def --lef $(CELL_LEFS) \
+  $(if $(filter dnr_tile4_metal,$(CONFIG)),--cells $(START_HOME)/flow/reports/eco/eco_cells.txt \
+  --nets $(ECO_REPORTS)/rerouted_nets.txt,--cells $(ECO_REPORTS)/eco_cells.txt)
+
+drc-coverage: $(FINAL_DIR)/dnr_tile.def
+	$(drc_coverage) --draws $(DRC_DRAWS)
+
+drc-coverage-bad: $(FINAL_DIR)/dnr_tile.def
+	PYTHON=$(PYTHON_EXE) bash scripts/eco/drc_coverage_bad.sh $(FINAL_DIR)/dnr_tile.def $(firstword $(DRC_DRAWS)) \
+	  $(FLOW_DIR)/reports/drc_coverage_bad | tail -1
