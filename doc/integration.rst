@@ -17,9 +17,13 @@ b4874bb, released as 48025e0), which run 025 signed off, and its views were read
 run. Run 011 first
 read back the views of an earlier layout (commit 7f025be).
 
-The four-lane derivative, ``dnr_tile4``, is described in its own section at the end, Four-lane
-derivative, which also compares the two builds for a partition. Its figures come from its record
-run (run 032) unless a line says otherwise.
+The four-lane derivative, ``dnr_tile4``, is described in its own section, Four-lane derivative,
+which also compares the two builds for a partition. Its figures come from its record run (run 032)
+unless a line says otherwise.
+
+Releases 1.2 and 2.1 are 1.1 and 2.0 with a build register, spare cells and a metal revision added
+by a functional ECO. The last section, Releases 1.2 and 2.1, gives what they change for the
+partition.
 
 Views
 =====
@@ -351,3 +355,202 @@ The derivative draws 29.46 mW of standard-cell power in the sustained workload a
 against 17.00 mW for 1.1. Sign-off puts the workload at 71.4 mW (estimate) with the SRAM
 allowance for IR analysis, and the static drop at 0.84% on VDD and 0.97% on VSS (estimates). The power summary of the
 four-lane derivative (`power_dnr_tile4.rst <power_dnr_tile4.rst>`_) gives the three runs.
+
+Releases 1.2 and 2.1
+====================
+
+Releases 1.2 (two lanes) and 2.1 (four lanes) are the layouts of 1.1 and 2.0 with three additions,
+made as a functional ECO on the released routed databases (dnr_tile specification, section
+Functional ECO). The ring node gains the read-only register BUILD, islands of spare cells are spread
+over the standard-cell area, and four tie cells set a metal revision that a later change in metal
+alone can raise. The datapath, ports, clocks and constraints do not change, so the rest of these
+notes holds for 1.2 and 2.1 where this section says nothing else. The figures of this section come
+from the ECO layouts of the record runs 034 (two lanes) and 035 (four lanes).
+
+Views of 1.2 and 2.1
+--------------------
+
+=======  =================  =====  ========  ====================  =============================================
+release  configuration      lanes  replaces  commit                views
+=======  =================  =====  ========  ====================  =============================================
+1.2      ``dnr_tile_eco``   2      1.1       release run to come   ``build/eco/views/dnr_tile_eco.*``
+2.1      ``dnr_tile4_eco``  4      2.0       release run to come   ``build/dnr_tile4/eco/views/dnr_tile4_eco.*``
+=======  =================  =====  ========  ====================  =============================================
+
+``make views CONFIG=dnr_tile_eco`` writes the nine files of the Views table under the
+configuration's name (``dnr_tile_eco.gds``, ``dnr_tile_eco.lef``, ``dnr_tile_eco.v``,
+``dnr_tile_eco_slow.lib``, ``dnr_tile_eco_fast.lib``, ``dnr_tile_eco_slow.spef``,
+``dnr_tile_eco_fast.spef``, ``dnr_tile_eco_func.sdc`` and ``dnr_tile_eco_shift.sdc``), and ``make
+views-check CONFIG=dnr_tile_eco`` reads them back as for 1.1. With ``CONFIG=dnr_tile4_eco`` the same
+targets write and read ``dnr_tile4_eco.*`` for 2.1. Make rebuilds the released layout first if it is
+missing and then makes the ECO on it. The cell in the views is still ``dnr_tile``, and the two SDC
+files are copies of the released constraints.
+
+The views drop in for those of 1.1 and 2.0. Sign-off's frozen check compares each ECO layout with
+the released final DEF (``fe70c88ff3a0`` for 1.1, ``ad1fe4805a2a`` for 2.0) and requires the same
+ports, pins, pin order and outline, with every released cell in its place. Only the gates that the
+ECO leaves dead in the ring node and removes (46 at two lanes, 43 at four) are exempt, and the check
+lists them. The pin tables of 1.1 (Physical) and of the derivative (Outline and pins) therefore hold
+for 1.2 and 2.1, and the partition keeps its floorplan and routing. The ECO changes cells and signal
+wires only, so the power grid and the monitor's corner are those of the release too.
+
+The new cells take free sites, and the router moves some neighbouring wires and clock trunks, so the
+timing can differ from that of 1.1 and 2.0 by a few ps. Sign-off of the ECO requires setup and hold
+of at least 0 in both modes at every corner, with the worst slacks within 5 ps of the released
+figures. The partition must time the block with the new Liberty and SPEF rather than with those of
+the release it replaces.
+
+Telling builds apart
+--------------------
+
+The ring node of 1.2 and 2.1 answers at 0x06 with BUILD, which holds the lane count in bits [3:0] and
+the metal revision in bits [15:12] (Interface specification, section BUILD). It reads 0x0002 in
+release 1.2 and 0x0004 in 2.1. Releases 1.0, 1.1 and 2.0 leave 0x06 unmapped, so it reads 0 there.
+
+Software reads BUILD of a node like any other register. A value of 0 means a block from before
+BUILD, whose lane count the ring cannot give, and any other value gives the lane count and so the
+cycles a tile (Choosing a build). The value is wired into the layout, so no reset or setting changes
+it. A write to 0x06 is ignored and sets no change flag.
+
+Spare cells
+-----------
+
+Both layouts hold islands of 14 RVT cells, with the same mix in every island:
+
+=========  ===========  ===================  ===================
+cell       an island    1.2 (89 islands)     2.1 (113 islands)
+=========  ===========  ===================  ===================
+INVx2      2            178                  226
+BUFx2      2            178                  226
+NAND2x1    2            178                  226
+NOR2x1     2            178                  226
+AOI22x1    1            89                   113
+OAI22x1    1            89                   113
+XOR2x1     1            89                   113
+SDFHx1     1            89                   113
+TIEHIx1    1            93                   117
+TIELOx1    1            89                   113
+total      14           1,250                1,586
+=========  ===========  ===================  ===================
+
+The TIEHI counts include the four revision spares (Metal revision below). Each island stands on two
+adjacent rows. Its TIELO drives the island's tie net ``spare_<island>_tie0``, which holds all inputs
+of the other cells low. That includes the clock, data, scan input and scan enable of the flop, which
+is therefore off the clock tree and on no scan chain. The other outputs, the TIEHI's among them, are
+left open, so a change can take a constant 1 from the TIEHI. The spares are named
+``spare_<island>_<type>_<n>``, with the island's number from the maps below, a short type (``inv``,
+``buf``, ``nand2``, ``nor2``, ``aoi22``, ``oai22``, ``xor2``, ``sdfh``, ``tiehi`` or ``tielo``) and
+a count from 1, for example ``spare_042_nand2_2``.
+
+The partition sees the spares in the netlist like any other cell, and a timer reports the spare
+flops as registers without a clock. The ECO itself adds no flop, so the chains hold the flops of the
+Scan table.
+
+The islands lie on a grid over the core, one near the centre of each box whose free row area is at
+least a quarter of the box. Boxes that the SRAMs, their halos or the south-east keep-out cover take
+none, so in the macro row only the channels between the SRAMs hold islands.
+
+===============================================  ================  ================
+figure                                           1.2               2.1
+===============================================  ================  ================
+grid, columns x lines                            18 x 8            18 x 9
+grid box                                         20.25 x 22.78 um  21.54 x 21.54 um
+largest distance from a logic cell to an island  25.07 um          24.40 um
+largest move of a spare from its island's spot   4.27 um           19.49 um
+===============================================  ================  ================
+
+The distance runs from the centre of each placed logic cell to the centre of its nearest island,
+well inside the specification's bound of about 35 um. Among dense logic at four lanes the legalizer
+spread some islands, which the last line shows, so the DEF is the reference for where a spare is.
+
+The maps give the island in each box, north line first, with the height of each line's centre above
+the die's south edge. Columns run west to east from the core's west edge, 4.32 um in from the
+die's. For 1.2:
+
+::
+
+    line   y (um)  islands
+       7  173.02    . 081 082   .   . 083   .   .   . 084 085   .   .   . 086 087   . 088
+       6  150.24    . 073 074   .   . 075   .   .   . 076 077   .   .   . 078 079   . 080
+       5  127.46    . 065 066   .   . 067   .   .   . 068 069   .   .   . 070 071   . 072
+       4  104.68    . 059   .   .   . 060   .   .   .   . 061   .   .   . 062 063   . 064
+       3   81.89    .   .   . 053   .   .   . 054 055   .   .   . 056 057   .   .   . 058
+       2   59.11  035 036 037 038 039 040 041 042 043 044 045 046 047 048 049 050 051 052
+       1   36.33  017 018 019 020 021 022 023 024 025 026 027 028 029 030 031 032 033 034
+       0   13.55  000 001 002 003 004 005 006 007 008 009 010 011 012 013 014 015 016   .
+
+For 2.1:
+
+::
+
+    line   y (um)  islands
+       8  185.25    . 104   .   . 105 106   .   .   . 107 108   .   . 109 110   . 111 112
+       7  163.71    . 095   .   . 096 097   .   .   . 098 099   .   . 100 101   . 102 103
+       6  142.17    . 086   .   . 087 088   .   .   . 089 090   .   . 091 092   . 093 094
+       5  120.63    . 077   .   . 078 079   .   .   . 080 081   .   . 082 083   . 084 085
+       4   99.09    .   .   . 071   .   .   . 072   .   .   . 073 074   .   .   . 075 076
+       3   77.55  053 054 055 056 057 058 059 060 061 062 063 064 065 066 067 068 069 070
+       2   56.01  035 036 037 038 039 040 041 042 043 044 045 046 047 048 049 050 051 052
+       1   34.47  017 018 019 020 021 022 023 024 025 026 027 028 029 030 031 032 033 034
+       0   12.93  000 001 002 003 004 005 006 007 008 009 010 011 012 013 014 015 016   .
+
+The final DEF of each ECO build (``build/eco/flow/final/dnr_tile.def`` and
+``build/dnr_tile4/eco/flow/final/dnr_tile.def``) gives the place of every spare, in nm from the die's
+south-west corner. The components named ``spare_*`` are the spares, one line a cell, with the
+revision spares among them:
+
+::
+
+    sed -n '/^COMPONENTS/,/^END COMPONENTS/p' build/eco/flow/final/dnr_tile.def | grep -- '- spare_'
+    - spare_000_aoi22_1 AOI22x1_ASAP7_75t_R + PLACED ( 15228 12150 ) FS ;
+    ...
+
+Metal revision
+--------------
+
+Bit i of the revision (BUILD[12 + i], i from 0 to 3) is driven by a separate tie cell,
+``u_ring_node.u_revision.g_bit[i].g_tie.u_tie`` (``g_bit\[i\]`` in the DEF), which drives one gate of
+the read path and nothing else. Beside it stands the tie of the other value, ``spare_revision_<i>``,
+with its output open. Both releases are at revision 0, so each bit is driven by a TIELO with a TIEHI
+beside it. Moving a bit's net from one tie to the other is a change in metal alone, and any revision
+from 0 to 15 can be set with the cells already in place. ``make revision-ties CONFIG=dnr_tile_eco``
+(or ``dnr_tile4_eco``) traces each bit from its tie to the read path, in the synthesized and in
+the final netlist.
+
+Metal-only changes
+------------------
+
+From 1.2 and 2.1 on, a fix that the spares can carry is made in metal and vias only. The cells, their
+places and the fill stay as they are, and only the edited nets are routed again. Each such change
+moves one or more revision bits to the other tie, so that the block reads a higher revision, and it
+may wire spare gates of the nearest islands into the logic, their inputs taken off the island's tie
+net. It is written as an RTL patch with the new revision, so that the equivalence checks prove the
+layout against it.
+
+The four-lane rehearsal ``dnr_tile4_metal`` has made one such change before one is needed.
+``make eco CONFIG=dnr_tile4_metal`` starts from the final database of ``dnr_tile4_eco`` and moves
+the net of bit 0 from its TIELO to ``spare_revision_0``, so BUILD reads 0x1004 (revision 1). Only
+that net is routed again. The tie named ``g_bit[0].g_tie.u_tie`` is then left open, so after a
+metal change the net shows a bit's value and the instance name does not. Sign-off of the rehearsal
+(``signoff/dnr_tile4_metal.toml``) checks:
+
+============  ====================================================================================
+check         target
+============  ====================================================================================
+frozen        against the final DEF of ``dnr_tile4_eco``: ports, pins, pin order, outline and base
+              layers kept (the same cells in the same places, fill too), no cell added, removed or
+              moved
+equivalence   equiv against the patched synthesis and rtl against the patched RTL, both at
+              revision 1
+LVS, DRC      clean
+slack         the derivative's limits in both modes at every corner
+============  ====================================================================================
+
+The rehearsal is not released, and its views (``build/dnr_tile4/metal/views/dnr_tile4_metal.*``)
+are for trying the hand-off only.
+
+For the partition, a metal-only release brings a new GDS, netlist, SPEF and Liberty, since wires
+and perhaps the gates of some paths changed. The LEF and the SDC files stay those of the release
+that the change starts from, because the outline, pins and obstructions do not move. The partition
+keeps its floorplan and routing and runs its timing, GDS merge, DRC and LVS again with the new
+files.
