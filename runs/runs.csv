@@ -63,3 +63,6 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 032_record,977006f,signoff,18.5,0,9.2,11,0,24919,164190,four-lane record run (signoff run --record): SIGNOFF PASS dnr_tile4 28 passed; own checks 14 of 14 and clock-budget fails on the colour B odd lead (-8.0 ps at FF); views read back; two-lane final DEF still fe70c88ff3a0
 033_release_dnr_tile4,ea60179,signoff,18.5,0,9.2,11,0,24919,164190,four-lane release run from a clean clone (make signoff RELEASE=1 CONFIG=dnr_tile4; 81 min): SIGNOFF PASS dnr_tile4 29 with lock and record compared; final DEF as run 032; own checks 15 of 16 (clock budget: colour B odd lead -8.0 ps at FF; pending); views read back
 033_release_dnr_tile,ea60179,signoff,22.2,0,5.1,5,0,19306,128074,two-lane release run from a clean clone (make signoff RELEASE=1; 62 min): SIGNOFF PASS dnr_tile 30 with the frozen check against 1.0 and the record compared; final DEF fe70c88ff3a0 as release 1.1; own checks 14 of 14; views read back
+034_eco_route,b716411,eco,15.7,0,10.1,,0,,,"two-lane ECO on release 1.1's routed database: 15 changed endpoints, 162 cone cells in, 46 dead gates out, 89 spare islands (1,250 cells); 405 nets routed again, 0 violations; the routed repair's own reading, no cell added"
+034_eco_two_lanes,b716411,signoff,22.2,0,5.1,,0,19452,129440,"two-lane ECO record run from a clean clone (make signoff RECORD=1 CONFIG=dnr_tile_eco; 55 min): SIGNOFF PASS dnr_tile_eco 30; frozen against fe70c88ff3a0 (0 moved); own checks 19 of 19 and views read back after commits 98cf4ac and dc8ea45; final DEF 910528bd3565"
+036_metal,26bbcf5,eco,,,,,0,,,"metal-only rehearsal on the four-lane ECO layout: revision bit 0 from its TIELO to spare_revision_0, one net rerouted, 0 violations; frozen base layers, equiv, rtl, lvs, drc and slack pass; goals failed on the configuration (fixed in 1e3299c)"
