@@ -937,9 +937,10 @@ drc_coverage = $(PYTHON_EXE) scripts/eco/drc_coverage.py --def $(FINAL_DIR)/dnr_
   $(if $(filter dnr_tile4_metal,$(CONFIG)),--cells $(START_HOME)/flow/reports/eco/eco_cells.txt \
   --nets $(ECO_REPORTS)/rerouted_nets.txt,--cells $(ECO_REPORTS)/eco_cells.txt)
 
-drc-coverage: $(FINAL_DIR)/dnr_tile.def
+# The draws read the DEF as it was: the coverage reads it without making it again.
+drc-coverage:
 	$(drc_coverage) --draws $(DRC_DRAWS)
 
-drc-coverage-bad: $(FINAL_DIR)/dnr_tile.def
+drc-coverage-bad:
 	PYTHON=$(PYTHON_EXE) bash scripts/eco/drc_coverage_bad.sh $(FINAL_DIR)/dnr_tile.def $(firstword $(DRC_DRAWS)) \
 	  $(FLOW_DIR)/reports/drc_coverage_bad | tail -1

@@ -60,7 +60,8 @@ DRC draws
 ---------
 
 Sign-off's drc checks a sample of the die's windows of about 10 um, a fifth of them. Each draw's
-windows are read from its ``drc/window*.gds`` files (the intersection of their layers' extents) by
+windows are read from its ``drc/window*.gds`` files, each matched to the one tile of the die's grid
+(38 x 19 or 40 x 20 tiles) that nearly all its shapes touch, by
 ``make drc-coverage`` (``scripts/eco/drc_coverage.py``), which also places the islands, the ECO's
 cells and the rehearsal's net against them, and fails when fewer than half of the islands or ECO
 cells, or not all of a listed net, have been drawn. ``make drc-coverage-bad`` sees it fail on a
@@ -76,6 +77,8 @@ two-lane ECO       default                 145 of 722   15 of 89       156 of 16
 Every draw passed with 0 violations. The rehearsal's changed net lies wholly in drawn windows. The
 draws took 84% and 96% of the ECO's cells but only a fifth of the islands. The further draws with other seeds (``--seed``), about 27 minutes each,
 were started, but two of them were stopped when the machine ran short of memory beside a whole
-sign-off run, so the islands' coverage stays at one draw for each layout: 66 islands of the two-lane
-ECO and 90 of the rehearsal are unchecked by DRC (the lists are in the script's output), and the
-four-lane ECO's own draw is that of run 035. E4 stays open.
+sign-off run, so the islands' coverage stays at one draw for each layout: 74 islands of the two-lane
+ECO (26 of them partly drawn) and 90 of the rehearsal are not wholly drawn (the lists are in the
+script's output), and 6 and 25 of the ECO's cells. Coverage counts a window's tile only, not the
+border of about 0.6 um that each window file holds. The default draw is the same on every run (run
+034's equals the drc-only run's). The four-lane ECO's own draw is that of run 035. E4 stays open.
