@@ -66,3 +66,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 034_eco_route,b716411,eco,15.7,0,10.1,,0,,,"two-lane ECO on release 1.1's routed database: 15 changed endpoints, 162 cone cells in, 46 dead gates out, 89 spare islands (1,250 cells); 405 nets routed again, 0 violations; the routed repair's own reading, no cell added"
 034_eco_two_lanes,b716411,signoff,22.2,0,5.1,,0,19452,129440,"two-lane ECO record run from a clean clone (make signoff RECORD=1 CONFIG=dnr_tile_eco; 55 min): SIGNOFF PASS dnr_tile_eco 30; frozen against fe70c88ff3a0 (0 moved); own checks 19 of 19 and views read back after commits 98cf4ac and dc8ea45; final DEF 910528bd3565"
 036_metal,26bbcf5,eco,,,,,0,,,"metal-only rehearsal on the four-lane ECO layout: revision bit 0 from its TIELO to spare_revision_0, one net rerouted, 0 violations; frozen base layers, equiv, rtl, lvs, drc and slack pass; goals failed on the configuration (fixed in 1e3299c)"
+035_eco_route,98cf4ac,eco,10.8,0,10.1,,0,,,"four-lane ECO on release 2.0's routed database: 15 changed endpoints, 155 cone cells in, 43 dead gates out, 113 spare islands (1,586 cells); 417 nets routed again, 0 violations; repair added 2 slew buffers"
+035_eco_four_lanes,98cf4ac,signoff,18.5,0,9.2,,0,25102,165890,"four-lane ECO record run on a clean clone (make signoff RECORD=1 CONFIG=dnr_tile4_eco; sign-off stopped by the out-of-memory killer, then run alone: 59 min): SIGNOFF PASS dnr_tile4_eco 30; equiv against the ECO reference netlist; eco-equivalence EQUIVALENT; own checks 20 of 21 (clock budget lead -8.0 ps at FF, pending); views read back; final DEF 341823960e7b"
