@@ -19,28 +19,7 @@ step() {
   local group=$1 name=$2
   shift 2
   local log=$home/$group/$name.log
-  local # an ECO configuration: its patched copy of the RTL and bench, then lock, design and bench on it
-eco_function() {
-  local config=$1
-  signoff run "signoff/$config.toml" -j "$eco_jobs" --only lock,design,bench \
-    --out "$home/$config/signoff_function" | tee "$home/$config/signoff_function.txt"
-  local status=${PIPESTATUS[0]}
-  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$home/$config/signoff_function.txt" && [ "$status" -eq 0 ]
-}
-export -f eco_function
-eco_jobs=${CI_ECO_JOBS:-2}
-export eco_jobs
-
-run_eco() {
-  local config=$1
-  if step "$config" source make eco-source CONFIG="$config"; then
-    step "$config" function eco_function "$config"
-  else
-    not_run "$config" function "the patched copy could not be made"
-  fi
-}
-
-start=$SECONDS
+  local start=$SECONDS
   local verdict=pass
   timeout "$step_limit" bash -c '"$@"' "$name" "$@" >"$log" 2>&1 || verdict=FAIL
   echo "$verdict $name $((SECONDS - start))" >>"$home/$group/results"
@@ -66,6 +45,27 @@ signoff_function() {
 }
 export -f signoff_function
 export home signoff_jobs
+
+# an ECO configuration: its patched copy of the RTL and bench, then lock, design and bench on it
+eco_function() {
+  local config=$1
+  signoff run "signoff/$config.toml" -j "$eco_jobs" --only lock,design,bench \
+    --out "$home/$config/signoff_function" | tee "$home/$config/signoff_function.txt"
+  local status=${PIPESTATUS[0]}
+  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$home/$config/signoff_function.txt" && [ "$status" -eq 0 ]
+}
+export -f eco_function
+eco_jobs=${CI_ECO_JOBS:-2}
+export eco_jobs
+
+run_eco() {
+  local config=$1
+  if step "$config" source make eco-source CONFIG="$config"; then
+    step "$config" function eco_function "$config"
+  else
+    not_run "$config" function "the patched copy could not be made"
+  fi
+}
 
 # the sign-off function groups, then the flow through placement and the checks on it
 run_config() {
