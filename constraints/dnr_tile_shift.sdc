@@ -80,7 +80,8 @@ set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ring to core
-# No scan chain crosses the domains, and while scan_en is high every flop takes its scan input,
-# so the functional paths from the ring flops into the core carry nothing in this mode. Their
-# hold checks would only weigh the ring tree's shorter insertion delay against the core tree's.
+# The tester never pulses both pins in one capture cycle: it captures with ring_clk alone and with
+# clk alone, in separate cycles, and shifts with scan_en high, where every flop takes its scan input
+# and no chain crosses the domains. No clk edge then takes data that a ring_clk edge of the same
+# pulse launches, so the hold checks from the ring flops into the core are false in this mode.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
