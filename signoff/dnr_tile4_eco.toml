@@ -18,8 +18,8 @@ start = "build/dnr_tile4/flow/final/dnr_tile.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # Exceptions: the gates of the replaced cones that the patch leaves dead and removes (the ECO's
 # removed_cells.txt). Fill is not compared.
-except = ["u_ring_node._0757_", "u_ring_node._0759_", "u_ring_node._0762_", "u_ring_node._0766_", "u_ring_node._0811_", "u_ring_node._0812_", "u_ring_node._0843_", "u_ring_node._0855_", "u_ring_node._0856_", "u_ring_node._0857_", "u_ring_node._0861_", "u_ring_node._0862_", "u_ring_node._0863_", "u_ring_node._0864_", "u_ring_node._0865_", "u_ring_node._0866_", "u_ring_node._0867_", "u_ring_node._0871_", "u_ring_node._0872_", "u_ring_node._0873_", "u_ring_node._0898_", "u_ring_node._0924_", "u_ring_node._0925_", "u_ring_node._0926_", "u_ring_node._0927_", "u_ring_node._0928_", "u_ring_node._0929_", "u_ring_node._0956_", "u_ring_node._0957_", "u_ring_node._0960_", "u_ring_node._0961_", "u_ring_node._0962_", "u_ring_node._0963_", "u_ring_node._0968_", "u_ring_node._0969_", "u_ring_node._0970_", "u_ring_node._0971_", "u_ring_node._0975_", "u_ring_node._0976_", "u_ring_node._0977_", "u_ring_node._0978_", "u_ring_node._0985_", "u_ring_node._0986_"]
-reason = "the patch replaces the cones of the changed ring node registers and removes the gates that it leaves dead"
+except = ["load_slew14222", "rebuffer10805", "rebuffer10807", "rebuffer18448", "rebuffer18449", "rebuffer2454", "rebuffer2473", "rebuffer2480", "rebuffer2481", "rebuffer2823", "rebuffer2833", "rebuffer7598", "rebuffer7599", "rebuffer7600", "rebuffer7602", "rebuffer7603", "rebuffer8715", "u_ingress._3501_", "u_ingress._3597_", "u_ingress._3598_", "u_ingress._3599_", "u_ingress._3600_", "u_ingress._3609_", "u_ingress._4810_", "u_ingress._4872_", "u_ingress._4885_", "u_ingress._4886_", "u_ingress._4887_", "u_ingress._5483_", "u_ingress._5484_", "u_ingress._5485_", "u_ingress._5486_", "u_ingress._5487_", "u_ingress._5488_", "u_ingress._5489_", "u_ingress._5490_", "u_ingress._5491_", "u_ingress._5492_", "u_ingress._5493_", "u_ingress._5494_", "u_ingress._5495_", "u_ingress._5496_", "u_ingress._5497_", "u_ingress._5498_", "u_ingress._5499_", "u_ingress._5500_", "u_ring_node._0757_", "u_ring_node._0759_", "u_ring_node._0762_", "u_ring_node._0766_", "u_ring_node._0811_", "u_ring_node._0812_", "u_ring_node._0843_", "u_ring_node._0855_", "u_ring_node._0856_", "u_ring_node._0857_", "u_ring_node._0861_", "u_ring_node._0862_", "u_ring_node._0863_", "u_ring_node._0864_", "u_ring_node._0865_", "u_ring_node._0866_", "u_ring_node._0867_", "u_ring_node._0871_", "u_ring_node._0872_", "u_ring_node._0873_", "u_ring_node._0898_", "u_ring_node._0924_", "u_ring_node._0925_", "u_ring_node._0926_", "u_ring_node._0927_", "u_ring_node._0928_", "u_ring_node._0929_", "u_ring_node._0956_", "u_ring_node._0957_", "u_ring_node._0960_", "u_ring_node._0961_", "u_ring_node._0962_", "u_ring_node._0963_", "u_ring_node._0968_", "u_ring_node._0969_", "u_ring_node._0970_", "u_ring_node._0971_", "u_ring_node._0975_", "u_ring_node._0976_", "u_ring_node._0977_", "u_ring_node._0978_", "u_ring_node._0985_", "u_ring_node._0986_", "u_sequencer._0621_", "u_sequencer._0734_", "u_sequencer._0745_", "u_sequencer._0746_", "u_sequencer._0876_", "u_sequencer._0877_", "u_sequencer._0928_", "u_sequencer._0935_"]
+reason = "the patch replaces the cones of the changed ring node, ingress and sequencer registers and removes the gates that it leaves dead"
 
 [[mode]]
 name = "func"

@@ -14,8 +14,8 @@ start = "build/flow/final/dnr_tile.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # Exceptions: the gates of the replaced cones that the patch leaves dead and removes (the ECO's
 # removed_cells.txt). Fill is not compared.
-except = ["u_ring_node._0792_", "u_ring_node._0793_", "u_ring_node._0794_", "u_ring_node._0797_", "u_ring_node._0798_", "u_ring_node._0799_", "u_ring_node._0808_", "u_ring_node._0809_", "u_ring_node._0810_", "u_ring_node._0817_", "u_ring_node._0818_", "u_ring_node._0819_", "u_ring_node._0822_", "u_ring_node._0823_", "u_ring_node._0825_", "u_ring_node._0826_", "u_ring_node._0827_", "u_ring_node._0909_", "u_ring_node._0910_", "u_ring_node._0918_", "u_ring_node._0919_", "u_ring_node._0925_", "u_ring_node._0926_", "u_ring_node._0927_", "u_ring_node._0928_", "u_ring_node._0932_", "u_ring_node._0953_", "u_ring_node._0954_", "u_ring_node._0955_", "u_ring_node._0956_", "u_ring_node._0971_", "u_ring_node._0972_", "u_ring_node._0973_", "u_ring_node._0974_", "u_ring_node._0976_", "u_ring_node._0977_", "u_ring_node._0978_", "u_ring_node._0979_", "u_ring_node._0981_", "u_ring_node._0982_", "u_ring_node._0983_", "u_ring_node._0984_", "u_ring_node._0987_", "u_ring_node._0988_", "u_ring_node._0989_", "u_ring_node._0990_"]
-reason = "the patch replaces the cones of the changed ring node registers and removes the gates that it leaves dead"
+except = ["_7540_", "load_slew10811", "load_slew10812", "load_slew11014", "load_slew11298", "rebuffer10803", "rebuffer6416", "rebuffer6417", "rebuffer7379", "rebuffer7389", "remap14817", "remap14818", "u_ingress._3527_", "u_ingress._3530_", "u_ingress._3531_", "u_ingress._4564_", "u_ingress._5334_", "u_ingress._5434_", "u_ingress._5435_", "u_ingress._5436_", "u_ingress._5437_", "u_ingress._5438_", "u_ingress._5439_", "u_ingress._5440_", "u_ingress._5468_", "u_ingress._5469_", "u_ingress._5470_", "u_ingress._5471_", "u_ingress._5472_", "u_ingress._5473_", "u_ingress._5474_", "u_ingress._5478_", "u_ingress._5479_", "u_ingress._5480_", "u_ingress._5481_", "u_ring_node._0792_", "u_ring_node._0793_", "u_ring_node._0794_", "u_ring_node._0797_", "u_ring_node._0798_", "u_ring_node._0799_", "u_ring_node._0808_", "u_ring_node._0809_", "u_ring_node._0810_", "u_ring_node._0817_", "u_ring_node._0818_", "u_ring_node._0819_", "u_ring_node._0822_", "u_ring_node._0823_", "u_ring_node._0825_", "u_ring_node._0826_", "u_ring_node._0827_", "u_ring_node._0909_", "u_ring_node._0910_", "u_ring_node._0918_", "u_ring_node._0919_", "u_ring_node._0925_", "u_ring_node._0926_", "u_ring_node._0927_", "u_ring_node._0928_", "u_ring_node._0932_", "u_ring_node._0953_", "u_ring_node._0954_", "u_ring_node._0955_", "u_ring_node._0956_", "u_ring_node._0971_", "u_ring_node._0972_", "u_ring_node._0973_", "u_ring_node._0974_", "u_ring_node._0976_", "u_ring_node._0977_", "u_ring_node._0978_", "u_ring_node._0979_", "u_ring_node._0981_", "u_ring_node._0982_", "u_ring_node._0983_", "u_ring_node._0984_", "u_ring_node._0987_", "u_ring_node._0988_", "u_ring_node._0989_", "u_ring_node._0990_", "u_sequencer._0589_", "u_sequencer._0614_", "u_sequencer._0631_", "u_sequencer._0636_", "u_sequencer._0749_", "u_sequencer._0757_", "u_sequencer._0763_", "u_sequencer._0848_", "u_sequencer._0904_", "u_sequencer._0905_"]
+reason = "the patch replaces the cones of the changed ring node, ingress and sequencer registers and removes the gates that it leaves dead"
 
 [[mode]]
 name = "func"
