@@ -128,7 +128,17 @@ pins from one 100 MHz shift clock, in phase, so the chains shift on its rising e
 budgets. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the ``clk``
 flops and chain 15 the ``ring_clk`` flops, so no chain crosses the domains. ASAP7's scan flop has
 only an inverting output, so a chain with an odd number of inversions gives out the complement of
-what was shifted in. The chain tracer of the scan shift check gives, for 1.1 and for the layout of
+what was shifted in.
+
+Capture pulses one clock pin at a time. The tester pulses ``ring_clk`` alone and ``clk`` alone, in
+separate capture cycles with ``scan_en`` low, and the pattern generator must model that order. Both
+pins pulsed together do not work, because the ring tree is much shorter than the core tree, so the
+ring flops change before the core flops that take their data are clocked. Those are the first stages
+of the three synchronizers into the core and the 44 settings register bits, and the shift
+constraints make their hold checks from ``ring_clk`` false on this procedure. A tester that must pulse
+both pins in one cycle has to mask those 47 flops in capture.
+
+The chain tracer of the scan shift check gives, for 1.1 and for the layout of
 the derivative's record run 032 (the same lengths and outputs as on run 029's layout):
 
 =======  ========  ==========  ===========  ==============  ================

@@ -29,13 +29,19 @@ port             dir    width   meaning
 
 A beat transfers on a rising edge of ``clk`` where ``in_valid`` and ``in_ready`` are both high. The
 source must hold ``in_data`` steady while ``in_valid`` is high and ``in_ready`` low, and may drop
-``in_valid`` only after a transfer. ``in_ready`` comes from a register; a two-entry skid buffer
-absorbs the cycle it takes to fall.
+``in_valid`` only after a transfer. ``in_ready`` comes from a register, and every beat that the block
+takes leaves the ingress register in the next cycle, into a tile or dropped.
 
 A tile is 1,936 beats in raster order, x fastest. The first beat of every tile has the tile-start bit
 set and no other beat has it. At raster position 0 the block accepts and drops every beat without the
 bit, so after a core reset in mid-tile it skips the rest of that tile and starts cleanly at the next
 one. A tile-start bit at any other position is ignored.
+
+The port decides where a tile starts and ends. A tile starts at the edge at which its start beat is
+taken at raster position 0, and is processed with the settings that the core holds at that edge.
+From that beat to the tile's 1,936th, ``in_ready`` stays high, and no settings capture and no
+closing of the block clock gate comes between. ``in_ready`` falls at the edge at which the 1,936th
+beat is taken, so no beat of the next tile is taken before the block can start it.
 
 ============  =============  ============================================================
 bits          field          notes
@@ -115,16 +121,18 @@ the previous one after 6 cycles within a group and after 22 cycles (``dnr_tile``
 (``dnr_tile4``) at the next group. The history beats of one row come in the same pattern, and the
 16 rows follow each other one pass-1 row apart. Tiles offered back to back then run at a fixed
 period, in which ``in_ready`` is high for 1,936 cycles and low for the rest. The figures below, in
-``clk`` cycles, are from run 031, in which ``make interface-timing`` ran the testbench's ``workload``
-test (seed 1) on the RTL of each configuration. From the first history beat on they count from the
-edge at which the tile's last ingress beat (pixel (43, 43)) is taken.
+``clk`` cycles, are from run 037, in which ``make interface-timing`` ran the testbench's ``workload``
+test (seed 1) on the RTL of releases 1.2 and 2.1. From the first history beat on they count from the
+edge at which the tile's last ingress beat (pixel (43, 43)) is taken. The last row is the first edge
+at which a beat of the next tile can be taken, that is, the first edge that samples ``in_ready``
+high again.
 
 ============================================  ==================  ==================
 figure                                        ``dnr_tile``        ``dnr_tile4``
 ============================================  ==================  ==================
 lanes                                         2                   4
-tile period                                   42,496              22,360
-``in_ready`` low in a period                  40,560              20,424
+tile period                                   42,497              22,361
+``in_ready`` low in a period                  40,561              20,425
 first history beat                            7,055               3,611
 last history beat                             15,657              7,913
 history rows (16 beats each) apart            560                 280
@@ -323,7 +331,10 @@ The ring registers 0x01 to 0x05 are not used by the core directly. The core
 keeps its own copy, which it updates only between tiles, with the lane
 pipeline drained, so that one tile is always processed with one set of
 settings. We call the update a capture. The core takes one after each core
-reset and before any tile that starts while a change is pending.
+reset, and between tiles as soon as it sees a change pending, without waiting
+for the next tile. At an idle block the change flag (STATUS bit 1) is
+therefore cleared three ``ring_clk`` cycles after the edge that handles the
+write, so a read that follows the write on the same node returns bit 1 as 0.
 
 A change is pending from any write to 0x01 to 0x05, whether or not it changes
 a value, and from the release of a ring reset. A capture runs as a four-phase
@@ -376,7 +387,11 @@ STATUS
 
 Bit 0 follows the core's busy level through a two-flop synchronizer in the
 ring domain. It shows a change at most three ``ring_clk`` cycles plus one
-``clk`` cycle after the core makes it.
+``clk`` cycle after the core makes it. The busy level rises at the edge at
+which ``in_ready`` rises for a tile's first beat, before that beat arrives,
+and stays high until the tile counts as done (see Colour egress). If ingress
+closes again before a first beat is taken, the level falls one ``clk`` cycle
+after ``in_ready``.
 
 Bit 1 is the change flag itself. It is set by a write to 0x01 to 0x05 and by
 a ring reset, and cleared when the core takes the snapshot. A read that
@@ -453,10 +468,11 @@ A ring reset makes the ring ports idle (``ring_rx_ready`` and
 ``ring_tx_valid`` low) and drops every packet held in the node, also one that
 is partly sent. The next node sees that packet cut short and discards it. The
 registers return to their reset values, TILE_COUNT is cleared, and the change
-flag is set at the release, so the core captures the reset values before its
-next tile. After the release the node discards bytes until one with ``first``
-high. The core goes on with its tile on its current settings. A capture that
-the core starts while the ring side is in reset waits until the release.
+flag is set from edge 2 of the ring reset on. The core therefore finishes the
+tile in flight on its current settings and starts no new tile until it has
+captured the reset values after the release. A capture that the core starts
+while the ring side is in reset waits until the release. After the release the
+node discards bytes until one with ``first`` high.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

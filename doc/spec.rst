@@ -143,7 +143,9 @@ length  alpha/1024
 5+      205
 ======  ===========
 
-205/1024 is just above 0.2, so alpha is never below 0.2 or below one over the length. Each channel
+Each entry is the larger of 0.2 and one over the length, rounded to the nearest 1/1024. Alpha is
+therefore never below 0.2, and lies within 1/2048 of the larger of 0.2 and one over the length (341/1024
+at length 3 is just under one third). Each channel
 blends as ``min(max, (alpha * now + (1024 - alpha) * history + 512) >> 10)``, where now is the
 current colour, ``m1 = L`` and ``m2 = (L * L + 8) >> 4``. The results go to the buffers as FP16:
 colour and m1 from U8.10, m2 from U16.16.
@@ -151,8 +153,9 @@ colour and m1 from U8.10, m2 from U16.16.
 Variance unit
 =============
 
-For a pixel with a new length of at least 4 the variance is ``m2 - m1^2`` from its own moments. For a
-shorter history it uses the mean moments of the 3 x 3 neighbourhood, clipped to the tile and to
+For a pixel with a new length of at least 4 the variance comes from its own moments, with the
+rounding and clamps of the neighbourhood formula below: ``min(255.99998, max(0, m2 - ((m1 * m1 +
+8) >> 4)))``. For a shorter history it uses the mean moments of the 3 x 3 neighbourhood, clipped to the tile and to
 in-frame pixels:
 
 * ``n`` is the number of neighbourhood pixels (centre included) inside the tile with their in-frame
@@ -203,7 +206,7 @@ Accumulation
 ------------
 
 Each lane accumulates, over its 25 taps, ``W = sum w`` (at most 1024), ``A_c = sum w * c`` for R, G, B
-(U8.10 colour, at most 1024 * (2^18 - 1) < 2^28) and ``A_v = sum (w^2 * var) >> 13`` (at most
+(U8.10 colour, at most 1024 * (2^18 - 1) < 2^28) and ``A_v = sum ((w^2 * var) >> 13)`` (at most
 78,400 * 2^24 / 2^13 < 2^28, because ``sum w^2 <= sum k^2 = 78,400``).
 
 Normalization
@@ -296,7 +299,9 @@ Clocks, resets and gating
 ``clk`` (0.943 ns) runs everything but the ring node, which runs on ``ring_clk`` (10 ns, asynchronous).
 Scan shift runs both at 10 ns, driven by the tester from one shift clock in phase, so in shift mode
 the two clocks are timed together and ``scan_en`` reaches both domains without a crossing. No scan
-chain crosses the domains, so the functional paths between them carry nothing while shifting. Each reset is synchronized in its own domain by two flops and then acts
+chain crosses the domains, so the functional paths between them carry nothing while shifting, and
+capture pulses ``ring_clk`` and ``clk`` in separate cycles (Integration notes, Scan), so that no path
+between the domains is launched and taken by one pulse. Each reset is synchronized in its own domain by two flops and then acts
 synchronously, so every flop can be a scan flop. The crossings are the settings capture (four-phase,
 started by the core between tiles), the tile-done event (four-phase) and the busy flag (two flops);
 The Interface specification gives their rules and the reset lengths.
