@@ -81,8 +81,7 @@
       "+test=reset_both +seed=9",
       "+test=sweep_capture +seed=10",
       "+test=sweep_done +seed=11",
-      "+test=build_register +seed=12",
-      "+test=ingress_start +seed=13"
+      "+test=build_register,ingress_start +seed=12"
     ],
     "defines": [
       "DNR_LANES=4",

@@ -13,7 +13,16 @@
  
    // ready patterns of the sinks
    localparam int READY_ON = 0;
-@@ -264,6 +270,13 @@
+@@ -69,6 +75,8 @@
+   int checks_done[string];
+   string required [$];
+   longint watchdog_cycles = 400000;
++  longint watchdog_base = 0;
++  bit     brought_up = 1'b0;
+   int col_rule_checks = 0;
+   int hist_rule_checks = 0;
+   int core_quiet_checks = 0;
+@@ -264,6 +272,13 @@
    logic [96:0] hist_last;
    bit          in_stall_reported = 1'b0;
  
@@ -27,7 +36,7 @@
    // longest run of cycles with a beat offered and refused, per output
    int     col_wait = 0;
    int     hist_wait = 0;
-@@ -462,11 +475,35 @@
+@@ -462,11 +477,35 @@
        col_wait_longest = col_wait > col_wait_longest ? col_wait : col_wait_longest;
        hist_wait_longest = hist_wait > hist_wait_longest ? hist_wait : hist_wait_longest;
  
@@ -67,7 +76,7 @@
        end
  
        // ingress
-@@ -482,19 +519,26 @@
+@@ -482,19 +521,26 @@
            start_time.push_back($realtime);
            tiles_started++;
            in_stall_reported = 1'b0;
@@ -99,7 +108,7 @@
            end
          end
        end
-@@ -709,6 +753,7 @@
+@@ -709,6 +755,7 @@
        reply[15:14] = 2'd2;
        case (address)
          6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05: reply[31:16] = regs[int'(address)];
@@ -107,10 +116,39 @@
          6'h08: begin
            reply[31:16] = 16'h0000;
            mask = 16'hFFFC;
-@@ -1832,6 +1877,191 @@
+@@ -1160,7 +1207,7 @@
+       begin
+         forever begin
+           core_cycles(10000);
+-          if (core_edge > watchdog_cycles) begin
++          if (core_edge > watchdog_base + watchdog_cycles) begin
+             fail($sformatf("watchdog: test %s still running after %0d cycles", test, core_edge));
+             $display("BENCH FAIL watchdog");
+             $finish;
+@@ -1172,6 +1219,9 @@
+ 
+   // both pins are low from time zero; each is released after its minimum time
+   task automatic bring_up();
++    if (brought_up) begin
++      return;
++    end
+     fork
+       begin
+         real moment;
+@@ -1193,6 +1243,7 @@
+       end
+     join
+     ring_cycles(4);
++    brought_up = 1'b1;
+   endtask
+ 
+   // queues tiles back to back; a tile whose settings differ is programmed once the core works on the
+@@ -1832,8 +1883,197 @@
      $display("%0d sweep points", points);
    endtask
  
+-  task automatic run_test();
+-    case (test)
 +  function automatic bit unmapped(input int address);
 +    return address == 7 || address >= 10;
 +  endfunction
@@ -204,6 +242,8 @@
 +  // and ring writes swept over the opening of ingress of an idle block
 +  task automatic run_ingress_start();
 +    int errors;
++    int first;
++    int done;
 +    int ahead = 0;
 +    int behind = 0;
 +    real last_ahead = -1.0e9;
@@ -213,6 +253,8 @@
 +    watchdog_cycles = 5 * TILE_LIMIT + SWEEP_POINTS * 4000;
 +    bring_up();
 +    ring_cycles(20);
++    first = tiles_started;
++    done = col_tiles;
 +
 +    // idle block: ten beats of the first tile's tail, dropped at raster position 0, a bubble, the tile
 +    in_lead = 10;
@@ -224,23 +266,23 @@
 +
 +    // the second tile right behind the first, and new settings 10,000 cycles after its start beat
 +    queue_tile("scene0");
-+    while (tiles_started < 2) begin
++    while (tiles_started < first + 2) begin
 +      @(posedge clk);
 +    end
-+    $display("tile 1 started %0d cycles after tile 0", start_edge[1] - start_edge[0]);
-+    while (core_edge < start_edge[1] + 10000) begin
++    $display("tile 1 started %0d cycles after tile 0", start_edge[first + 1] - start_edge[first]);
++    while (core_edge < start_edge[first + 1] + 10000) begin
 +      @(posedge clk);
 +    end
 +    program_settings("scene1", 1'b1);
 +    check_status(1, 1, "after a write during tile 1");
 +    push_tile("scene1");
-+    tile_errors(2, errors);
++    tile_errors(done + 2, errors);
 +    if (errors > 0) begin
 +      fail($sformatf("tile 1 (scene0) took settings written 10000 cycles after its start beat: %0d beats differ",
 +                     errors));
 +    end
 +    note_check("settings kept");
-+    tile_errors(3, errors);
++    tile_errors(done + 3, errors);
 +    if (errors > 0) begin
 +      fail($sformatf("tile 2 (scene1) did not get the settings written before it: %0d beats differ", errors));
 +    end
@@ -296,26 +338,52 @@
 +    note_check("sweep window");
 +  endtask
 +
-   task automatic run_test();
-     case (test)
++  task automatic run_named(input string name);
++    case (name)
        "workload": run_workload();
-@@ -1845,11 +2075,15 @@
+       "idle": run_idle();
+       "quarter": run_quarter();
+@@ -1845,11 +2085,38 @@
        "reset_both": run_reset_both();
        "sweep_capture": run_sweep_capture();
        "sweep_done": run_sweep_done();
+-      default: fail($sformatf("no test named %s", test));
 +      "build_register": run_build_register();
 +      "ingress_start": run_ingress_start();
-       default: fail($sformatf("no test named %s", test));
++      default: fail($sformatf("no test named %s", name));
      endcase
    endtask
  
++  // A run can take several tests, comma-separated, one after the other on the same block. Each keeps
++  // its own watchdog budget, and the run requires the checks of all of them.
++  task automatic run_test();
++    string names [$];
++    string all_required [$];
++    int from = 0;
++    for (int i = 0; i <= test.len(); i++) begin
++      if (i == test.len() || test[i] == ",") begin
++        names.push_back(test.substr(from, i - 1));
++        from = i + 1;
++      end
++    end
++    foreach (names[i]) begin
++      watchdog_base = core_edge;
++      required = '{};
++      run_named(names[i]);
++      foreach (required[j]) begin
++        all_required.push_back(required[j]);
++      end
++    end
++    required = all_required;
++  endtask
++
    task automatic finish_run();
 +    string ingress [2] = '{"ingress span", "ingress end"};
 +    bit listed;
      // let the last beats and packets leave
      core_cycles(200);
      wait_host_idle(20000);
-@@ -1864,6 +2098,17 @@
+@@ -1864,6 +2131,17 @@
      checks_done["core reset quiet"] = core_quiet_checks;
      checks_done["ring reset quiet"] = ring_quiet_checks;
      checks_done["ring ready"] = ring_ready_checks;
