@@ -369,13 +369,24 @@ four-lane derivative (`power_dnr_tile4.rst <power_dnr_tile4.rst>`_) gives the th
 Releases 1.2 and 2.1
 ====================
 
-Releases 1.2 (two lanes) and 2.1 (four lanes) are the layouts of 1.1 and 2.0 with three additions,
+Releases 1.2 (two lanes) and 2.1 (four lanes) are the layouts of 1.1 and 2.0 with four changes,
 made as a functional ECO on the released routed databases (dnr_tile specification, section
 Functional ECO). The ring node gains the read-only register BUILD, islands of spare cells are spread
 over the standard-cell area, and four tie cells set a metal revision that a later change in metal
-alone can raise. The datapath, ports, clocks and constraints do not change, so the rest of these
-notes holds for 1.2 and 2.1 where this section says nothing else. The figures of this section come
-from the ECO layouts of the record runs 034 (two lanes) and 035 (four lanes).
+alone can raise. Pixel ingress is mended so that the port decides where a tile starts and ends
+(Interface specification, Pixel ingress).
+
+In 1.0, 1.1 and 2.0 ``in_ready`` falls one edge after a tile's last beat is taken. With tiles back
+to back the next tile's start beat is then taken a period early and waits in the block, and that
+tile takes settings written while it waits. After a bubble or a settings write just as ingress
+opens, an idle block can also stall ingress after a tile's first beat. In 1.2 and 2.1 ``in_ready``
+falls at the edge that takes the last beat, a tile starts at the edge that takes its start beat,
+with the settings that the core holds then, and ingress never stalls inside a tile. Tiles back to
+back take one cycle more, 42,497 and 22,361 cycles a period.
+
+The datapath, pins, clocks and constraints do not change, so the rest of these notes holds for 1.2
+and 2.1 where this section says nothing else. The figures of this section come from the ECO layouts
+of the record runs 038 (two lanes) and 039 (four lanes).
 
 Views of 1.2 and 2.1
 --------------------
@@ -399,8 +410,8 @@ files are copies of the released constraints.
 The views drop in for those of 1.1 and 2.0. Sign-off's frozen check compares each ECO layout with
 the released final DEF (``fe70c88ff3a0`` for 1.1, ``ad1fe4805a2a`` for 2.0) and requires the same
 ports, pins, pin order and outline, with every released cell in its place. Only the gates that the
-ECO leaves dead in the ring node and removes (46 at two lanes, 43 at four) are exempt, and the check
-lists them. The pin tables of 1.1 (Physical) and of the derivative (Outline and pins) therefore hold
+ECO leaves dead in the ring node, the ingress and the sequencer and removes (91 at two lanes, 97 at
+four) are exempt, and the check lists them. The pin tables of 1.1 (Physical) and of the derivative (Outline and pins) therefore hold
 for 1.2 and 2.1, and the partition keeps its floorplan and routing. The ECO changes cells and signal
 wires only, so the power grid and the monitor's corner are those of the release too.
 

@@ -68,3 +68,6 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 036_metal,26bbcf5,eco,,,,,0,,,"metal-only rehearsal on the four-lane ECO layout: revision bit 0 from its TIELO to spare_revision_0, one net rerouted, 0 violations; frozen base layers, equiv, rtl, lvs, drc and slack pass; goals failed on the configuration (fixed in 1e3299c)"
 035_eco_route,98cf4ac,eco,10.8,0,10.1,,0,,,"four-lane ECO on release 2.0's routed database: 15 changed endpoints, 155 cone cells in, 43 dead gates out, 113 spare islands (1,586 cells); 417 nets routed again, 0 violations; repair added 2 slew buffers"
 035_eco_four_lanes,98cf4ac,signoff,18.5,0,9.2,,0,25102,165890,"four-lane ECO record run on a clean clone (make signoff RECORD=1 CONFIG=dnr_tile4_eco; sign-off stopped by the out-of-memory killer, then run alone: 59 min): SIGNOFF PASS dnr_tile4_eco 30; equiv against the ECO reference netlist; eco-equivalence EQUIVALENT; own checks 20 of 21 (clock budget lead -8.0 ps at FF, pending); views read back; final DEF 341823960e7b"
+037_ingress_mend,c35d0e9,rtl,,,,,,,,"ingress mend in the ECO's patches: the port decides where a tile starts and ends; ingress_start fails on the released RTL and passes on the mended one at both lane counts; tile period 42,497 and 22,361 cycles (make interface-timing)"
+038_eco_route,6633788,eco,15.8,0,10.1,,0,,,"two-lane ECO with the ingress mend: 67 changed endpoints (ring node, ingress, sequencer), 252 cone cells in, 91 dead gates out, 89 spare islands (1,250 cells); 0 route violations; the routed repair sized 3 cells and added 3 buffers for slew and capacitance, then 2 slew buffers"
+038_eco_two_lanes_mended,6633788,signoff,22.3,0,5.1,,0,19457,,"two-lane ECO record run with the ingress mend from a clean clone (make signoff RECORD=1 CONFIG=dnr_tile_eco; sign-off 86 min): SIGNOFF PASS dnr_tile_eco 30; frozen against fe70c88ff3a0 (1,414 added, 91 removed, 0 moved, 777 nets); own checks 19 of 19; views read back; eco-equivalence EQUIVALENT; final DEF 9ae3e4a1e1bd"

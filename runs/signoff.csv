@@ -43,28 +43,6 @@ dnr_tile4,synth_cells,145966
 dnr_tile4,tile_cycle_margin,1640
 dnr_tile4,timed_endpoints,135455
 dnr_tile4,wire_length_um,1.72816e+06
-dnr_tile_eco,bench_idle_from_ns,1639
-dnr_tile_eco,bench_idle_to_ns,20498
-dnr_tile_eco,bench_lanes,2
-dnr_tile_eco,bench_quarter_from_ns,161033
-dnr_tile_eco,bench_quarter_to_ns,321456
-dnr_tile_eco,bench_tile_cycles,42496
-dnr_tile_eco,bench_workload_from_ns,2421
-dnr_tile_eco,bench_workload_to_ns,82569
-dnr_tile_eco,cell_area_um2,19452.3
-dnr_tile_eco,core_area_um2,66430.1
-dnr_tile_eco,die_area_um2,69616.7
-dnr_tile_eco,excepted_endpoints,155
-dnr_tile_eco,exceptions,10
-dnr_tile_eco,hold_slack_ns,0.005117
-dnr_tile_eco,max_delays_ns,0.943
-dnr_tile_eco,period_ns,0.943
-dnr_tile_eco,power_mw,59.0677
-dnr_tile_eco,setup_slack_ns,0.022213
-dnr_tile_eco,synth_cells,113987
-dnr_tile_eco,tile_cycle_margin,1504
-dnr_tile_eco,timed_endpoints,107967
-dnr_tile_eco,wire_length_um,1.24024e+06
 dnr_tile4_eco,bench_idle_from_ns,1639
 dnr_tile4_eco,bench_idle_to_ns,20498
 dnr_tile4_eco,bench_lanes,4
@@ -87,3 +65,25 @@ dnr_tile4_eco,synth_cells,146078
 dnr_tile4_eco,tile_cycle_margin,1640
 dnr_tile4_eco,timed_endpoints,135455
 dnr_tile4_eco,wire_length_um,1.73128e+06
+dnr_tile_eco,bench_idle_from_ns,1639
+dnr_tile_eco,bench_idle_to_ns,20498
+dnr_tile_eco,bench_lanes,2
+dnr_tile_eco,bench_quarter_from_ns,161033
+dnr_tile_eco,bench_quarter_to_ns,321456
+dnr_tile_eco,bench_tile_cycles,42497
+dnr_tile_eco,bench_workload_from_ns,40670
+dnr_tile_eco,bench_workload_to_ns,120820
+dnr_tile_eco,cell_area_um2,19457.4
+dnr_tile_eco,core_area_um2,66430.1
+dnr_tile_eco,die_area_um2,69616.7
+dnr_tile_eco,excepted_endpoints,155
+dnr_tile_eco,exceptions,10
+dnr_tile_eco,hold_slack_ns,0.005119
+dnr_tile_eco,max_delays_ns,0.943
+dnr_tile_eco,period_ns,0.943
+dnr_tile_eco,power_mw,59.0696
+dnr_tile_eco,setup_slack_ns,0.022253
+dnr_tile_eco,synth_cells,113815
+dnr_tile_eco,tile_cycle_margin,1503
+dnr_tile_eco,timed_endpoints,107965
+dnr_tile_eco,wire_length_um,1.24159e+06
