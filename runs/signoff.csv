@@ -48,23 +48,23 @@ dnr_tile4_eco,bench_idle_to_ns,20498
 dnr_tile4_eco,bench_lanes,4
 dnr_tile4_eco,bench_quarter_from_ns,85125
 dnr_tile4_eco,bench_quarter_to_ns,169641
-dnr_tile4_eco,bench_tile_cycles,22360
-dnr_tile4_eco,bench_workload_from_ns,2421
-dnr_tile4_eco,bench_workload_to_ns,44592
-dnr_tile4_eco,cell_area_um2,25102
+dnr_tile4_eco,bench_tile_cycles,22361
+dnr_tile4_eco,bench_workload_from_ns,21682
+dnr_tile4_eco,bench_workload_to_ns,63855
+dnr_tile4_eco,cell_area_um2,25107.3
 dnr_tile4_eco,core_area_um2,75163.4
 dnr_tile4_eco,die_area_um2,78550.6
 dnr_tile4_eco,excepted_endpoints,155
 dnr_tile4_eco,exceptions,10
-dnr_tile4_eco,hold_slack_ns,0.00919
+dnr_tile4_eco,hold_slack_ns,0.009144
 dnr_tile4_eco,max_delays_ns,0.943
 dnr_tile4_eco,period_ns,0.943
-dnr_tile4_eco,power_mw,71.41
-dnr_tile4_eco,setup_slack_ns,0.018521
-dnr_tile4_eco,synth_cells,146078
-dnr_tile4_eco,tile_cycle_margin,1640
-dnr_tile4_eco,timed_endpoints,135455
-dnr_tile4_eco,wire_length_um,1.73128e+06
+dnr_tile4_eco,power_mw,71.4084
+dnr_tile4_eco,setup_slack_ns,0.01896
+dnr_tile4_eco,synth_cells,146128
+dnr_tile4_eco,tile_cycle_margin,1639
+dnr_tile4_eco,timed_endpoints,135453
+dnr_tile4_eco,wire_length_um,1.73321e+06
 dnr_tile_eco,bench_idle_from_ns,1639
 dnr_tile_eco,bench_idle_to_ns,20498
 dnr_tile_eco,bench_lanes,2

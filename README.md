@@ -7,8 +7,9 @@ the next frame's history. It is one flat ASAP7 block with eight SRAM macros, bui
 the SS corner, in two configurations: `dnr_tile` with two filter lanes (release 1.1) and the
 four-lane derivative `dnr_tile4` (release 2.0), the same RTL with `LANES` at 4 on its own larger
 outline. A functional ECO on both released layouts, `dnr_tile_eco` and `dnr_tile4_eco`, adds a
-read-only BUILD register, spare-cell islands and metal-programmable revision bits; it is to become
-releases 1.2 and 2.1 (see Functional ECO).
+read-only BUILD register, spare-cell islands and metal-programmable revision bits, and mends pixel
+ingress so that the port decides where a tile starts and ends; it is to become releases 1.2 and 2.1
+(see Functional ECO).
 
 ![layout](doc/layout.png)
 
@@ -30,11 +31,11 @@ The two-lane build on main still gives release 1.1's layout: its final DEF at ei
 
 | configuration | stage | closed | open |
 |---|---|---|---|
-| `dnr_tile`, two lanes | released (1.1, commit 48025e0) | every target of the specification; sign-off passes (run 026) | 1.1's idle ratio at SS (12.4% against 10%) |
-| `dnr_tile4`, four lanes | released (2.0, commit ea60179) | sign-off passes with the record compared (runs 032, 033); own checks 14 of 14; views read back | own clock budget: colour B odd SRAM lead -8.0 ps at FF (0 to 80); setup +18.5 ps, 1.3 ps under the first pass's |
-| `dnr_tile_eco`, ECO on 1.1 | record run passed (run 034), release 1.2 to follow | `SIGNOFF PASS dnr_tile_eco: 30 passed` from a clean clone; own checks 14 of 14 and the spare steps; views read back; timing as 1.1 | release run; further DRC draws (E4) |
-| `dnr_tile4_eco`, ECO on 2.0 | record run passed (run 035), release 2.1 to follow | `SIGNOFF PASS dnr_tile4_eco: 30 passed` on a clean clone's build; own checks as 2.0; views read back; timing as 2.0 | release run; clock budget lead as 2.0; equiv against the ECO's reference netlist; DRC draws (E4) |
-| `dnr_tile4_metal`, rehearsal | checks of the rehearsal pass (run 036) | frozen base layers, equiv and rtl at revision 1, LVS, DRC and slack pass; 0 cells moved, 1 net rerouted | not a release; goals of the run fixed afterwards (run 036) |
+| `dnr_tile`, two lanes | released (1.1, commit 48025e0) | every target of the specification; sign-off passes (run 026) | 1.1's idle ratio at SS (12.4% against 10%); ingress takes the next tile's start beat one cycle after a tile's last (mended in 1.2, see Functional ECO) |
+| `dnr_tile4`, four lanes | released (2.0, commit ea60179) | sign-off passes with the record compared (runs 032, 033); own checks 14 of 14; views read back | own clock budget: colour B odd SRAM lead -8.0 ps at FF (0 to 80); setup +18.5 ps, 1.3 ps under the first pass's; ingress as 1.1 (mended in 2.1) |
+| `dnr_tile_eco`, ECO on 1.1 | record run passed (run 038, ingress mended), release 1.2 to follow | `SIGNOFF PASS dnr_tile_eco: 30 passed` from a clean clone of 6633788; own checks 14 of 14 and the 5 spare steps; views read back; timing as 1.1 | release run; further DRC draws (E4) |
+| `dnr_tile4_eco`, ECO on 2.0 | record run passed (run 039, ingress mended), release 2.1 to follow | `SIGNOFF PASS dnr_tile4_eco: 30 passed` from a clean clone of b89023f; own checks 20 of 21 and the 5 spare steps; views read back; timing as 2.0 | release run; clock budget lead as 2.0; equiv against the ECO's reference netlist; DRC draws (E4) |
+| `dnr_tile4_metal`, rehearsal | checks of the rehearsal passed on the four-lane ECO layout before the ingress mend (run 036, commit f7abfb4) | frozen base layers, equiv and rtl at revision 1, LVS, DRC and slack pass; 0 cells moved, 1 net rerouted | not a release; not run again on the mended ECO layout; goals of the run fixed afterwards |
 
 ## Functional ECO
 
@@ -43,32 +44,46 @@ tile from a four-lane one, and neither layout held a spare cell. The functional 
 read-only register BUILD at 0x06 (lanes in [3:0], metal revision in [15:12]; `doc/interface.rst`),
 islands of 14 spare cells on a grid of about 21 um (1% of the placed cells), and four revision bits,
 each on its own tie cell with an unused tie of the other value beside it, so that a change in metal
-alone can raise the revision (`doc/spec.rst`, section Functional ECO). It is made on the released
-routed databases: make applies the patches in `eco/` to a copy of the RTL and bench under the ECO's
-folder, synthesizes the copy, finds the endpoints whose function changed (15, all in the ring node),
-copies their cones into the routed block, removes the gates left dead, places the new cells, the
+alone can raise the revision (`doc/spec.rst`, section Functional ECO).
+
+The ECO also mends pixel ingress (`runs/037_ingress_mend.rst`). In 1.0, 1.1 and 2.0 `in_ready`
+stayed high one cycle after a tile's last beat, so with tiles back to back the next tile's start
+beat was taken a period early and waited in the block, that tile took settings written while it
+waited, and an idle block could stall ingress after a tile's first beat. In the patched RTL the port
+decides: `in_ready` falls at the edge that takes the 1,936th beat, and a tile starts at the edge that
+takes its start beat, with the settings that the core holds then (`doc/interface.rst`, Pixel
+ingress). The bench patch checks `in_ready` from every tile's start beat to its last in every test,
+and its test `ingress_start` fails on the released RTL and passes on the mended one. A tile takes one
+cycle more back to back, 42,497 and 22,361 cycles.
+
+The ECO is made on the released routed databases: make applies the patches in `eco/` to a copy of
+the RTL and bench under the ECO's folder, synthesizes the copy, finds the endpoints whose function
+changed (67, in the ring node, the ingress and the sequencer), copies their cones into the routed
+block, removes the gates left dead, places the new cells, the
 islands and the ties on free sites with every released cell locked, routes incrementally, runs the
 released routed repair over every end and puts the released fill back. `rtl/`, `tb/` and the
 released flow are unchanged, so `make final` still gives the released final DEFs, `fe70c88ff3a0`
 and `ad1fe4805a2a`, which the record runs rebuilt before the ECO.
 
-| target | ECO's target | two lanes, `dnr_tile_eco` (run 034) | four lanes, `dnr_tile4_eco` (run 035) |
+| target | ECO's target | two lanes, `dnr_tile_eco` (run 038) | four lanes, `dnr_tile4_eco` (run 039) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with the record | 30 passed, 55 min from a clean clone of b716411 | 30 passed, the sign-off 59 min alone on the build of a clean clone of 98cf4ac |
-| frozen | ports, pins, pin order, outline, placement of the released final DEF | pass; 1,319 cells added, 46 dead gates removed (listed), 0 moved or resized, 551 nets rerouted | pass; 1,626 cells added, 43 dead gates removed (listed), 0 moved or resized, 706 nets rerouted |
+| sign-off | SIGNOFF PASS with the record | 30 passed, from a clean clone of 6633788 (sign-off 86 min) | 30 passed, from a clean clone of b89023f (sign-off 78 min) |
+| frozen | ports, pins, pin order, outline, placement of the released final DEF | pass; 1,414 cells added, 91 dead gates removed (listed), 0 moved or resized, 777 nets rerouted | pass; 1,726 cells added, 97 dead gates removed (listed), 0 moved or resized, 980 nets rerouted |
 | BUILD and decode faults | bench reads BUILD and every unmapped address; 4 planted faults caught | build_register test passes; faults 4 of 4 | build_register test passes; faults 4 of 4 |
-| setup at SS | >= 0, within 5 ps of the release | +22.2 ps (1.1: +22.2 ps) | +18.5 ps (2.0: +18.5 ps) |
-| hold at FF | >= 0, within 5 ps of the release | +5.1 ps (1.1: +5.1 ps) | +9.2 ps (2.0: +9.2 ps) |
+| ingress | no stall from a tile's start beat to its 1,936th, `in_ready` low after it, a tile with the settings at its start beat | checks in every test and `ingress_start` pass (12 failures on the released RTL) | checks in every test and `ingress_start` pass (fails on the released RTL, run 037) |
+| throughput | at most 44,000 / 24,000 cycles a tile | 42,497 (1.1: 42,496) | 22,361 (2.0: 22,360) |
+| setup at SS | >= 0, within 5 ps of the release | +22.3 ps (1.1: +22.2 ps) | +19.0 ps (2.0: +18.5 ps) |
+| hold at FF | >= 0, within 5 ps of the release | +5.1 ps (1.1: +5.1 ps) | +9.1 ps (2.0: +9.2 ps) |
 | clock slew, static drop | as released | 37.9 ps, 0.81% (1.1: 37.9 ps, 0.81%) | 43.4 ps, 0.97% (2.0: 43.3 ps, 0.97%) |
-| power ratios (own check) | as released | idle 5.6% / 12.5%, quarter 28.0% / 35.0% at TT / SS of 17.01 mW (1.1: 5.6% / 12.4%, 28.0% / 35.0% of 17.00 mW) | idle 4.3% / 10.2%, quarter 26.7% / 32.4% of 29.47 mW (2.0: 4.3% / 10.2%, 26.7% / 32.4% of 29.46 mW) |
-| spares | about 1%, island within about 35 um of every logic cell | 89 islands, 1,250 cells; farthest logic cell 25.07 um; leakage +0.10% at TT, +0.14% at SS | 113 islands, 1,586 cells; farthest logic cell 24.40 um; leakage +0.09% at TT, +0.13% at SS |
+| power ratios (own check) | as released | idle 5.5% / 12.2%, quarter 27.4% / 34.3% at TT / SS of 17.38 mW (run 034: 5.6% / 12.5%, 28.0% / 35.0% of 17.01 mW; the bench window now starts a tile period later) | idle 4.2% / 10.0%, quarter 26.1% / 31.7% of 30.19 mW (run 035: 4.3% / 10.2%, 26.7% / 32.4% of 29.47 mW; the bench window now starts a tile period later) |
+| spares | about 1%, island within about 35 um of every logic cell | 89 islands, 1,250 cells; farthest logic cell 25.07 um; leakage +0.10% at TT, +0.14% at SS (run 034, the same islands) | 113 islands, 1,586 cells; farthest logic cell 24.40 um; leakage +0.09% at TT, +0.13% at SS (run 035, the same islands) |
 | revision ties | each bit its own tie into the read path | pass on synthesis and final netlist; fails on 4 bad copies | pass on the patched synthesis and the final netlist; fails on 4 bad copies |
-| own checks | as released, spare cells left out | 14 of 14 and 5 spare steps (after commit 98cf4ac, see run 034) | 14 checks pass but the clock budget, which fails on 2.0's listed colour B odd lead (-8.0 ps at FF), and the 5 spare steps pass |
-| views | read back | Liberty within 1.09 ps (SS) and 0.63 ps (FF) | Liberty within 1.06 ps (SS) and 0.55 ps (FF) |
+| own checks | as released, spare cells left out | 14 of 14 and 5 spare steps | 20 of 21 and the 5 spare steps: the clock budget fails on 2.0's listed colour B odd lead (-8.2 ps at FF) |
+| views | read back | Liberty within 1.10 ps (SS) and 0.63 ps (FF); the final netlist proved equal to the patched RTL | Liberty within 1.06 ps (SS) and 0.64 ps (FF); the final netlist proved equal to the patched RTL |
 
 ![two-lane ECO layout](doc/layout_dnr_tile_eco.png)
 
-The two-lane ECO layout of run 034, `dnr_tile_eco`: the 89 spare islands (magenta, boxed), the
+The two-lane ECO layout of run 038, `dnr_tile_eco`: the 89 spare islands (magenta, boxed), the
 revision ties and the cells that the ECO copied into the ring node (green, south-east); the
 four-lane one is `doc/layout_dnr_tile4_eco.png`.
 
@@ -76,7 +91,9 @@ The metal-only rehearsal `dnr_tile4_metal` (run 036) moves revision bit 0 of the
 layout from its TIELO to the TIEHI beside it: no cell added, removed or moved, one net rerouted.
 Sign-off's frozen check (base layers: the same cells in the same places, fill too), equiv and rtl
 at revision 1, LVS, DRC and slack pass on it, with setup and hold as on the ECO layout; BUILD then
-reads 0x1004.
+reads 0x1004. It was made on the four-lane ECO layout of commit f7abfb4, before the ingress mend,
+and has not been run again on the mended layout; its configuration and `flow/eco_metal.tcl` take
+whichever ECO layout the build holds.
 
 The ECOs are not yet released: the release run (`make signoff RELEASE=1` for each ECO configuration
 from a clean clone) is still to come, and the further DRC draws that the ECO review asks for (E4)
@@ -272,17 +289,22 @@ Open:
 
 - Functional ECO: the release run of releases 1.2 and 2.1 (`make signoff RELEASE=1` for
   `dnr_tile_eco` and `dnr_tile4_eco` from a clean clone, one after the other) has not been made;
-  the ECOs stand on their record runs 034 and 035.
-- Functional ECO: DRC has run on one draw of each ECO layout, which took 84% and 96% of the ECO's
-  cells and the rehearsal's changed net but only 17% to 20% of the spare islands; the further draws
-  with other seeds that the ECO review asks for (E4) were stopped for memory (run 036).
+  the ECOs stand on their record runs 038 and 039, made after the ingress mend.
+- Functional ECO: DRC has run on sign-off's one draw of each mended ECO layout (145 of 722 and 160
+  of 800 windows). On the layouts before the mend (run 036) one draw each took 84% and 96% of the
+  ECO's cells and the rehearsal's changed net but only 17% to 20% of the spare islands; the further
+  draws with other seeds that the ECO review asks for (E4) were stopped for memory and have not been
+  made on the mended layouts.
+- Functional ECO: the ingress keeps its skid register, now never loaded, because the released scan
+  chains run through it; the metal-only rehearsal (run 036) was not run again on the mended
+  four-lane ECO layout.
 - Functional ECO, four lanes: sign-off's equiv takes the released synthesis with the patch's cones
   as its reference, because against the fresh synthesis of the patched copy it leaves 53 registers
   of the variance unit undecided, also with four times the time; rtl and `make eco-equivalence`
-  (EQUIVALENT) compare the final netlist with the patched RTL (run 035).
+  (EQUIVALENT) compare the final netlist with the patched RTL (runs 035 and 039).
 - Functional ECO: the own clock budget at four lanes fails on the same colour B odd SRAM lead as
-  2.0 (`dnr_tile4_eco_clock_budget`), and release 1.2 keeps 1.1's idle ratio at SS (12.5% against
-  1.1's 10%). The size and power pages (`doc/size*.rst`, `doc/power*.rst`) still describe 1.1 and
+  2.0, -8.2 ps at FF in run 039 (`dnr_tile4_eco_clock_budget`), and release 1.2 keeps 1.1's miss of its idle ratio at SS (12.2% in
+  run 038, against 1.1's 10%). The size and power pages (`doc/size*.rst`, `doc/power*.rst`) still describe 1.1 and
   2.0; the spares' count, reach and leakage are in runs 034 and 035 and `make spare-report`.
 - Four lanes: the own clock budget fails on one SRAM lead. The colour B odd SRAM leads its earliest
   channel register by -8.0 ps at FF (budget 0 to 80 ps; the seven other leads are +7.5 to +18.9
