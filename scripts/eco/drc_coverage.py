@@ -217,7 +217,6 @@ def window_tile(path, grid, pya):
     unit = layout.dbu
     die = grid.tile_um(0, 0)[:2] + grid.tile_um(grid.columns - 1, grid.rows - 1)[2:]
     layers = []
-    columns, rows = range(grid.columns), range(grid.rows)
     tile_width, tile_height = grid.width / grid.columns / grid.dbu, grid.height / grid.rows / grid.dbu
     for index in layout.layer_indexes():
         box = top.bbox_per_layer(index)
@@ -227,14 +226,24 @@ def window_tile(path, grid, pya):
         if all(abs(a - b) < 0.01 for a, b in zip(box, die)):
             continue
         layers.append((index, box))
-        columns = range(max(columns.start, math.floor((box[0] - die[0] - BORDER_UM) / tile_width)),
-                        min(columns.stop, math.floor((box[2] - die[0] + BORDER_UM) / tile_width) + 1))
-        rows = range(max(rows.start, math.floor((box[1] - die[1] - BORDER_UM) / tile_height)),
-                     min(rows.stop, math.floor((box[3] - die[1] + BORDER_UM) / tile_height) + 1))
     if not layers:
         raise CheckError(f"{path} holds no shape")
 
-    # every tile that the layer boxes allow, by the shapes that miss it
+    # Candidates: the tile that holds the most shape centres, and its neighbours. A layer's box
+    # does not narrow them, since one cell kept whole can reach past the border on a layer that
+    # holds nothing else.
+    centres = {}
+    for index, _ in layers:
+        for shape in top.shapes(index).each():
+            centre = shape.bbox().center()
+            key = (math.floor((centre.x * unit - die[0]) / tile_width),
+                   math.floor((centre.y * unit - die[1]) / tile_height))
+            centres[key] = centres.get(key, 0) + 1
+    (best_column, best_row), _ = max(centres.items(), key=lambda item: (item[1], item[0]))
+    columns = range(max(0, best_column - 1), min(grid.columns, best_column + 2))
+    rows = range(max(0, best_row - 1), min(grid.rows, best_row + 2))
+
+    # every candidate tile, by the shapes that miss it
     shapes = sum(top.shapes(index).size() for index, _ in layers)
     found = []
     for column in columns:
