@@ -22,11 +22,14 @@ ROTATED = {"E", "W", "FE", "FW"}
 ROUTING = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 
 # A window holds what touches its tile grown by about 0.6 um, and keeps wires and cells whole.
-# Its layer boxes therefore reach past the window, and a few shapes of the cells kept whole lie
-# wholly outside it, so a window is placed on the tile that all but a small share of its shapes
-# touch. Every other tile misses most of them.
+# Its layer boxes therefore reach past the window, and a few shapes lie wholly outside it: a cell
+# kept whole, and in the last windows of a draw one row-end tap cell farther off (about 30 shapes,
+# up to 11% of a small window's). A window is placed on the tile that the fewest of its shapes
+# miss, which must be at most a quarter of them and at most half of what any other tile misses.
+# Over nine draws of 145 and 160 windows the next tile missed 2.3 times as many at the closest.
 BORDER_UM = 1.0
-STRAY_SHARE = 0.01
+STRAY_SHARE = 0.25
+NEXT_TILE_FACTOR = 2.0
 
 
 def plain(name):
@@ -245,7 +248,7 @@ def window_tile(path, grid, pya):
 
     # every candidate tile, by the shapes that miss it
     shapes = sum(top.shapes(index).size() for index, _ in layers)
-    found = []
+    misses = []
     for column in columns:
         for row in rows:
             x0, y0, x1, y1 = grid.tile_um(column, row)
@@ -257,10 +260,16 @@ def window_tile(path, grid, pya):
                         and grown.contains(pya.Point(round(box[2] / unit), round(box[3] / unit)))):
                     touching = pya.Region(top.begin_shapes_rec_touching(index, grown)).count()
                     missing += top.shapes(index).size() - touching
-            if missing <= STRAY_SHARE * shapes:
-                found.append((column, row))
+            misses.append((missing, (column, row)))
+    misses.sort()
+    fewest = misses[0][0]
+    found = [tile for missing, tile in misses if missing == fewest and missing <= STRAY_SHARE * shapes]
+    if len(found) == 1 and len(misses) > 1 and fewest * NEXT_TILE_FACTOR > misses[1][0]:
+        raise CheckError(f"{path} lies between tiles: {fewest} of {shapes} shapes miss {found[0]}, "
+                         f"{misses[1][0]} miss {misses[1][1]}")
     if len(found) != 1:
-        raise CheckError(f"{path} matches {len(found)} tiles of the {grid.columns} by {grid.rows} window grid")
+        raise CheckError(f"{path} matches {len(found)} tiles of the {grid.columns} by {grid.rows} window grid "
+                         f"(fewest shapes off a tile: {fewest} of {shapes})")
     return found[0]
 
 
