@@ -31,11 +31,11 @@ The two-lane build on main still gives release 1.1's layout: its final DEF at ei
 
 | configuration | stage | closed | open |
 |---|---|---|---|
-| `dnr_tile`, two lanes | released (1.1, commit 48025e0) | every target of the specification; sign-off passes (run 026) | 1.1's idle ratio at SS (12.4% against 10%); ingress takes the next tile's start beat one cycle after a tile's last (mended in 1.2, see Functional ECO) |
+| `dnr_tile`, two lanes | released (1.1, commit 48025e0) | every target of the specification but the ingress rule in the open column; sign-off passes (run 026) | 1.1's idle ratio at SS (12.4% against 10%); ingress takes the next tile's start beat one cycle after a tile's last (mended in 1.2, see Functional ECO) |
 | `dnr_tile4`, four lanes | released (2.0, commit ea60179) | sign-off passes with the record compared (runs 032, 033); own checks 14 of 14; views read back | own clock budget: colour B odd SRAM lead -8.0 ps at FF (0 to 80); setup +18.5 ps, 1.3 ps under the first pass's; ingress as 1.1 (mended in 2.1) |
-| `dnr_tile_eco`, ECO on 1.1 | record run passed (run 038, ingress mended), release 1.2 to follow | `SIGNOFF PASS dnr_tile_eco: 30 passed` from a clean clone of 6633788; own checks 14 of 14 and the 5 spare steps; views read back; timing as 1.1 | release run; further DRC draws (E4) |
-| `dnr_tile4_eco`, ECO on 2.0 | record run passed (run 039, ingress mended), release 2.1 to follow | `SIGNOFF PASS dnr_tile4_eco: 30 passed` from a clean clone of b89023f; own checks 20 of 21 and the 5 spare steps; views read back; timing as 2.0 | release run; clock budget lead as 2.0; equiv against the ECO's reference netlist; DRC draws (E4) |
-| `dnr_tile4_metal`, rehearsal | checks of the rehearsal passed on the four-lane ECO layout before the ingress mend (run 036, commit f7abfb4) | frozen base layers, equiv and rtl at revision 1, LVS, DRC and slack pass; 0 cells moved, 1 net rerouted | not a release; not run again on the mended ECO layout; goals of the run fixed afterwards |
+| `dnr_tile_eco`, ECO on 1.1 | record run passed (run 038, ingress mended), release 1.2 to follow | `SIGNOFF PASS dnr_tile_eco: 30 passed` from a clean clone of 6633788; own checks 14 of 14 and the 5 spare steps; views read back; timing as 1.1 | release run |
+| `dnr_tile4_eco`, ECO on 2.0 | record run passed (run 039, ingress mended), release 2.1 to follow | `SIGNOFF PASS dnr_tile4_eco: 30 passed` from a clean clone of b89023f; own checks 20 of 21 and the 5 spare steps; views read back; timing as 2.0 | release run; clock budget lead as 2.0; equiv against the ECO's reference netlist |
+| `dnr_tile4_metal`, rehearsal | checks of the rehearsal pass on the mended four-lane ECO layout (run 040) | frozen base layers, equiv and rtl at revision 1, LVS, DRC, slack and the goals pass; 0 cells moved, 1 net rerouted; five DRC draws | not a release, and not a whole sign-off run (PARTIAL) |
 
 ## Functional ECO
 
@@ -87,18 +87,19 @@ The two-lane ECO layout of run 038, `dnr_tile_eco`: the 89 spare islands (magent
 revision ties and the cells that the ECO copied into the ring node (green, south-east); the
 four-lane one is `doc/layout_dnr_tile4_eco.png`.
 
-The metal-only rehearsal `dnr_tile4_metal` (run 036) moves revision bit 0 of the four-lane ECO
-layout from its TIELO to the TIEHI beside it: no cell added, removed or moved, one net rerouted.
-Sign-off's frozen check (base layers: the same cells in the same places, fill too), equiv and rtl
-at revision 1, LVS, DRC and slack pass on it, with setup and hold as on the ECO layout; BUILD then
-reads 0x1004. It was made on the four-lane ECO layout of commit f7abfb4, before the ingress mend,
-and has not been run again on the mended layout; its configuration and `flow/eco_metal.tcl` take
-whichever ECO layout the build holds.
+The metal-only rehearsal `dnr_tile4_metal` (run 040, on the layout of run 039) moves revision bit
+0 of the four-lane ECO layout from its TIELO to the TIEHI beside it: no cell moved or resized, one
+net rerouted (the frozen check counts the tie that now drives the bit as added and the other as
+removed). Sign-off's frozen check (base layers: the same cells in the same places, fill too),
+equiv and rtl at revision 1, LVS, DRC, slack, bench and the goals pass on it, in two selections of
+checks, with setup and hold as on the ECO layout; BUILD then reads 0x1004.
 
 The ECOs are not yet released: the release run (`make signoff RELEASE=1` for each ECO configuration
-from a clean clone) is still to come, and the further DRC draws that the ECO review asks for (E4)
-cover part of the islands only (run 036). Releases 1.0, 1.1 and 2.0 stay as they are: `make
-release-1.0` rebuilds 1.0, and `make final` and `make final CONFIG=dnr_tile4` on main rebuild the
+from a clean clone) is still to come. The further DRC draws that the ECO review asks for (E4) ran
+in run 040: in four further seeds (at four lanes with sign-off's own draw as well), 63% of the
+islands of each layout, 89% of the ECO's cells at four lanes and 98% at two, and the rehearsal's
+net lay in a drawn window, all clean; the rest is listed there. Releases 1.0, 1.1 and 2.0 stay as
+they are: `make release-1.0` rebuilds 1.0, and `make final` and `make final CONFIG=dnr_tile4` on main rebuild the
 1.1 and 2.0 layouts bit for bit at eight threads.
 
 ## Targets and results
@@ -281,23 +282,25 @@ flow from synthesis through scan, clock tree, routing, the routed ECO and GDS, t
 and their read-back, the power summary, the integration notes, the project's own checks, and a
 whole sign-off run that passes. Of release 1.1's own targets, the workload power at TT (17.00 mW,
 at most 18.4 mW), the placed cells (128,074, at most 130,000), the drop-in (frozen check against
-1.0) and every target of the specification are met, with setup at SS +22.2 ps against 1.0's +15.5
-ps. The four-lane derivative is signed off and released as 2.0 (runs 032 and 033), with its
+1.0) and every target of the specification but one are met, with setup at SS +22.2 ps against
+1.0's +15.5 ps; the one is the Pixel ingress rule that the block never stalls within a tile, which
+1.1 and 2.0 break and the ECO mends (open below). The four-lane derivative is signed off and released as 2.0 (runs 032 and 033), with its
 views read back and its integration, power and size pages.
 
 Open:
 
+- Releases 1.0, 1.1 and 2.0 keep `in_ready` high one cycle after a tile's last beat, so that with
+  tiles back to back the next tile's start beat is taken a period early and that tile takes
+  settings written while it waits, and an idle block can stall ingress after a tile's first beat.
+  The ECO's patches mend it for 1.2 and 2.1 (run 037); the released layouts stay as they are.
 - Functional ECO: the release run of releases 1.2 and 2.1 (`make signoff RELEASE=1` for
   `dnr_tile_eco` and `dnr_tile4_eco` from a clean clone, one after the other) has not been made;
   the ECOs stand on their record runs 038 and 039, made after the ingress mend.
-- Functional ECO: DRC has run on sign-off's one draw of each mended ECO layout (145 of 722 and 160
-  of 800 windows). On the layouts before the mend (run 036) one draw each took 84% and 96% of the
-  ECO's cells and the rehearsal's changed net but only 17% to 20% of the spare islands; the further
-  draws with other seeds that the ECO review asks for (E4) were stopped for memory and have not been
-  made on the mended layouts.
+- Functional ECO: DRC has checked the mended layouts in five draws at four lanes and five at two
+  lanes (the default draw of run 038 and four seeds of run 040), not the whole die: 42 of 113 and
+  33 of 89 islands and 29 and 4 of the ECO's cells lay in no drawn window (run 040 lists them).
 - Functional ECO: the ingress keeps its skid register, now never loaded, because the released scan
-  chains run through it; the metal-only rehearsal (run 036) was not run again on the mended
-  four-lane ECO layout.
+  chains run through it.
 - Functional ECO, four lanes: sign-off's equiv takes the released synthesis with the patch's cones
   as its reference, because against the fresh synthesis of the patched copy it leaves 53 registers
   of the variance unit undecided, also with four times the time; rtl and `make eco-equivalence`
