@@ -332,9 +332,20 @@ keeps its own copy, which it updates only between tiles, with the lane
 pipeline drained, so that one tile is always processed with one set of
 settings. We call the update a capture. The core takes one after each core
 reset, and between tiles as soon as it sees a change pending, without waiting
-for the next tile. At an idle block the change flag (STATUS bit 1) is
-therefore cleared three ``ring_clk`` cycles after the edge that handles the
-write, so a read that follows the write on the same node returns bit 1 as 0.
+for the next tile. With the nominal clocks the change flag (STATUS bit 1) of
+an idle block is therefore cleared three ``ring_clk`` cycles after the edge
+that handles the write, so a read that follows the write on the same node
+returns bit 1 as 0.
+
+That figure holds while a ``ring_clk`` period is longer than six ``clk``
+periods. The core sees the flag within three ``clk`` edges of the write's edge
+(see Minimum lengths). At the fourth the sequencer turns to the capture, at
+the fifth it starts it, and at the sixth the request rises, so it is in place
+before the first ``ring_clk`` edge after the write's. The ring side's
+synchronizer takes the request at that edge and shows it at the second, and at
+the third the ring side takes the snapshot and clears the flag. With a longer
+``clk`` period the clear can come one or more ``ring_clk`` cycles later, and
+bit 1 reads 1 until it does (see STATUS).
 
 A change is pending from any write to 0x01 to 0x05, whether or not it changes
 a value, and from the release of a ring reset. A capture runs as a four-phase
