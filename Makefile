@@ -417,11 +417,17 @@ size_report = $(PYTHON) scripts/size_report.py --units $(1) --netlist $(NETLIST)
   --sources $(LAYOUT_SOURCES) --out $(3)
 
 # pages of the size and power summaries: doc/size.rst and doc/power.rst for the two-lane block,
-# doc/size_CONFIG.rst and doc/power_CONFIG.rst for a derivative
-PAGE_SUFFIX = $(if $(filter dnr_tile,$(LAYOUT_CONFIG)),,_$(LAYOUT_CONFIG))
+# doc/size_CONFIG.rst and doc/power_CONFIG.rst for the derivative and each ECO configuration
+PAGE_SUFFIX = $(if $(filter dnr_tile,$(CONFIG)),,_$(CONFIG))
 
-size-report: $(NETLIST) $(FINAL_DIR)/dnr_tile.def
+# An ECO layout is the released one with copied cones, not a layout of its own synthesized netlist,
+# which the page takes it for, so the page refuses the ECO configurations.
+size-report: $(if $(ECO_START),size-report-eco,$(NETLIST) $(FINAL_DIR)/dnr_tile.def)
 	$(call size_report,$(UNITS),$(FINAL_DIR)/dnr_tile.def,doc/size$(PAGE_SUFFIX).rst)
+
+.PHONY: size-report-eco
+size-report-eco:
+	@echo "size-report: $(CONFIG) is an ECO layout, which the size page does not describe (see the power page's ECO cells)"; exit 1
 
 # The page must fail on unit figures without the sequencer and on a DEF that lacks one of its
 # cells.
@@ -612,7 +618,7 @@ SPARE_REPORT = $(FLOW_DIR)/reports/spares
 SPARES_OPTION = $(if $(SPARE_CONFIG),--spares $(SPARE_REPORT).rst)
 power_summary = env LAYOUT="$(LAYOUT_TCL)" $(PYTHON) scripts/power_summary.py --sources $(LAYOUT_SOURCES) \
   --def $(FINAL_DIR)/dnr_tile.def --spef $(RESULTS)/6_final.spef --own $(1) --signoff $(2) --work $(POWER_DIR) \
-  --out $(3) --baseline-commit $(if $(filter dnr_tile,$(LAYOUT_CONFIG)),$(RELEASE_1_0),none) $(SPARES_OPTION)
+  --out $(3) --baseline-commit $(if $(filter dnr_tile,$(CONFIG)),$(RELEASE_1_0),none) $(SPARES_OPTION)
 
 power-summary: THREADS = 4
 power-summary: $(FINAL_DIR)/dnr_tile.def $(OWN_DIR)/power.log $(if $(SPARE_CONFIG),$(SPARE_REPORT).rst)
