@@ -386,7 +386,10 @@ back take one cycle more, 42,497 and 22,361 cycles a period.
 
 The datapath, pins, clocks and constraints do not change, so the rest of these notes holds for 1.2
 and 2.1 where this section says nothing else. The figures of this section come from the ECO layouts
-of the record runs 038 (two lanes) and 039 (four lanes).
+of the record runs 038 (two lanes) and 039 (four lanes), which the release run 041 rebuilt from
+commit 3eda259 to the same final DEFs and signed off with the same figures. The power of each is in
+its power page (`power_dnr_tile_eco.rst <power_dnr_tile_eco.rst>`_ and
+`power_dnr_tile4_eco.rst <power_dnr_tile4_eco.rst>`_).
 
 Views of 1.2 and 2.1
 --------------------
@@ -394,8 +397,8 @@ Views of 1.2 and 2.1
 =======  =================  =====  ========  ====================  =============================================
 release  configuration      lanes  replaces  commit                views
 =======  =================  =====  ========  ====================  =============================================
-1.2      ``dnr_tile_eco``   2      1.1       release run to come   ``build/eco/views/dnr_tile_eco.*``
-2.1      ``dnr_tile4_eco``  4      2.0       release run to come   ``build/dnr_tile4/eco/views/dnr_tile4_eco.*``
+1.2      ``dnr_tile_eco``   2      1.1       3eda259               ``build/eco/views/dnr_tile_eco.*``
+2.1      ``dnr_tile4_eco``  4      2.0       3eda259               ``build/dnr_tile4/eco/views/dnr_tile4_eco.*``
 =======  =================  =====  ========  ====================  =============================================
 
 ``make views CONFIG=dnr_tile_eco`` writes the nine files of the Views table under the

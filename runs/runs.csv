@@ -74,3 +74,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 039_eco_route,b89023f,eco,11.3,0,10.1,,0,,,"four-lane ECO with the ingress mend: 67 changed endpoints (ring node, ingress, sequencer), 243 cone cells in, 97 dead gates out, 113 spare islands (1,586 cells); 0 route violations; the routed repair sized 3 cells and added 10 buffers for slew and capacitance, then 1 resize and 2 slew buffers, and 2 port buffers in front of ECO gates on input ports"
 039_eco_four_lanes_mended,b89023f,signoff,19.0,0,9.1,,0,25107,,"four-lane ECO record run with the ingress mend from a clean clone (make signoff RECORD=1 CONFIG=dnr_tile4_eco; sign-off 78 min): SIGNOFF PASS dnr_tile4_eco 30; frozen against ad1fe4805a2a (1,726 added, 97 removed, 0 moved, 980 nets); own checks 20 of 21 (clock budget lead -8.2 ps at FF, pending); views read back; eco-equivalence EQUIVALENT; final DEF b13809cbab63"
 040_metal_rehearsal_mended,b89023f,signoff,19.0,0,9.1,,0,,,"metal-only rehearsal on the mended four-lane ECO layout (make eco CONFIG=dnr_tile4_metal): revision bit 0 to its TIEHI, 1 net rerouted, 0 route violations; frozen, equiv, rtl, lvs, drc, slack, bench, size, placement and goals pass in two selections (PARTIAL); DRC draws with seeds 1-4 on it and on the two-lane ECO, all clean: islands 71 of 113 and 56 of 89, ECO cells 228 of 257 and 253 of 257 in drawn windows (make drc-coverage, commit 480092b)"
+041_release_two_lanes,3eda259,signoff,22.3,0,5.1,,0,19457,129490,"release run of 1.2 from a clean clone (make signoff RELEASE=1 CONFIG=dnr_tile_eco; 110 min, sign-off 75 min): SIGNOFF PASS dnr_tile_eco 31 with the lock and record compared; final DEFs fe70c88ff3a0 (1.1) and 9ae3e4a1e1bd (as run 038); own checks 19 of 19; views read back; revision ties pass; eco-equivalence EQUIVALENT; status 0"
+041_release_four_lanes,3eda259,signoff,19.0,0,9.1,,0,25107,165936,"release run of 2.1 from a clean clone (make signoff RELEASE=1 CONFIG=dnr_tile4_eco; 142 min, sign-off 92 min): SIGNOFF PASS dnr_tile4_eco 31 with the lock and record compared; final DEFs ad1fe4805a2a (2.0) and b13809cbab63 (as run 039); own checks 20 of 21 (clock budget lead -8.2 ps at FF, pending); views read back; revision ties pass; eco-equivalence EQUIVALENT; status 2"

@@ -8,8 +8,8 @@ the SS corner, in two configurations: `dnr_tile` with two filter lanes (release 
 four-lane derivative `dnr_tile4` (release 2.0), the same RTL with `LANES` at 4 on its own larger
 outline. A functional ECO on both released layouts, `dnr_tile_eco` and `dnr_tile4_eco`, adds a
 read-only BUILD register, spare-cell islands and metal-programmable revision bits, and mends pixel
-ingress so that the port decides where a tile starts and ends; it is to become releases 1.2 and 2.1
-(see Functional ECO).
+ingress so that the port decides where a tile starts and ends; they are released as 1.2 and 2.1,
+commit 3eda259 (see Functional ECO and Releases 1.2 and 2.1).
 
 ![layout](doc/layout.png)
 
@@ -33,8 +33,8 @@ The two-lane build on main still gives release 1.1's layout: its final DEF at ei
 |---|---|---|---|
 | `dnr_tile`, two lanes | released (1.1, commit 48025e0) | every target of the specification but the ingress rule in the open column; sign-off passes (run 026) | 1.1's idle ratio at SS (12.4% against 10%); ingress takes the next tile's start beat one cycle after a tile's last (mended in 1.2, see Functional ECO) |
 | `dnr_tile4`, four lanes | released (2.0, commit ea60179) | sign-off passes with the record compared (runs 032, 033); own checks 14 of 14; views read back | own clock budget: colour B odd SRAM lead -8.0 ps at FF (0 to 80); setup +18.5 ps, 1.3 ps under the first pass's; ingress as 1.1 (mended in 2.1) |
-| `dnr_tile_eco`, ECO on 1.1 | record run passed (run 038, ingress mended), release 1.2 to follow | `SIGNOFF PASS dnr_tile_eco: 30 passed` from a clean clone of 6633788; own checks 14 of 14 and the 5 spare steps; views read back; timing as 1.1 | release run |
-| `dnr_tile4_eco`, ECO on 2.0 | record run passed (run 039, ingress mended), release 2.1 to follow | `SIGNOFF PASS dnr_tile4_eco: 30 passed` from a clean clone of b89023f; own checks 20 of 21 and the 5 spare steps; views read back; timing as 2.0 | release run; clock budget lead as 2.0; equiv against the ECO's reference netlist |
+| `dnr_tile_eco`, ECO on 1.1 | released (1.2, commit 3eda259; record run 038, release run 041) | `SIGNOFF PASS dnr_tile_eco: 31 passed` with the lock and record compared, from a clean clone of 3eda259; own checks 14 of 14 and the 5 spare steps; views read back; timing as 1.1 | 1.1's idle ratio at SS (12.2% against 10%) |
+| `dnr_tile4_eco`, ECO on 2.0 | released (2.1, commit 3eda259; record run 039, release run 041) | `SIGNOFF PASS dnr_tile4_eco: 31 passed` with the lock and record compared, from a clean clone of 3eda259; own checks 20 of 21 and the 5 spare steps; views read back; timing as 2.0 | clock budget lead as 2.0 (-8.2 ps at FF); equiv against the ECO's reference netlist |
 | `dnr_tile4_metal`, rehearsal | checks of the rehearsal pass on the mended four-lane ECO layout (run 040) | frozen base layers, equiv and rtl at revision 1, LVS, DRC, slack and the goals pass; 0 cells moved, 1 net rerouted; five DRC draws | not a release, and not a whole sign-off run (PARTIAL) |
 
 ## Functional ECO
@@ -94,8 +94,10 @@ removed). Sign-off's frozen check (base layers: the same cells in the same place
 equiv and rtl at revision 1, LVS, DRC, slack, bench and the goals pass on it, in two selections of
 checks, with setup and hold as on the ECO layout; BUILD then reads 0x1004.
 
-The ECOs are not yet released: the release run (`make signoff RELEASE=1` for each ECO configuration
-from a clean clone) is still to come. The further DRC draws that the ECO review asks for (E4) ran
+The ECOs are released as 1.2 and 2.1 (see Releases 1.2 and 2.1): release run 041 rebuilt both
+layouts from clean clones of commit 3eda259 to the final DEFs of runs 038 and 039 and gave the
+figures of the table above. The power pages of the ECO layouts are `doc/power_dnr_tile_eco.rst`
+and `doc/power_dnr_tile4_eco.rst`, written from run 041's builds. The further DRC draws that the ECO review asks for (E4) ran
 in run 040: in four further seeds (at four lanes with sign-off's own draw as well), 63% of the
 islands of each layout, 89% of the ECO's cells at four lanes and 98% at two, and the rehearsal's
 net lay in a drawn window, all clean; the rest is listed there. Releases 1.0, 1.1 and 2.0 stay as
@@ -267,6 +269,33 @@ Release 1.0 is commit 5d9fdda, the layout of run 014. Its release run (run 015,
 `runs/015_release.rst`) gave `SIGNOFF PASS dnr_tile: 29 passed` with nothing pending. `make
 release-1.0` rebuilds its layout from that commit, bit for bit at eight threads.
 
+## Releases 1.2 and 2.1
+
+Releases 1.2 (`dnr_tile_eco`, two lanes, replacing 1.1) and 2.1 (`dnr_tile4_eco`, four lanes,
+replacing 2.0) are commit 3eda259: the ECO layouts of record runs 038 and 039 (`runs/038_eco_two_lanes_mended.rst`,
+`runs/039_eco_four_lanes_mended.rst`), whose layout sources commit 3eda259 holds unchanged. The
+release run (run 041, `runs/041_release.rst`) was `make signoff RELEASE=1 CONFIG=dnr_tile_eco` and
+then `make signoff RELEASE=1 CONFIG=dnr_tile4_eco`, each on a clean clone of 3eda259 with eight flow
+threads, and gave
+
+    SIGNOFF PASS dnr_tile_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS dnr_tile4_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+with the lock, the record and the frozen check against the released final DEF compared for both,
+in 110 and 142 minutes. Both runs rebuilt the released layouts (`fe70c88ff3a0`, `ad1fe4805a2a`) and
+the ECO layouts of the record runs (`9ae3e4a1e1bd`, `b13809cbab63`). The own checks passed 19 of 19
+for two lanes; for four lanes the clock budget failed on 2.0's colour B odd SRAM lead (-8.2 ps at
+FF), which stands in `signoff/pending` with its cause and three attempts, so that `make signoff
+CONFIG=dnr_tile4_eco` ends with status 2. The views of both read back, the revision ties pass and
+the final netlists are proved equal to the patched RTL. Release 1.2 keeps 1.1's miss of its own idle
+ratio target at SS (12.2% against 10%; the specification's bar of 15% is met). Later commits change
+documents, run records, the names of the power pages and the size page's refusal of the ECO
+layouts only.
+
+The partition takes `dnr_tile_eco.*` from `build/eco/views/` and `dnr_tile4_eco.*` from
+`build/dnr_tile4/eco/views/` (`make views CONFIG=...`); `doc/integration.rst` (Views of 1.2 and 2.1)
+lists them.
+
 ## RTL freeze
 
 The RTL froze at commit e897002, at 113,952 synthesized cells. The outline follows from it: core
@@ -285,7 +314,9 @@ at most 18.4 mW), the placed cells (128,074, at most 130,000), the drop-in (froz
 1.0) and every target of the specification but one are met, with setup at SS +22.2 ps against
 1.0's +15.5 ps; the one is the Pixel ingress rule that the block never stalls within a tile, which
 1.1 and 2.0 break and the ECO mends (open below). The four-lane derivative is signed off and released as 2.0 (runs 032 and 033), with its
-views read back and its integration, power and size pages.
+views read back and its integration, power and size pages. The functional ECO is signed off and
+released as 1.2 and 2.1, commit 3eda259 (record runs 038 and 039, release run 041), with its views
+read back and its power pages.
 
 Open:
 
@@ -293,9 +324,6 @@ Open:
   tiles back to back the next tile's start beat is taken a period early and that tile takes
   settings written while it waits, and an idle block can stall ingress after a tile's first beat.
   The ECO's patches mend it for 1.2 and 2.1 (run 037); the released layouts stay as they are.
-- Functional ECO: the release run of releases 1.2 and 2.1 (`make signoff RELEASE=1` for
-  `dnr_tile_eco` and `dnr_tile4_eco` from a clean clone, one after the other) has not been made;
-  the ECOs stand on their record runs 038 and 039, made after the ingress mend.
 - Functional ECO: DRC has checked the mended layouts in five draws at four lanes and five at two
   lanes (the default draw of run 038 and four seeds of run 040), not the whole die: 42 of 113 and
   33 of 89 islands and 29 and 4 of the ECO's cells lay in no drawn window (run 040 lists them).
@@ -306,9 +334,13 @@ Open:
   of the variance unit undecided, also with four times the time; rtl and `make eco-equivalence`
   (EQUIVALENT) compare the final netlist with the patched RTL (runs 035 and 039).
 - Functional ECO: the own clock budget at four lanes fails on the same colour B odd SRAM lead as
-  2.0, -8.2 ps at FF in run 039 (`dnr_tile4_eco_clock_budget`), and release 1.2 keeps 1.1's miss of its idle ratio at SS (12.2% in
-  run 038, against 1.1's 10%). The size and power pages (`doc/size*.rst`, `doc/power*.rst`) still describe 1.1 and
-  2.0; the spares' count, reach and leakage are in runs 034 and 035 and `make spare-report`.
+  2.0, -8.2 ps at FF in runs 039 and 041 (`dnr_tile4_eco_clock_budget`), and release 1.2 keeps
+  1.1's miss of its idle ratio at SS (12.2% in runs 038 and 041, against 1.1's 10%).
+- Functional ECO: the size pages (`doc/size.rst`, `doc/size_dnr_tile4.rst`) describe 1.1 and 2.0
+  only. Their generator reads a layout as grown from one synthesized netlist, which an ECO layout
+  is not (the released layout with copied cones), so `make size-report` refuses the ECO
+  configurations. The ECO's cells added and removed stand in the power pages of 1.2 and 2.1, in
+  runs 038 and 039 and in sign-off's frozen check.
 - Four lanes: the own clock budget fails on one SRAM lead. The colour B odd SRAM leads its earliest
   channel register by -8.0 ps at FF (budget 0 to 80 ps; the seven other leads are +7.5 to +18.9
   ps), because that register is on a port path and cannot be delayed far enough without leaving
