@@ -271,7 +271,9 @@ stage                                   released 1.1 (run 026)   released 2.0 (r
 
 The four-lane build takes a third fewer blocks and macros and a quarter less area, keeps a useful
 margin even with every block at its cycle limit, and spends less energy on a tile. The two-lane
-build leaves almost no margin at its limit; both are released and signed off. The two builds share
+build leaves almost no margin at its limit. Both are released. The two-lane build is signed off
+(1.1 and 1.2); the four-lane build (2.0 and 2.1) is not, since the project's own clock budget fails
+on the colour B odd SRAM lead (Known limits of the derivative). The two builds share
 the cell name and the port list but differ in outline and pin positions, so a partition's
 floorplan is made for one of them.
 
@@ -387,7 +389,9 @@ back take one cycle more, 42,497 and 22,361 cycles a period.
 The datapath, pins, clocks and constraints do not change, so the rest of these notes holds for 1.2
 and 2.1 where this section says nothing else. The figures of this section come from the ECO layouts
 of the record runs 038 (two lanes) and 039 (four lanes), which the release run 041 rebuilt from
-commit 3eda259 to the same final DEFs and signed off with the same figures. The power of each is in
+commit 3eda259 to the same final DEFs with the same figures. The sign-off command passed on both;
+1.2 is signed off, and 2.1 is not, since the four-lane clock budget still fails on the colour B odd
+SRAM lead (-8.2 ps at FF, Known limits of the derivative). The power of each is in
 its power page (`power_dnr_tile_eco.rst <power_dnr_tile_eco.rst>`_ and
 `power_dnr_tile4_eco.rst <power_dnr_tile4_eco.rst>`_).
 

@@ -25,7 +25,9 @@ ratio at SS stays open (`signoff/pending`).
 The four-lane derivative `dnr_tile4` is built under `build/dnr_tile4/` by `make ... CONFIG=dnr_tile4`
 and released as 2.0, commit ea60179 (see Release 2.0). Its record run (run 032, layout of commit
 977006f) gave `SIGNOFF PASS dnr_tile4: 28 passed`, with its rows in `runs/signoff.csv`, and the
-release run from a clean clone of ea60179 (run 033) rebuilt and signed off both configurations.
+release run from a clean clone of ea60179 (run 033) rebuilt both configurations, and the command
+gave SIGNOFF PASS for each. Release 2.0 is not signed off, because its own clock budget fails on
+the colour B odd SRAM lead (-8.0 ps at FF; Release 2.0 and the open list below).
 The two-lane build on main still gives release 1.1's layout: its final DEF at eight threads is
 `fe70c88ff3a0` (runs 032 and 033).
 
@@ -313,10 +315,11 @@ whole sign-off run that passes. Of release 1.1's own targets, the workload power
 at most 18.4 mW), the placed cells (128,074, at most 130,000), the drop-in (frozen check against
 1.0) and every target of the specification but one are met, with setup at SS +22.2 ps against
 1.0's +15.5 ps; the one is the Pixel ingress rule that the block never stalls within a tile, which
-1.1 and 2.0 break and the ECO mends (open below). The four-lane derivative is signed off and released as 2.0 (runs 032 and 033), with its
-views read back and its integration, power and size pages. The functional ECO is signed off and
-released as 1.2 and 2.1, commit 3eda259 (record runs 038 and 039, release run 041), with its views
-read back and its power pages.
+1.1 and 2.0 break and the ECO mends (open below). The four-lane derivative is released as 2.0
+(runs 032 and 033) but not signed off, since its own clock budget fails (open below); its views
+are read back and it has its integration, power and size pages. The functional ECO is released
+as 1.2, signed off, and 2.1, not signed off for the same clock budget, commit 3eda259 (record runs
+038 and 039, release run 041), with its views read back and its power pages.
 
 Open:
 
