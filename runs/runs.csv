@@ -76,3 +76,4 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 040_metal_rehearsal_mended,b89023f,signoff,19.0,0,9.1,,0,,,"metal-only rehearsal on the mended four-lane ECO layout (make eco CONFIG=dnr_tile4_metal): revision bit 0 to its TIEHI, 1 net rerouted, 0 route violations; frozen, equiv, rtl, lvs, drc, slack, bench, size, placement and goals pass in two selections (PARTIAL); DRC draws with seeds 1-4 on it and on the two-lane ECO, all clean: islands 71 of 113 and 56 of 89, ECO cells 228 of 257 and 253 of 257 in drawn windows (make drc-coverage, commit 480092b)"
 041_release_two_lanes,3eda259,signoff,22.3,0,5.1,,0,19457,129490,"release run of 1.2 from a clean clone (make signoff RELEASE=1 CONFIG=dnr_tile_eco; 110 min, sign-off 75 min): SIGNOFF PASS dnr_tile_eco 31 with the lock and record compared; final DEFs fe70c88ff3a0 (1.1) and 9ae3e4a1e1bd (as run 038); own checks 19 of 19; views read back; revision ties pass; eco-equivalence EQUIVALENT; status 0"
 041_release_four_lanes,3eda259,signoff,19.0,0,9.1,,0,25107,165936,"release run of 2.1 from a clean clone (make signoff RELEASE=1 CONFIG=dnr_tile4_eco; 142 min, sign-off 92 min): SIGNOFF PASS dnr_tile4_eco 31 with the lock and record compared; final DEFs ad1fe4805a2a (2.0) and b13809cbab63 (as run 039); own checks 20 of 21 (clock budget lead -8.2 ps at FF, pending); views read back; revision ties pass; eco-equivalence EQUIVALENT; status 2"
+042_drc_draws,8643fad,drc,,,,,0,,,"further DRC draws of the released ECO layouts (signoff run --only drc, own draw and seeds 1-11 each, final DEFs b13809cbab63 and 9ae3e4a1e1bd rebuilt at eight threads): 24 draws, all clean; make drc-coverage: four lanes 486 of 800 windows, islands 87 of 113, ECO cells 229 of 257 (seed 7 left out: its window 158 not placed by the script); two lanes 451 of 722 windows, islands 71 of 89, ECO cells 257 of 257"

@@ -99,10 +99,11 @@ checks, with setup and hold as on the ECO layout; BUILD then reads 0x1004.
 The ECOs are released as 1.2 and 2.1 (see Releases 1.2 and 2.1): release run 041 rebuilt both
 layouts from clean clones of commit 3eda259 to the final DEFs of runs 038 and 039 and gave the
 figures of the table above. The power pages of the ECO layouts are `doc/power_dnr_tile_eco.rst`
-and `doc/power_dnr_tile4_eco.rst`, written from run 041's builds. The further DRC draws that the ECO review asks for (E4) ran
-in run 040: in four further seeds (at four lanes with sign-off's own draw as well), 63% of the
-islands of each layout, 89% of the ECO's cells at four lanes and 98% at two, and the rehearsal's
-net lay in a drawn window, all clean; the rest is listed there. Releases 1.0, 1.1 and 2.0 stay as
+and `doc/power_dnr_tile4_eco.rst`, written from run 041's builds. The further DRC draws that the
+ECO review asks for (E4) ran in runs 040 and 042, all clean. On the released ECO layouts (run 042:
+sign-off's own draw and seeds 1 to 11 of each, seed 7 at four lanes left out of the count), 77% of
+the islands at four lanes and 80% at two, 89% of the ECO's cells at four lanes and all at two lay
+in a drawn window; in run 040 the rehearsal's net did too. The rest is listed in run 042. Releases 1.0, 1.1 and 2.0 stay as
 they are: `make release-1.0` rebuilds 1.0, and `make final` and `make final CONFIG=dnr_tile4` on main rebuild the
 1.1 and 2.0 layouts bit for bit at eight threads.
 
@@ -327,9 +328,12 @@ Open:
   tiles back to back the next tile's start beat is taken a period early and that tile takes
   settings written while it waits, and an idle block can stall ingress after a tile's first beat.
   The ECO's patches mend it for 1.2 and 2.1 (run 037); the released layouts stay as they are.
-- Functional ECO: DRC has checked the mended layouts in five draws at four lanes and five at two
-  lanes (the default draw of run 038 and four seeds of run 040), not the whole die: 42 of 113 and
-  33 of 89 islands and 29 and 4 of the ECO's cells lay in no drawn window (run 040 lists them).
+- Functional ECO: DRC has checked the released ECO layouts in twelve draws each (run 042), not the
+  whole die. At four lanes 26 of 113 islands and 28 of the ECO's cells lay in no drawn window; the
+  28 cells lie in two windows of the ring node (column 36, rows 13 and 14), which no draw has held.
+  At two lanes 18 of 89 islands did; every ECO cell was drawn. The coverage script cannot place
+  window 158 of seed 7 at four lanes (between two tiles by its rule; run 042), so that draw, clean
+  too, counts for nothing.
 - Functional ECO: the ingress keeps its skid register, now never loaded, because the released scan
   chains run through it.
 - Functional ECO, four lanes: sign-off's equiv takes the released synthesis with the patch's cones
